@@ -1,0 +1,26 @@
+# vdiv_tile: the lane tile, hardened once and placed eight times
+kind = "block"
+kit  = "asap7"
+
+# planned 23,000 cells; twice that as the ceiling
+cells = 46000
+
+[limits]
+# the tile's share of the 3% rail limit; the top has the other 2%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+
+# core clock: 900 MHz in func, 100 MHz scan shift
+[[timing.clock]]
+name           = "*"
+modes          = ["func"]
+period_ns      = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]

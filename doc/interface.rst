@@ -1,0 +1,496 @@
+.. =============================================================================
+   interface.rst : ports, registers and visible behaviour of Lijiang-VDIV
+   =============================================================================
+
+==============================================================================
+Lijiang-VDIV interface
+==============================================================================
+
+1 Overview
+==========
+
+Lijiang-VDIV (``vdiv_top``) takes operand beats on a valid/ready link, returns
+result beats on a credit link and is configured over a ring. The operand and
+result links run on ``clk`` (1,111 ps) and the ring on ``ring_clk`` (5,000 ps),
+which is asynchronous to ``clk``. All clk-domain inputs are sampled and all
+clk-domain outputs are driven by flip-flops next to their pins. An edge in this
+document is a rising edge of the clock of the port in question, and a signal
+is "sampled high at edge t" when it is high just before t.
+
+Sizes that depend on the engine count use ``vdiv_pkg::NUM_ENGINES`` (3 until
+the first synthesis sets it, 2 to 4 allowed). The engine busy count N of an
+operation is ``vdiv_pkg::engine_cycles(opcode, width)``, given in section 6.
+
+2 Top ports
+===========
+
+The ports of ``vdiv_top`` are listed below. ``SC`` is
+``vdiv_pkg::SCAN_CHAINS`` (9).
+
+==================  ====  ======  ============  ==================================================
+Port                Dir   Width   Clock         Description
+==================  ====  ======  ============  ==================================================
+``clk``             in    1                     core clock
+``rst_n``           in    1       clk           core reset, active low, synchronous
+``op_valid``        in    1       clk           operand beat valid
+``op_ready``        out   1       clk           unit can take a beat
+``op_a``            in    512     clk           dividend or radicand, lane i in bits 64i+63..64i
+``op_b``            in    512     clk           divisor, lane i in bits 64i+63..64i
+``op_opcode``       in    3       clk           operation (section 5)
+``op_width``        in    2       clk           element width (0 int8, 1 int16, 2 int32, 3 int64)
+``op_tag``          in    7       clk           tag returned with the result
+``res_valid``       out   1       clk           result beat valid
+``res_data``        out   512     clk           result, lane i in bits 64i+63..64i
+``res_tag``         out   7       clk           tag of the result
+``res_credit``      in    1       clk           each cycle high returns one credit
+``ring_clk``        in    1                     configuration ring clock
+``ring_rst_n``      in    1       ring_clk      ring reset, active low, synchronous
+``ring_in_valid``   in    1       ring_clk      packet from the previous node
+``ring_in_data``    in    48      ring_clk      packet (section 7)
+``ring_out_valid``  out   1       ring_clk      packet to the next node
+``ring_out_data``   out   48      ring_clk      packet (section 7)
+``ring_node_id``    in    7       ring_clk      this unit's node number, static
+``scan_en``         in    1                     scan shift enable, 0 in func mode
+``scan_in``         in    SC                    scan chain inputs
+``scan_out``        out   SC                    scan chain outputs
+==================  ====  ======  ============  ==================================================
+
+Within a lane, element k of width w (8, 16, 32 or 64 bits) occupies bits
+(k+1)w-1 to kw. ``op_b`` is ignored by SQRTU. ``ring_node_id`` must be stable
+from before ``ring_rst_n`` is released, and a change of it at run time is not
+supported. In func mode ``scan_en`` must be 0, and ``scan_in`` is then ignored.
+
+The scan chains are described in ``doc/spec.rst``, section 7.1. Before scan
+stitching, ``scan_out[8]`` is 0 and ``scan_out[i]`` (i below 8) carries the
+last chain of lane i's tile, which the RTL ties low.
+
+3 Tile ports
+============
+
+The ports of ``vdiv_tile`` are listed below. Lane i's tile is instance
+``u_lane[i].u_tile`` of ``vdiv_top``. All inputs are registered at the tile
+pins and all outputs come from flip-flops.
+
+=============  ====  ======  =========================================================
+Port           Dir   Width   Description
+=============  ====  ======  =========================================================
+``clk``        in    1       core clock
+``rst_n``      in    1       registered copy of the core reset, active low, synchronous
+``fd_valid``   in    1       a lane of one beat is issued to engine ``fd_engine``
+``fd_engine``  in    2       engine index, below ``NUM_ENGINES``
+``fd_opcode``  in    3       as ``op_opcode``
+``fd_width``   in    2       as ``op_width``
+``fd_a``       in    64      the lane's dividend or radicand
+``fd_b``       in    64      the lane's divisor
+``rs_valid``   out   1       a lane result is ready
+``rs_data``    out   64      the lane result
+``scan_en``    in    1       scan shift enable
+``scan_in``    in    4       scan chain inputs, unused before stitching
+``scan_out``   out   4       scan chain outputs, tied low before stitching
+=============  ====  ======  =========================================================
+
+If ``fd_valid`` is sampled high at edge T, ``rs_valid`` is high for exactly
+one cycle after edge T+N+3, with ``rs_data`` holding the lane result. The
+stages are listed below. ``rs_data`` holds its value while ``rs_valid`` is
+low.
+
+==================  ==============================================
+Edge                Tile stage
+==================  ==============================================
+T                   input register
+T+1                 absolute value, sign and leading-zero count
+T+2                 normalization
+T+3 to T+2+N        engine (load, iterations, remainder sign and
+                    zero, correction, denormalization and sign)
+T+3+N               result register, ``rs_valid`` high after it
+==================  ==============================================
+
+The top gives a lane only to an engine that is free at its load edge, and
+does not let two engines of a tile finish in the same cycle. The behaviour of
+the tile is undefined when either rule is broken. After a tile reset
+``rs_valid`` is low and all engines are idle. The port budgets of the tile are
+derived in ``doc/spec.rst``, section 11.
+
+4 Operand and result links
+==========================
+
+4.1 Operand link
+----------------
+
+A beat is transferred at each edge at which ``op_valid`` and ``op_ready``
+are both sampled high, and the unit then takes ``op_a``, ``op_b``,
+``op_opcode``, ``op_width`` and ``op_tag`` from that edge. ``op_ready`` does
+not depend on ``op_valid`` and can fall in any cycle. Nothing is taken at an
+edge at which ``op_ready`` is sampled low, and the sender may change or
+withdraw a beat that has not been transferred.
+
+``op_ready`` is low in the following cases:
+
+* after the first edge at which ``rst_n`` is sampled low, until the copy of
+  CTRL has reached the core after the reset (section 10.1),
+* while the staging buffer of the operand queue holds a beat, which happens
+  when an incoming beat meets a read of the operand SRAMs,
+* when the beats accepted but not yet dispatched would otherwise exceed 64.
+
+The unit holds at most 64 beats that are accepted and not yet dispatched, and
+at most 64 results that are dispatched and not yet sent. With no credit
+granted and ``op_valid`` held high, exactly 128 beats are accepted, and
+``op_ready`` then stays low until a credit arrives.
+
+4.2 Result link
+---------------
+
+A result beat is sent in each cycle in which ``res_valid`` is high, one beat a
+cycle at most, and beats may follow each other in consecutive cycles. The
+receiver must take all beats, because the unit sends only against a credit
+that it holds. ``res_data`` and ``res_tag`` hold their values while
+``res_valid`` is low.
+
+Each edge at which ``res_credit`` is sampled high returns one credit, so a
+pulse of k cycles returns k credits. A credit is counted only when ``rst_n`` is
+also sampled high at that edge. The credit counter resets to 0 and holds at most 64. Each beat sent uses
+one credit. A credit returned in the same cycle as a send is counted. A
+credit that would take the counter above 64 and is not used by a send in that
+cycle is dropped and sets STATUS.credit_overflow. After each core reset the
+receiver grants its buffer depth (at most 64) by pulses.
+
+4.3 Result order
+----------------
+
+Beats are dispatched in acceptance order, and results leave in the order in
+which they complete. A beat accepted after another with an equal or larger N
+therefore returns after it, while a beat with a smaller N can overtake it. A
+testbench matches results to beats by tag.
+
+5 Operations and results
+========================
+
+The operations are listed below with the result of one element. ``a`` is the
+element of ``op_a`` and ``b`` that of ``op_b``, both unsigned for DIVU, REMU
+and SQRTU and two's complement for DIV and REM.
+
+===========  =========  ======================================  ==========================  ===============
+op_opcode    Name       Result                                  b = 0                       MIN / -1
+===========  =========  ======================================  ==========================  ===============
+0            DIVU       a / b, rounded down                     all ones
+1            DIV        a / b, rounded toward zero              all ones (-1)               MIN
+2            REMU       a - b x DIVU(a, b)                      a
+3            REM        a - b x DIV(a, b), sign of a            a                           0
+4            SQRTU      floor of the square root of a
+5 to 7       illegal    0 in every element
+===========  =========  ======================================  ==========================  ===============
+
+MIN is the most negative element value. A square root is zero-extended in its
+element.
+
+An illegal opcode is accepted at any width, returned with its tag and an
+all-zero ``res_data``, and takes the latency of an int8 DIVU whatever its
+width. It occupies an engine for 8 cycles like an int8 division and sets
+STATUS.illegal.
+
+6 Latency and rate
+==================
+
+The uncontended latency is N + 10 edges, counted from the edge at which the
+beat is transferred to the first edge at which its ``res_valid`` is sampled
+high, with credits held and the queues empty. The figures for each operation
+and width are given below, with the rate of a stream of one operation and
+width (N / ``NUM_ENGINES`` cycles a beat, at least one).
+
+=======================  =========  ====  =========  ==========  ==========  ==========
+Operation                Width      N     Latency    2 engines   3 engines   4 engines
+=======================  =========  ====  =========  ==========  ==========  ==========
+DIVU, DIV, REMU, REM     int8       8     18         4           2.67        2
+DIVU, DIV, REMU, REM     int16      12    22         6           4           3
+DIVU, DIV, REMU, REM     int32      20    30         10          6.67        5
+DIVU, DIV, REMU, REM     int64      36    46         18          12          9
+SQRTU                    int8       6     16         3           2           1.5
+SQRTU                    int16      8     18         4           2.67        2
+SQRTU                    int32      12    22         6           4           3
+SQRTU                    int64      20    30         10          6.67        5
+illegal (5 to 7)         any        8     18         4           2.67        2
+=======================  =========  ====  =========  ==========  ==========  ==========
+
+A dispatch waits while no enabled engine is free, while the cycle in which its
+result would leave the tiles is taken by an earlier dispatch, or while the
+result queue has no room. A stream therefore runs at the rates above only when
+credits are returned fast enough and all engines are enabled. In a mixed
+stream a beat can wait one or more cycles for a free exit cycle.
+
+7 Configuration ring packet
+===========================
+
+A ring slot carries one packet or nothing, one slot per ``ring_clk`` cycle. An
+empty slot has ``*_valid`` low. The packet fields are listed below.
+
+============  ========  ===========================================================
+Bits          Field     Meaning
+============  ========  ===========================================================
+[47:46]       kind      0 read request, 1 write request, 2 response, 3 error response
+[45:39]       node      destination node of a request, responding node of a response
+[38:32]       address   register address (section 9)
+[31:0]        data      write data, read data, 0 for a write response, or error code
+============  ========  ===========================================================
+
+The data of a read request is ignored. A response carries ``node`` equal to
+``ring_node_id`` and the address of its request. A write response carries
+data 0, a read response the register value, and an error response one of the
+codes of section 9.3.
+
+8 Ring node
+===========
+
+8.1 Forwarding
+--------------
+
+The node has one register stage. A slot sampled at edge r appears on
+``ring_out_valid`` and ``ring_out_data`` after edge r, changed or unchanged as
+described below. Packets of kind 2 and 3, and requests whose node differs from
+``ring_node_id``, pass unchanged.
+
+8.2 Requests to this node
+-------------------------
+
+A request (kind 0 or 1) whose node equals ``ring_node_id`` is handled in one
+of two ways:
+
+* If the node is idle, the request is taken and its slot leaves empty. The
+  node is busy from that edge until its response has left.
+* If the node is busy, the request is answered in its own slot by an error
+  response with data 1 (busy), and the ring master sends it again.
+
+A taken request is always answered once, by a response or an error response.
+The answer is placed into the first empty incoming slot once it is ready, at
+the earliest in the slot sampled at the edge after the one at which the
+request was taken. A request in the next slot after the answer can be taken
+again.
+
+An access to ID or CTRL is ready at once. An access to STATUS, OPS_DONE or
+BUSY_CYCLES crosses to the clk domain, and its answer must be ready within 16
+``ring_clk`` cycles of the request being taken, or 32 cycles when it waits
+behind a CTRL copy. These bounds assume the clocks of section 1. Only one
+access crosses at a time, and a CTRL copy that is due goes first.
+
+8.3 Checks and their order
+--------------------------
+
+A taken request is checked in this order, and the first check that applies
+gives the answer:
+
+1. An address above 0x04, or a write to ID, OPS_DONE or BUSY_CYCLES, gives
+   error 4.
+2. An access to STATUS, OPS_DONE or BUSY_CYCLES while the ring side sees
+   "copy wanted" gives error 3 at once.
+3. A CTRL write whose bits [NUM_ENGINES-1:0] are all zero gives error 2 and
+   leaves CTRL unchanged.
+4. Otherwise the access is made.
+
+The busy answer of section 8.2 comes before all of these, because a busy node
+does not take the request.
+
+9 Registers
+===========
+
+9.1 Register map
+----------------
+
+The registers are listed below. Unlisted bits read as 0 and are ignored on
+write.
+
+=========  ===============  ==========  ======================================  ===================
+Address    Name             Access      Reset or value                          Domain
+=========  ===============  ==========  ======================================  ===================
+0x00       ID               RO          ``{16'h5644, 8'h01, 8'(NUM_ENGINES)}``  ring
+0x01       CTRL             RW          engine_mask all ones                    ring, copied to clk
+0x02       STATUS           R, W1C      0                                       clk
+0x03       OPS_DONE         RO          0                                       clk
+0x04       BUSY_CYCLES      RO          0                                       clk
+=========  ===============  ==========  ======================================  ===================
+
+ID reads 0x5644_0103 with three engines. CTRL.engine_mask is bits
+[NUM_ENGINES-1:0]. A read of CTRL returns the value last written by an
+accepted write (or the reset value), not the copy in the clk domain. A write
+to CTRL is answered as soon as CTRL is written, and dispatch uses the new mask
+once the copy has reached the clk domain. When CTRL is written again while a
+copy is under way, the last value written is copied next. Disabling an engine
+that is busy only stops new dispatch to it. OPS_DONE counts the result beats
+sent (cycles with ``res_valid`` high) and BUSY_CYCLES the clk cycles in which
+at least one engine is busy, so a lone beat on an idle unit adds exactly N to
+BUSY_CYCLES. Both are 32 bits wide and wrap.
+
+The value of a clk-domain register is taken in one clk cycle between the edge
+at which the request is taken and the edge at which its answer is placed.
+
+9.2 STATUS
+----------
+
+The STATUS bits are listed below. Each bit is sticky and cleared by writing 1
+to it. Bits written 0 are unchanged.
+
+=====  ==================  ==================================================================
+Bit    Name                Set by
+=====  ==================  ==================================================================
+0      illegal             a beat with opcode 5, 6 or 7
+1      duplicate_tag       a beat whose tag is still in flight (section 11.4)
+2      credit_overflow     a credit dropped at the limit of 64 (section 4.2)
+=====  ==================  ==================================================================
+
+The illegal and duplicate-tag bits are set no later than the edge at which the
+result of the beat that set them is first sampled with ``res_valid`` high.
+
+9.3 Error codes
+---------------
+
+The error codes carried in the data of an error response (kind 3) are listed
+below.
+
+======  ===========  ==============================================================
+Code    Name         Cause
+======  ===========  ==============================================================
+1       busy         a request arrived while the node had an access in progress
+2       refused      CTRL write with no implemented engine enabled
+3       core reset   clk-domain register while the core is in reset or awaits CTRL
+4       bad address  no register at the address, or a write to a read-only register
+======  ===========  ==============================================================
+
+10 Resets
+=========
+
+At power-up both resets must be applied, each for at least one edge of its
+clock. The state of the unit before that is undefined.
+
+10.1 Core reset alone
+---------------------
+
+The core reset acts at the first edge at which ``rst_n`` is sampled low.
+``op_ready`` and ``res_valid`` are low after that edge. A beat transferred at
+that edge is dropped with all other beats accepted and not yet sent, and no
+result of any of them appears after the reset. A result beat sampled with
+``res_valid`` high at that edge was sent before the reset and is valid. Held
+credits are lost, STATUS, OPS_DONE and BUSY_CYCLES return to 0, and credit
+pulses are ignored while ``rst_n`` is sampled low.
+
+The ring node, ID and CTRL keep working through a core reset. The clk domain
+sets "copy wanted" from its reset until a copy of CTRL arrives, and
+``op_ready`` stays low until then. With ``ring_rst_n`` high throughout,
+``op_ready`` must rise within 48 ``ring_clk`` cycles of the first edge at
+which ``rst_n`` is sampled high again. While the ring is in reset, ``op_ready``
+stays low until the ring reset has ended and the copy has arrived. A core reset of one
+cycle has the same effects.
+
+At the first edge after a core reset, ``op_ready`` is still low, so no beat is
+transferred, and a credit sampled at that edge is counted. An access to
+STATUS, OPS_DONE or BUSY_CYCLES that is taken from the start of the core reset
+until ``op_ready`` first rises after it gets error 3. One taken within 4
+``ring_clk`` cycles after that rise may still get error 3. An access that is
+in flight when the core reset comes is answered with error 3 after the reset,
+except that one taken within 4 ``ring_clk`` cycles before the reset can
+instead complete normally.
+
+10.2 Ring reset alone
+---------------------
+
+The ring reset acts at the first ``ring_clk`` edge at which ``ring_rst_n`` is
+sampled low. ``ring_out_valid`` is low after that edge and stays low while
+``ring_rst_n`` is sampled low, and packets arriving in that time are dropped.
+CTRL and the node return to reset, and a packet held in the node is dropped.
+An access in progress gets no answer. A STATUS clear that was in flight may or
+may not have been applied.
+
+The core keeps running on its copy of CTRL through a ring reset. After the
+ring reset ends the ring side copies the reset value of CTRL (all engines
+enabled) to the core. ``op_ready`` is not affected by a ring reset. A ring
+reset of one cycle has the same effects.
+
+A request sampled at the first edge at which ``ring_rst_n`` is sampled high
+is handled normally. An access to ID or CTRL is answered at once, and an
+access to a clk-domain register waits behind the CTRL copy that follows the
+reset, with the node busy meanwhile.
+
+11 Contention and ordering
+==========================
+
+11.1 Operand queue SRAM
+-----------------------
+
+A read and a write of an operand SRAM do not happen in the same cycle. The read
+for dispatch wins, and the incoming beat waits in the staging buffer, with
+``op_ready`` low while it is there. An accepted beat bypasses the SRAM only
+when the queue is empty and no read is in flight, so beats are not
+reordered.
+
+11.2 Result queue SRAM
+----------------------
+
+A collected result is written in the cycle in which it arrives, and a read
+towards the output register waits a cycle when it meets that write. A result
+bypasses the SRAM only when the queue is empty, no read is in flight and a
+credit is held, so results leave in completion order.
+
+11.3 Dispatch
+-------------
+
+The tiles' result port takes at most one result a cycle. Each dispatch
+reserves the exit cycle of its result, and a beat whose exit cycle is taken
+waits at dispatch. An engine dispatched at edge d can be dispatched to again
+at edge d+N, so its next load cycle directly follows its last busy cycle and
+no cycle is lost between lanes. When several enabled engines are free, the
+lowest-numbered one is taken.
+
+11.4 Tags
+---------
+
+A tag is in flight from the edge at which its beat is transferred until the
+first edge at which its result is sampled with ``res_valid`` high. A beat
+transferred with a tag that is in flight sets STATUS.duplicate_tag and is
+processed normally, so both results are returned with that tag. When the new
+transfer and the sample edge of the old result are less than two edges apart, the order is
+free and the bit may or may not be set.
+
+11.5 Credits
+------------
+
+A credit that meets a send in the same cycle, and a credit at the limit of
+64, are decided by the rules of section 4.2. A credit is therefore dropped,
+and STATUS.credit_overflow set, only when the counter holds 64, no beat is
+sent in that cycle and ``rst_n`` is sampled high.
+
+11.6 STATUS set against clear
+-----------------------------
+
+A setting event in the same clk cycle as a clear leaves the bit set. Because a
+clear is applied in one clk cycle between the edge at which the write is taken
+and the edge at which its answer is placed, an event in that window may leave
+the bit either way. An event after the answer has left always leaves the bit
+set, and a clear with no event in its window leaves it 0.
+
+11.7 Ring accesses
+------------------
+
+A request to this node while its access is in progress, including one that
+waits for its answer slot or behind a CTRL copy, is answered busy (error 1) in
+its own slot. A CTRL copy and an access do not cross at the same time. The
+copy goes first, and the access waits. A CTRL write during a core reset is
+accepted, and its copy is taken by the core after the reset.
+
+12 Port timing
+==============
+
+The port budgets of ``vdiv_top`` are given below as the delay outside the
+unit, counted from the mean clock arrival at the port registers. Inputs are
+driven by a ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
+
+==============================  ==========  ==========  ==========  ==========
+Ports                           Input max   Input min   Output max  Output min
+==============================  ==========  ==========  ==========  ==========
+``op_*`` inputs                 440 ps      0
+``op_ready``                                            440 ps      0
+``res_*`` outputs                                       440 ps      0
+``res_credit``                  500 ps      0
+``ring_*`` (func)               2,500 ps    0           2,500 ps    0
+``rst_n`` (func)                555 ps      0
+``scan_*`` (func)               555 ps      0           555 ps      0
+all ports (shift)               5,000 ps    0           5,000 ps    0
+==============================  ==========  ==========  ==========  ==========
+
+``ring_node_id`` is a static strap and is timed as a ring input.

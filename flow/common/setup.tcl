@@ -1,0 +1,106 @@
+# =============================================================================
+# setup.tcl : kit views, dont-use list and checkpoints
+# =============================================================================
+# Every stage script takes its paths from the environment that flow/*.mk
+# exports: FLOW_PLATFORM, FLOW_VT, FLOW_THREADS, FLOW_OUT and the
+# level's own FLOW_* variables.
+
+proc flow_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "flow: $name is not set"
+    }
+    return $default
+}
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+proc vt_tag {vt} {
+    return [dict get {LVT L RVT R SLVT SL} $vt]
+}
+
+proc read_kit_lef {} {
+    set lef_dir [flow_env FLOW_PLATFORM]/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt [flow_env FLOW_VT] {
+        read_lef $lef_dir/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+    }
+    if {"RVT" ni [flow_env FLOW_VT]} {
+        read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+    }
+}
+
+# The RVT sequential library is always read for the clock gate that the RTL
+# instantiates.
+proc read_kit_liberty {{corner SS}} {
+    set lib_dir [flow_env FLOW_PLATFORM]/lib/NLDM
+    foreach vt [flow_env FLOW_VT] {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    if {"RVT" ni [flow_env FLOW_VT]} {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+    }
+    foreach lib [flow_env FLOW_MACRO_LIBS " "] {
+        read_liberty $lib
+    }
+}
+
+proc read_kit_parasitics {} {
+    source [flow_env FLOW_PLATFORM]/setRC.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Cell choice
+# -----------------------------------------------------------------------------
+# The same bars as synthesis. Scan flops enter only by the swap, and repair
+# must not bring in a plain flop of another threshold voltage.
+proc set_flow_dont_use {} {
+    set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* ICG*}
+    foreach vt [lrange [flow_env FLOW_VT] 1 end] {
+        lappend barred DFF*_ASAP7_75t_[vt_tag $vt]
+    }
+    set_dont_use $barred
+}
+
+# -----------------------------------------------------------------------------
+# Sessions and checkpoints
+# -----------------------------------------------------------------------------
+# A constraint that matches nothing stops the stage.
+proc read_constraints {sdc} {
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    set missing [regexp -all -inline {[^\n]*not found[^\n]*} $messages]
+    if {[llength $missing]} {
+        error "$sdc names objects that do not exist: [join $missing {; }]"
+    }
+}
+
+proc open_checkpoint {name sdc} {
+    set_thread_count [flow_env FLOW_THREADS 4]
+    read_kit_liberty
+    read_db [flow_env FLOW_OUT]/$name.odb
+    read_constraints $sdc
+    read_kit_parasitics
+    set_flow_dont_use
+}
+
+# Cells added since the last checkpoint (swapped flops, buffers) join the
+# supply nets by the rules stored in the database.
+proc save_checkpoint {name} {
+    global_connect
+    set out [flow_env FLOW_OUT]
+    write_db $out/$name.odb
+    write_def $out/$name.def
+}
+
+proc report_file {name} {
+    set folder [flow_env FLOW_OUT]/reports
+    file mkdir $folder
+    return $folder/$name
+}

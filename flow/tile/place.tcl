@@ -1,0 +1,12 @@
+# =============================================================================
+# place.tcl : global placement around the fixed slices
+# =============================================================================
+source flow/common/setup.tcl
+source flow/tile/settings.tcl
+
+open_checkpoint 3_slices [flow_env FLOW_SDC]
+set_routing_layers -signal [join $tile_signal_layers -]
+
+global_placement -timing_driven -density $place_density
+
+save_checkpoint 4_place

@@ -1,0 +1,73 @@
+# =============================================================================
+# place.tcl : placement, scan stitching and repair of vdiv_top
+# =============================================================================
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/top/settings.tcl
+source flow/top/stitch.tcl
+
+open_checkpoint 2_floorplan [flow_env FLOW_SDC]
+read_top_parasitics
+set_routing_layers -signal [join $top_signal_layers -]
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Tiles in the row
+# =============================================================================
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vdiv_tile"} continue
+    regexp {u_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    dict set tiles $lane $inst
+}
+set tile_x [lmap lane [lsort -integer [dict keys $tiles]] {
+    expr {double([lindex [[dict get $tiles $lane] getLocation] 0]) / $unit}
+}]
+set tile_width [expr {double([[[dict get $tiles 0] getMaster] getWidth]) / $unit}]
+
+# =============================================================================
+# Global placement
+# =============================================================================
+global_placement -timing_driven -skip_io -density $top_place_density
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+lassign [top_scan_stitch $tiles $tile_x $tile_width $top_ring_chain] chain_lengths synchronizers
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# =============================================================================
+# Checkpoint and reports
+# =============================================================================
+save_checkpoint 3_place
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} > [report_file place_setup.rpt]
+report_checks -path_delay min -group_path_count 5 > [report_file place_hold.rpt]
+
+set report [open [report_file place.rpt] w]
+puts $report [format "%-24s %12.4f" setup_wns_ns [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $report [format "%-24s %12.4f" setup_tns_ns [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $report [format "%-24s %12.4f" hold_wns_ns  [expr {[sta::worst_slack_cmd min] * 1e9}]]
+dict for {chain length} $chain_lengths {
+    puts $report [format "%-24s %12d" scan_chain${chain}_top_flops $length]
+}
+puts $report [format "%-24s %12d" synchronizer_pairs [dict size $synchronizers]]
+close $report
+
+set report [open [report_file scan_pairs.rpt] w]
+dict for {first second} $synchronizers {
+    puts $report "[$first getName] -> [$second getName]"
+}
+close $report

@@ -1,0 +1,220 @@
+# =============================================================================
+# stitch.tcl : top scan chains through the tiles, one clock each
+# =============================================================================
+
+# =============================================================================
+# Clock of a flop
+# =============================================================================
+# The clock port that reaches an instance pin, through clock gates (CLK),
+# buffers and inverters (A).
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Flops within a few gates of a data pin, upstream or downstream. A
+# synchronous reset puts one or two gates between synchronizer stages.
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc fanin_flops {iterm depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    if {$depth == 0 || [[$inst getMaster] isBlock]} {
+        return {}
+    }
+    set flops {}
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+            lappend flops {*}[fanin_flops $input [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+proc fanout_flops {net depth} {
+    set flops {}
+    if {$net eq "NULL"} {
+        return $flops
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            }
+        } elseif {$depth > 0 && ![$master isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend flops {*}[fanout_flops [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+# =============================================================================
+# Stitching
+# =============================================================================
+# Chain k (k < lanes) runs from scan_in[k] through the clk flops of lane k's
+# strip of the band and then into scan_in[0] of lane k's tile, whose own
+# chains carry it on to scan_out[k]. The ring chain takes every ring_clk flop
+# from its scan_in to its scan_out. Strips are cut at the middle of the
+# channels between tiles.
+#
+# A synchronizer's first stage is followed in its chain by its own second
+# stage. No chain then ends on a first stage, and no first stage feeds any
+# flop but its second stage, even in shift.
+proc top_scan_stitch {tiles tile_x tile_width ring_chain} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set lanes [llength $tile_x]
+
+    # Domains
+    set domain [dict create]
+    foreach inst [scan_flops] {
+        set root [clock_root [$inst findITerm CLK]]
+        if {$root ni {clk ring_clk}} {
+            error "top_scan_stitch: [$inst getName] is clocked from '$root'"
+        }
+        dict set domain $inst $root
+    }
+
+    # Synchronizer pairs: a flop loaded from the other clock whose output
+    # reaches exactly one flop, of its own clock. Data held across a crossing
+    # is loaded the same way but feeds wider logic, and stays unpaired.
+    set second_of [dict create]
+    set seconds [dict create]
+    foreach inst [dict keys $domain] {
+        set own [dict get $domain $inst]
+        set foreign [lmap source [fanin_flops [$inst findITerm D] 3] {
+            expr {[dict get $domain $source] ne $own ? $source : [continue]}
+        }]
+        if {![llength $foreign]} continue
+        set followers [fanout_flops [[$inst findITerm QN] getNet] 3]
+        if {[llength $followers] != 1} continue
+        set follower [lindex $followers 0]
+        if {$follower eq $inst || [dict get $domain $follower] ne $own || [dict exists $seconds $follower]} continue
+        dict set second_of $inst $follower
+        dict set seconds $follower 1
+    }
+
+    # Strips by lane
+    set borders {}
+    for {set lane 1} {$lane < $lanes} {incr lane} {
+        set west_end [expr {[lindex $tile_x [expr {$lane - 1}]] + $tile_width}]
+        lappend borders [expr {round(($west_end + [lindex $tile_x $lane]) / 2.0 * $unit)}]
+    }
+    set members [dict create]
+    dict for {inst root} $domain {
+        if {[dict exists $seconds $inst]} continue
+        if {$root eq "ring_clk"} {
+            dict lappend members $ring_chain $inst
+            continue
+        }
+        set x [lindex [inst_centre $inst] 0]
+        set lane 0
+        foreach border $borders {
+            if {$x >= $border} {
+                incr lane
+            }
+        }
+        dict lappend members $lane $inst
+    }
+
+    # Chains
+    set band [expr {round(2.16 * $unit)}]
+    set lengths [dict create]
+    for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+        if {![dict exists $members $chain]} {
+            error "top_scan_stitch: chain $chain has no top flops"
+        }
+        set order {}
+        foreach inst [serpentine [dict get $members $chain] $band 1] {
+            lappend order $inst
+            while {[dict exists $second_of $inst]} {
+                set inst [dict get $second_of $inst]
+                lappend order $inst
+            }
+        }
+
+        set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+        set previous [$in_bterm getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $in_bterm connect $previous
+        }
+        foreach inst $order {
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # Hand over to the tile, or end at the ring chain's scan_out
+        if {$chain < $lanes} {
+            set tile_input [[dict get $tiles $chain] findITerm "scan_in\[0\]"]
+            $tile_input disconnect
+            $tile_input connect $previous
+        } else {
+            drop_tie_net $block [connect_port $block "scan_out\[$chain\]" $previous]
+        }
+        dict set lengths $chain [llength $order]
+    }
+    set stitched [tcl::mathop::+ {*}[dict values $lengths]]
+    if {$stitched != [dict size $domain]} {
+        error "top_scan_stitch: $stitched of [dict size $domain] flops stitched"
+    }
+    return [list $lengths $second_of]
+}

@@ -89,6 +89,7 @@ read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 synthesize -effort high
 
 write_netlist $out/$top.v
+write_hints $out/hints
 report_cell_usage > $out/synth_cells.rpt
 report_design_area > $out/synth_area.rpt
 report_checks -path_count 5 > $out/synth_timing.rpt

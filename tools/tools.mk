@@ -8,6 +8,9 @@
 # Every tool runs on four threads, so that repeated runs give the same result.
 THREADS       := 4
 
+comma         := ,
+space         := $(subst ,, )
+
 # -----------------------------------------------------------------------------
 # Kit
 # -----------------------------------------------------------------------------
@@ -46,9 +49,43 @@ pnr_stage = mkdir -p $(dir $(2)) && $(3) $(PNR) -log $(2) $(1) > /dev/null
 # which read DEF because OpenROAD cannot read the router's database.
 OPENROAD      := openroad -no_splash -no_init -threads $(THREADS) -exit
 
+# KLayout streams the GDS and draws the pictures.
+KLAYOUT       := klayout -zz
+
 # -----------------------------------------------------------------------------
 # Simulation and equivalence
 # -----------------------------------------------------------------------------
 SIM           := poppy sim
 SIM_VERILATE  := poppy verilate
 EQUIV         := eqcheck --config
+
+# $(call equiv_level,TOP,DIR,RTL_FILES,NETLIST,LIBS,REMOVED_PORTS,CONSTANTS,HINTS_DIR)
+# The reference is the RTL without the removed output ports, the job holds
+# the CONSTANTS inputs ("scan_en: 0"), and the hints of synthesis guide the
+# search. The check refuses a path through a symbolic link and inputs in
+# its working folder, so it runs in the real DIR with its inputs in DIR/in.
+# Registers are matched by function (mode replace), because the reference
+# keeps word-level registers that no name pairs bit by bit. Only a proof
+# exits 0.
+equiv_level = rm -rf $(2) && mkdir -p $(2)/in && \
+	gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(6),--remove-port $(port)) \
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 && \
+	cp $(4) $(2)/in/net.v && cp -r $(8) $(2)/in/hints && \
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {$(7)}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: equiv.json"; \
+	  echo "log_file: equiv.log" ) > $(2)/job.yaml && \
+	cd $$(realpath $(2)) && $(EQUIV) job.yaml > equiv.out 2>&1; \
+	status=$$?; tail -5 equiv.out; exit $$status

@@ -26,7 +26,11 @@ set data_outputs [get_ports {rs_valid rs_data*}]
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The tile's timing views are written with tile_views set. A driving cell
+# would then be counted into every arc of the model and hide hold at the top.
+if {![info exists ::tile_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

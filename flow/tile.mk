@@ -1,5 +1,5 @@
 # =============================================================================
-# tile.mk : vdiv_tile from RTL to placement
+# tile.mk : vdiv_tile from RTL to GDS and hand-off views
 # =============================================================================
 # Included by the Makefile after tools/tools.mk.
 
@@ -14,7 +14,8 @@ TILE_ENV      := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(T
                  FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_NETLIST) FLOW_SDC=$(TILE_SDC)
 
 .PHONY: tile_synth tile_floorplan tile_slices tile_place tile_stitch tile_placed \
-        tile_check tile_check_bad tile_early
+        tile_cts tile_route tile_eco tile_gds tile_views tile_picture tile_final \
+        tile_equiv tile_equiv_synth tile_check tile_check_bad tile_early
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -32,6 +33,9 @@ tile_slices:    $(TILE_OUT)/3_slices.odb
 tile_place:     $(TILE_OUT)/4_place.odb
 tile_stitch:    $(TILE_OUT)/5_stitch.odb
 tile_placed:    $(TILE_OUT)/6_placed.odb
+tile_cts:       $(TILE_OUT)/7_cts.odb
+tile_route:     $(TILE_OUT)/8_route.odb
+tile_eco:       $(TILE_OUT)/9_eco.odb
 
 $(TILE_OUT)/2_floorplan.odb: $(TILE_NETLIST) $(call hashed,flow/tile/floorplan.tcl $(TILE_SCRIPTS))
 	$(call pnr_stage,flow/tile/floorplan.tcl,$(TILE_OUT)/logs/2_floorplan.log,$(TILE_ENV))
@@ -47,6 +51,81 @@ $(TILE_OUT)/5_stitch.odb: $(TILE_OUT)/4_place.odb $(call hashed,flow/tile/stitch
 
 $(TILE_OUT)/6_placed.odb: $(TILE_OUT)/5_stitch.odb $(call hashed,flow/tile/repair.tcl)
 	$(call pnr_stage,flow/tile/repair.tcl,$(TILE_OUT)/logs/6_placed.log,$(TILE_ENV))
+
+$(TILE_OUT)/7_cts.odb: $(TILE_OUT)/6_placed.odb $(call hashed,flow/tile/cts.tcl)
+	$(call pnr_stage,flow/tile/cts.tcl,$(TILE_OUT)/logs/7_cts.log,$(TILE_ENV))
+
+$(TILE_OUT)/8_route.odb: $(TILE_OUT)/7_cts.odb $(call hashed,flow/tile/route.tcl)
+	$(call pnr_stage,flow/tile/route.tcl,$(TILE_OUT)/logs/8_route.log,$(TILE_ENV))
+
+# The ECO stage writes the final database, DEF and netlist.
+$(TILE_OUT)/9_eco.odb: $(TILE_OUT)/8_route.odb $(call hashed,flow/tile/eco.tcl)
+	$(call pnr_stage,flow/tile/eco.tcl,$(TILE_OUT)/logs/9_eco.log,$(TILE_ENV))
+
+# -----------------------------------------------------------------------------
+# GDS and picture
+# -----------------------------------------------------------------------------
+TILE_FINAL    := $(TILE_OUT)/final
+VT_TAGS       := $(patsubst %VT,%,$(VT_LIST))
+KIT_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach tag,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS       := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LAYERS    := $(PLATFORM)/KLayout/asap7.lyp
+
+tile_gds:     $(TILE_FINAL)/vdiv_tile.gds
+tile_picture: $(TILE_FINAL)/vdiv_tile.png
+
+$(TILE_FINAL)/vdiv_tile.gds: $(TILE_OUT)/9_eco.odb $(call hashed,flow/common/gds.py)
+	$(KLAYOUT) -r flow/common/gds.py -rd def_file=$(TILE_FINAL)/vdiv_tile.def \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd top=vdiv_tile -rd out=$@ > $(TILE_OUT)/logs/10_gds.log 2>&1
+
+$(TILE_FINAL)/vdiv_tile.png: $(TILE_FINAL)/vdiv_tile.gds $(call hashed,flow/common/picture.py)
+	$(KLAYOUT) -r flow/common/picture.py -rd gds=$< -rd layers=$(KIT_LAYERS) \
+	  -rd size=800 -rd out=$@ > $(TILE_OUT)/logs/10_picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each corner's timing view and SPEF come from a session of its own.
+TILE_VIEWS    := $(TILE_OUT)/views
+TILE_VIEW_ENV := $(TILE_ENV) FLOW_VIEWS=$(TILE_VIEWS)
+
+tile_views: $(TILE_VIEWS)/vdiv_tile.lef $(TILE_VIEWS)/vdiv_tile_SS.lib $(TILE_VIEWS)/vdiv_tile_FF.lib \
+            $(TILE_VIEWS)/vdiv_tile_func.sdc $(TILE_VIEWS)/vdiv_tile_shift.sdc
+
+$(TILE_VIEWS)/vdiv_tile.lef: $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/abstract.tcl)
+	$(call pnr_stage,flow/tile/abstract.tcl,$(TILE_OUT)/logs/10_abstract.log,$(TILE_VIEW_ENV))
+
+$(TILE_VIEWS)/vdiv_tile_%.lib: $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/views.tcl $(TILE_SDC))
+	$(call pnr_stage,flow/tile/views.tcl,$(TILE_OUT)/logs/10_views_$*.log,$(TILE_VIEW_ENV) FLOW_CORNER=$*)
+
+$(TILE_VIEWS)/vdiv_tile_%.sdc: $(call hashed,constraints/vdiv_tile_%.sdc)
+	mkdir -p $(TILE_VIEWS)
+	cp constraints/vdiv_tile_$*.sdc $@
+
+tile_final: tile_gds tile_picture tile_views
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The placed netlist, scan chains and repair included, is proved against
+# the RTL with scan_en held low and the scan outputs taken off both sides.
+TILE_EQUIV     := $(TILE_OUT)/equiv
+TILE_TREE      := rtl/vdiv_pkg.sv rtl/vdiv_tile.sv rtl/vdiv_engine.sv rtl/vdiv_digit_select.sv \
+                  rtl/vdiv_segment_adder.sv rtl/vdiv_clock_gate.sv
+TILE_SS_LIBS   := $(foreach vt,$(VT_LIST),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+tile_equiv: $(TILE_OUT)/6_placed.odb
+	$(call pnr_stage,flow/tile/equiv_netlist.tcl,$(TILE_OUT)/logs/equiv_netlist.log,\
+	  $(TILE_ENV) FLOW_STAGE=6_placed FLOW_EQUIV_NETLIST=$(TILE_OUT)/6_placed_equiv.v)
+	$(call equiv_level,vdiv_tile,$(TILE_EQUIV)/placed,$(TILE_TREE),$(TILE_OUT)/6_placed_equiv.v,\
+	  $(TILE_SS_LIBS),scan_out,scan_en: 0,$(TILE_OUT)/synth/hints)
+
+tile_equiv_synth: $(TILE_NETLIST)
+	$(call equiv_level,vdiv_tile,$(TILE_EQUIV)/synth,$(TILE_TREE),$(TILE_NETLIST),\
+	  $(TILE_SS_LIBS),,,$(TILE_OUT)/synth/hints)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -33,21 +33,43 @@ proc read_kit_lef {} {
     }
 }
 
-# The RVT sequential library is always read for the clock gate that the RTL
-# instantiates.
-proc read_kit_liberty {{corner SS}} {
+# Releases are named, because the kit holds two FF views of the RVT simple
+# cells. The RVT sequential library is always read for the clock gate that
+# the RTL instantiates. Macro views come from FLOW_MACRO_LIBS_<corner>, and at SS
+# from FLOW_MACRO_LIBS where that is not set.
+proc kit_liberty_files {corner} {
     set lib_dir [flow_env FLOW_PLATFORM]/lib/NLDM
+    set files {}
     foreach vt [flow_env FLOW_VT] {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
         }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     if {"RVT" ni [flow_env FLOW_VT]} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     }
-    foreach lib [flow_env FLOW_MACRO_LIBS " "] {
+    set macros [flow_env FLOW_MACRO_LIBS_$corner " "]
+    if {$corner eq "SS" && [llength $macros] == 0} {
+        set macros [flow_env FLOW_MACRO_LIBS " "]
+    }
+    return [concat $files $macros]
+}
+
+proc read_kit_liberty {{corner SS}} {
+    foreach lib [kit_liberty_files $corner] {
         read_liberty $lib
+    }
+}
+
+# Several corners in one session, for repair. Views and reports that feed
+# another level are written with one corner loaded.
+proc read_kit_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [kit_liberty_files $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -81,9 +103,13 @@ proc read_constraints {sdc} {
     }
 }
 
-proc open_checkpoint {name sdc} {
+proc open_checkpoint {name sdc {corners SS}} {
     set_thread_count [flow_env FLOW_THREADS 4]
-    read_kit_liberty
+    if {[llength $corners] > 1} {
+        read_kit_corners $corners
+    } else {
+        read_kit_liberty $corners
+    }
     read_db [flow_env FLOW_OUT]/$name.odb
     read_constraints $sdc
     read_kit_parasitics

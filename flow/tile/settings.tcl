@@ -18,6 +18,7 @@ set tile_pin_layer      M5
 set tile_pin_edge       south
 set tile_pin_size       {0.024 0.192}
 set tile_signal_layers  {M2 M5}
+set tile_clock_layers   {M4 M5}
 set tile_grid_pin_layer M6
 
 # -----------------------------------------------------------------------------
@@ -56,3 +57,21 @@ set scan_out_prefix     scan_out
 # Placement
 # -----------------------------------------------------------------------------
 set place_density       0.68
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# The skew bound stays under the 30 ps that the port registers may lie from
+# the mean arrival. Hold keeps 6 ps beyond the 8 ps uncertainty, because hold
+# inside a block reads 4 to 6 ps worse in flat timing of the top.
+set repair_corners      {SS FF}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew      25
+set hold_margin         6
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment    0.25
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

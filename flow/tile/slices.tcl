@@ -2,6 +2,7 @@
 # slices.tcl : engine registers placed as bit-ordered columns
 # =============================================================================
 source flow/common/setup.tcl
+source flow/common/grid.tcl
 source flow/tile/settings.tcl
 
 open_checkpoint 2_floorplan [flow_env FLOW_SDC]
@@ -100,6 +101,29 @@ proc free_site {taken x width site_width} {
     return $x
 }
 
+# M5 strap pairs with their via stacks, as {xlo xhi} in database units
+set strap_keep_off [expr {round(0.1 * $unit)}]
+set strap_spans {}
+foreach column [strap_columns M5] {
+    lassign $column low high
+    lappend strap_spans [list [expr {round($low * $unit) - $strap_keep_off}] [expr {round($high * $unit) + $strap_keep_off}]]
+}
+
+# A column that would lie under an M5 strap pair moves to the nearer side of
+# it. The pair's via stacks down to the M2 rails leave too little M3 and M4
+# for the pins of a whole column of flops, and the router left 47 shorts on
+# M4 where pr_sum_q stood under one.
+proc clear_of_straps {x width spans site_width} {
+    foreach span $spans {
+        lassign $span low high
+        if {$x >= $high || $x + $width <= $low} continue
+        set west [expr {($low - $width) / $site_width * $site_width}]
+        set east [expr {($high + $site_width - 1) / $site_width * $site_width}]
+        return [expr {$x - $west <= $east - $x ? $west : $east}]
+    }
+    return $x
+}
+
 # =============================================================================
 # Placement
 # =============================================================================
@@ -114,6 +138,11 @@ foreach engine $engines {
     dict for {register share} $slice_columns {
         set x_target [expr {$area_lx + round($share * $engine_width)}]
         set x_target [expr {$core_lx + ($x_target - $core_lx) / $site_width * $site_width}]
+        set column_width 0
+        dict for {bit inst} [dict get $slices $engine $register] {
+            set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+        }
+        set x_target [clear_of_straps $x_target $column_width $strap_spans $site_width]
         dict for {bit inst} [dict get $slices $engine $register] {
             set y [expr {$bottom + $bit * $row_height}]
             if {![dict exists $row_at $y]} {

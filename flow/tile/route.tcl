@@ -1,0 +1,71 @@
+# =============================================================================
+# route.tcl : tile global route, repair, detailed route and fill
+# =============================================================================
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/tile/settings.tcl
+
+set sdc [flow_env FLOW_SDC]
+set ::clock_tree_built 1
+open_checkpoint 7_cts $sdc $repair_corners
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $tile_signal_layers -] -clock [join $tile_clock_layers -]
+set_wire_rc -clock -layer M5
+
+# =============================================================================
+# Global route
+# =============================================================================
+set_global_routing_layer_adjustment [join $tile_signal_layers -] $route_adjustment
+global_route -congestion_report_file [report_file congestion.rpt]
+
+# =============================================================================
+# Repair on global routes
+# =============================================================================
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# The kit's technology LEF has no antenna rules, so this count stays zero
+# and no diode is ever placed. A non-zero count stops the stage.
+set antennas [check_antennas -report_file [report_file antenna.rpt]]
+if {$antennas > 0} {
+    error "route: $antennas antenna violations on global routes"
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+detailed_route \
+    -output_drc [report_file route_drc.rpt] \
+    -bottom_routing_layer [lindex $tile_signal_layers 0] \
+    -top_routing_layer [lindex $tile_signal_layers 1]
+
+# =============================================================================
+# Fill and checkpoint
+# =============================================================================
+filler_placement $filler_cells
+global_connect
+check_placement
+check_stage
+check_routing [report_file route_check.rpt]
+save_checkpoint 8_route
+
+# =============================================================================
+# Routed timing
+# =============================================================================
+# Extraction drops the router's patches from the session, so it comes after
+# the checkpoint. The ECO stage reads this SPEF.
+extract_parasitics -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules
+write_spef [flow_env FLOW_OUT]/8_route.spef
+read_spef [flow_env FLOW_OUT]/8_route.spef
+write_slack_summary [report_file route_wns.rpt]
+report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded > [report_file route_setup.rpt]
+report_checks -path_delay min -corner FF -group_path_count 10 -format full_clock_expanded > [report_file route_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file route_electrical.rpt]

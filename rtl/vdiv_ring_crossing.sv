@@ -1,0 +1,145 @@
+// =============================================================================
+// vdiv_ring_crossing.sv : core side of the ring crossing and registers
+// =============================================================================
+module vdiv_ring_crossing
+  import vdiv_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Request from the ring side, fields stable while request is high
+  input  logic                   request,
+  input  logic [1:0]             request_op,
+  input  logic [2:0]             request_address,
+  input  logic [31:0]            request_data,
+  input  logic                   request_sequence,
+
+  // Response, fields stable while acknowledge is high
+  output logic                   acknowledge,
+  output logic [31:0]            response_data,
+  output logic                   response_error,
+  output logic                   response_sequence,
+
+  output logic                   copy_wanted,
+  output logic [NUM_ENGINES-1:0] engine_mask,
+
+  // Register events
+  input  logic                   illegal_event,
+  input  logic                   duplicate_event,
+  input  logic                   overflow_event,
+  input  logic                   result_sent,
+  input  logic                   any_busy
+);
+
+  localparam logic [1:0] REQUEST_READ       = 2'd0;
+  localparam logic [1:0] REQUEST_W1C        = 2'd1;
+  localparam logic [1:0] REQUEST_COPY       = 2'd2;
+  localparam logic [1:0] REQUEST_RESET_COPY = 2'd3;
+
+  localparam logic [2:0] ADDRESS_STATUS = 3'd2;
+  localparam logic [2:0] ADDRESS_OPS    = 3'd3;
+  localparam logic [2:0] ADDRESS_BUSY   = 3'd4;
+
+  logic        request_seen;
+  logic        take;
+  logic        copy_request;
+  logic        clear_status;
+  logic [2:0]  status;
+  logic [2:0]  status_set;
+  logic [2:0]  status_clear;
+  logic [31:0] ops_done;
+  logic [31:0] busy_cycles;
+  logic [31:0] read_value;
+
+  // ---------------------------------------------------------------------------
+  // Handshake
+  // ---------------------------------------------------------------------------
+  vdiv_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  assign take         = request_seen & ~acknowledge;
+  assign copy_request = (request_op == REQUEST_COPY) | (request_op == REQUEST_RESET_COPY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      acknowledge <= 1'b0;
+    else if (take)
+      acknowledge <= 1'b1;
+    else if (!request_seen)
+      acknowledge <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response
+  // ---------------------------------------------------------------------------
+  // A request still up after a core reset is answered with an error, since
+  // copy_wanted is set again by that reset. The response keeps no reset, so a
+  // reset cannot change it while the ring side samples it.
+  always_comb begin
+    case (request_address)
+      ADDRESS_STATUS: read_value = {29'd0, status};
+      ADDRESS_OPS:    read_value = ops_done;
+      ADDRESS_BUSY:   read_value = busy_cycles;
+      default:        read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      response_sequence <= request_sequence;
+      response_error    <= copy_wanted & ~copy_request;
+      response_data     <= (request_op == REQUEST_READ) ? read_value : 32'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Engine mask copy
+  // ---------------------------------------------------------------------------
+  // Only a copy that the ring side started after seeing copy_wanted clears
+  // it. A copy already under way when the core reset came is applied, but
+  // copy_wanted stays set until the ring side has seen it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_wanted <= 1'b1;
+      engine_mask <= '1;
+    end else if (take && copy_request) begin
+      engine_mask <= request_data[NUM_ENGINES-1:0];
+      if (request_op == REQUEST_RESET_COPY)
+        copy_wanted <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // STATUS
+  // ---------------------------------------------------------------------------
+  // A setting event in the same cycle as the clear wins
+  assign clear_status = take & (request_op == REQUEST_W1C) & ~copy_wanted
+                      & (request_address == ADDRESS_STATUS);
+  assign status_clear = clear_status ? request_data[2:0] : 3'b000;
+  assign status_set   = {overflow_event, duplicate_event, illegal_event};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status <= '0;
+    else
+      status <= (status & ~status_clear) | status_set;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ops_done    <= '0;
+      busy_cycles <= '0;
+    end else begin
+      ops_done    <= ops_done + 32'(result_sent);
+      busy_cycles <= busy_cycles + 32'(any_busy);
+    end
+  end
+
+endmodule

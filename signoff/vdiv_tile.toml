@@ -1,0 +1,44 @@
+# vdiv_tile: implementation settings beside the locked limits
+include = "signoff/vdiv_tile.limits.toml"
+design  = "designs/vdiv_tile.json"
+
+[files]
+synth = "build/vdiv_tile/synth/vdiv_tile.v"
+def   = "build/vdiv_tile/final/vdiv_tile.def"
+gds   = "build/vdiv_tile/final/vdiv_tile.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vdiv_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vdiv_tile_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets: feeder registers of the top in, collection registers out
+[[timing.port]]
+name      = ["fd_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["rs_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

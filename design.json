@@ -54,7 +54,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=directed",
    "+test=random",
@@ -63,13 +63,16 @@
    "+test=ring_reset",
    "+test=ring_regs",
    "+test=latency",
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=credit_tag"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/vdiv_model.c",
  "macros": [
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "vdiv_tile"
  ],
  "platform": "asap7",
  "flow": {

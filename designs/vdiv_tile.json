@@ -35,6 +35,7 @@
    "rtl/vdiv_ring_crossing.sv",
    "rtl/vdiv_ring_node.sv",
    "rtl/vdiv_top.sv",
+   "rtl/macros/fakeram7_64x256.sv",
    "tb/vdiv_ref_pkg.sv",
    "tb/vdiv_tb.sv"
   ],
@@ -42,7 +43,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 10,
   "instance": "dut.u_lane[0].u_tile",
   "plusargs": [
    "+test=directed",
@@ -52,8 +53,10 @@
    "+test=ring_reset",
    "+test=ring_regs",
    "+test=latency",
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=credit_tag"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/vdiv_model.c",

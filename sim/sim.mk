@@ -1,0 +1,116 @@
+# =============================================================================
+# sim.mk : scan shift and reset simulations of both levels
+# =============================================================================
+# Included by the Makefile after tools/tools.mk. The netlists are those that
+# the ECO stage of each level writes. The _bad targets pass only when their
+# check fails on a copy broken on purpose.
+
+SIM_OUT          := build/sim
+SIM_TILE_NETLIST := build/vdiv_tile/final/vdiv_tile.v
+SIM_TOP_NETLIST  := build/vdiv_top/final/vdiv_top.v
+SIM_SRAM_MODEL   := rtl/macros/fakeram7_64x256.sv
+SIM_RTL          := rtl/vdiv_pkg.sv $(filter-out rtl/vdiv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_LIBERTY      := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                      $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_2*.lib*)))
+SIM_OPTIONS      := --seed 1 --threads $(THREADS)
+
+.PHONY: scan_shift_tile scan_shift_top scan_shift_tile_bad scan_shift_top_bad \
+        reset_x_tile reset_x_top reset_x_tile_bad reset_x_top_bad
+
+# $(call sim_expect,LOG,PASS_LINE) after a run whose status is in $$status
+# Passes when the run exits 0 and prints its final PASS line.
+sim_expect = grep -E '^(PASS|FAIL|INFO)' $(1); \
+	test $$status -eq 0 && grep -q '^PASS $(2)' $(1)
+
+# $(call sim_expect_fail,LOG,FAIL_LINE) after a run whose status is in $$status
+# Passes when the run exits non-zero with a named check failing, so that a
+# compile error never counts as a caught fault.
+sim_expect_fail = grep -E '^(PASS|FAIL|INFO)' $(1); \
+	test $$status -ne 0 && grep -q '^FAIL $(2)' $(1)
+
+# -----------------------------------------------------------------------------
+# Kit cell models
+# -----------------------------------------------------------------------------
+$(SIM_OUT)/tile/cells.sv: $(SIM_TILE_NETLIST) sim/cell_models.tcl
+	tclsh sim/cell_models.tcl $@ $(SIM_TILE_NETLIST) -- $(SIM_LIBERTY)
+
+$(SIM_OUT)/top/cells.sv: $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) sim/cell_models.tcl
+	tclsh sim/cell_models.tcl $@ $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) -- $(SIM_LIBERTY)
+
+$(SIM_OUT)/rtl/cells.sv: rtl/vdiv_clock_gate.sv sim/cell_models.tcl
+	tclsh sim/cell_models.tcl $@ rtl/vdiv_clock_gate.sv -- $(SIM_LIBERTY)
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# The cell models carry no delays, and both clocks shift at 10 ns.
+SIM_SCAN_TILE := --top scan_shift_tb $(SIM_OUT)/tile/cells.sv
+SIM_SCAN_TOP  := --top scan_shift_tb -DSCAN_TOP $(SIM_OUT)/top/cells.sv $(SIM_SRAM_MODEL)
+
+scan_shift_tile: $(SIM_OUT)/tile/cells.sv
+	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) $(SIM_TILE_NETLIST) sim/scan_shift_tb.sv \
+	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/tile/scan_shift.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/tile/scan_shift.log,scan shift)
+
+scan_shift_top: $(SIM_OUT)/top/cells.sv
+	tclsh sim/scan_expect.tcl top build > $(SIM_OUT)/top/expect.f
+	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) sim/scan_shift_tb.sv \
+	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top/scan_shift.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/top/scan_shift.log,scan shift)
+
+scan_shift_tile_bad: $(SIM_OUT)/tile/cells.sv
+	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	tclsh sim/cut_scan_link.tcl $(SIM_TILE_NETLIST) $(SIM_OUT)/tile_bad/vdiv_tile.v
+	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) $(SIM_OUT)/tile_bad/vdiv_tile.v sim/scan_shift_tb.sv \
+	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/tile_bad/scan_shift.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/tile_bad/scan_shift.log,chain)
+
+scan_shift_top_bad: $(SIM_OUT)/top/cells.sv
+	tclsh sim/scan_expect.tcl top build > $(SIM_OUT)/top/expect.f
+	tclsh sim/cut_scan_link.tcl $(SIM_TOP_NETLIST) $(SIM_OUT)/top_bad/vdiv_top.v
+	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_OUT)/top_bad/vdiv_top.v sim/scan_shift_tb.sv \
+	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top_bad/scan_shift.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/top_bad/scan_shift.log,chain)
+
+# -----------------------------------------------------------------------------
+# Reset from unknown state
+# -----------------------------------------------------------------------------
+# The simulator runs in four states, so every register and SRAM word starts
+# unknown.
+SIM_RESET_TILE := --top reset_x_tb $(SIM_OUT)/rtl/cells.sv
+SIM_RESET_TOP  := --top reset_x_tb -DRESET_TOP $(SIM_OUT)/rtl/cells.sv $(SIM_SRAM_MODEL)
+
+# The broken copies lose the reset of a counter that feeds its own next
+# value, so the unknown lasts: the engine's remaining-cycle count behind
+# rs_valid, and the operand queue's fill level behind op_ready.
+SIM_BAD_TILE_FILE := rtl/vdiv_engine.sv
+SIM_BAD_TILE_REG  := remaining_q
+SIM_BAD_TOP_FILE  := rtl/vdiv_operand_queue.sv
+SIM_BAD_TOP_REG   := stored
+
+reset_x_tile: $(SIM_OUT)/rtl/cells.sv
+	mkdir -p $(SIM_OUT)/reset_tile
+	$(SIM) $(SIM_OPTIONS) $(SIM_RESET_TILE) $(SIM_RTL) sim/reset_x_tb.sv \
+	  > $(SIM_OUT)/reset_tile/reset_x.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/reset_tile/reset_x.log,reset)
+
+reset_x_top: $(SIM_OUT)/rtl/cells.sv
+	mkdir -p $(SIM_OUT)/reset_top
+	$(SIM) $(SIM_OPTIONS) $(SIM_RESET_TOP) $(SIM_RTL) sim/reset_x_tb.sv \
+	  > $(SIM_OUT)/reset_top/reset_x.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/reset_top/reset_x.log,reset)
+
+reset_x_tile_bad: $(SIM_OUT)/rtl/cells.sv
+	tclsh sim/drop_reset.tcl $(SIM_BAD_TILE_FILE) $(SIM_OUT)/reset_tile_bad/$(notdir $(SIM_BAD_TILE_FILE)) $(SIM_BAD_TILE_REG)
+	$(SIM) $(SIM_OPTIONS) $(SIM_RESET_TILE) \
+	  $(patsubst $(SIM_BAD_TILE_FILE),$(SIM_OUT)/reset_tile_bad/$(notdir $(SIM_BAD_TILE_FILE)),$(SIM_RTL)) \
+	  sim/reset_x_tb.sv > $(SIM_OUT)/reset_tile_bad/reset_x.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/reset_tile_bad/reset_x.log,unknown rs_valid)
+
+reset_x_top_bad: $(SIM_OUT)/rtl/cells.sv
+	tclsh sim/drop_reset.tcl $(SIM_BAD_TOP_FILE) $(SIM_OUT)/reset_top_bad/$(notdir $(SIM_BAD_TOP_FILE)) $(SIM_BAD_TOP_REG)
+	$(SIM) $(SIM_OPTIONS) $(SIM_RESET_TOP) \
+	  $(patsubst $(SIM_BAD_TOP_FILE),$(SIM_OUT)/reset_top_bad/$(notdir $(SIM_BAD_TOP_FILE)),$(SIM_RTL)) \
+	  sim/reset_x_tb.sv > $(SIM_OUT)/reset_top_bad/reset_x.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/reset_top_bad/reset_x.log,unknown op_ready)

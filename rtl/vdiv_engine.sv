@@ -675,22 +675,31 @@ module vdiv_engine
   // Right shift of each element by its own amount
   function automatic logic [63:0] segment_shift_right(input logic [63:0] value, input logic [47:0] distance, input logic [1:0] element_width);
     logic [63:0] moved;
-    int bits;
     int step;
-    bits  = 8 << element_width;
     moved = value;
     for (int level = 0; level < 6; level++) begin
       step = 1 << level;
       for (int b = 0; b < 64; b++) begin
         if (distance[6*(b/8)+level]) begin
-          if ((b % bits) + step < bits && b + step < 64)
-            moved[b] = moved[b+step];
+          if (fits_above(b, step, element_width))
+            moved[b] = moved[(b+step) & 63];
           else
             moved[b] = 1'b0;
         end
       end
     end
     return moved;
+  endfunction
+
+  // Bit b moved by step stays inside its element. The element width is the
+  // only value not known at elaboration, so each case folds to a constant.
+  function automatic logic fits_above(input int b, input int step, input logic [1:0] element_width);
+    case (element_width)
+      W_INT8:  return (b % 8) + step < 8;
+      W_INT16: return (b % 16) + step < 16;
+      W_INT32: return (b % 32) + step < 32;
+      default: return b + step < 64;
+    endcase
   endfunction
 
 endmodule

@@ -100,15 +100,27 @@ proc connect_port {block port net} {
     return $old
 }
 
-# A port net left with only a tie cell is removed with the cell.
+# A port net left with only its driver is removed with that driver, and so
+# back through port buffers to the tie cell that fed them.
 proc drop_tie_net {block net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} return
-    set driver [[lindex $iterms 0] getInst]
-    if {![regexp {^TIE} [[$driver getMaster] getName]]} return
+    set output [lindex $iterms 0]
+    if {![$output isOutputSignal]} return
+    set driver [$output getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_tie_net $block $input
+    }
 }
 
 # Flops are cut into as many strips by x as there are chains, with equal

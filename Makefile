@@ -33,6 +33,8 @@ $(HASH_DIR)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
+.PRECIOUS: $(HASH_DIR)/%.md5
+
 include tools/tools.mk
 include model/model.mk
 include sim/sim.mk

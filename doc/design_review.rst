@@ -12,14 +12,21 @@ Lijiang-VDIV design review
 The architecture of the unit was reviewed before design work started, against
 the requirements alone, by reviewers who had no part in writing it. Each fault
 below was shown by a concrete failing case, and the specification
-(``doc/spec.rst`` and ``doc/interface.rst``) carries the fix. The last column
-says whether the covering test or run exists yet. Bench runs are named by
-their plusarg, and records by their file in ``runs/``.
+(``doc/spec.rst`` and ``doc/interface.rst``) carries the fix. Bench runs are
+named by their plusarg, and records by their file in ``runs/``. The last
+column gives the state of the cover, in one of the words below:
 
-======  ========  ====================================  ====================================  ==============================  ========
+* passed: the covering runs exist and pass,
+* recorded: the covering run is made and recorded, and its figures are in the
+  specification,
+* estimate: the covering run is made, but its figures rest on the SRAM's
+  typical-only view and the top has not been through a whole sign-off,
+* planned: the covering run has not been made.
+
+======  ========  ====================================  ====================================  ==============================  ==========
 ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
-======  ========  ====================================  ====================================  ==============================  ========
-DR-1    high      Radix-4 digits of -2 to +2 reach at   The load cycle forms the leading      ``test=directed`` (all-ones     planned
+======  ========  ====================================  ====================================  ==============================  ==========
+DR-1    high      Radix-4 digits of -2 to +2 reach at   The load cycle forms the leading      ``test=directed`` (all-ones     passed
                   most 2(4^h-1)/3 in h iterations. An   quotient bit by an exact compare and  and top-range dividends over 1
                   int8 DIVU of 255 by 1 needs 255 and   subtract of each dividend element     at all widths, top radicands),
                   gets at most 170, so DIVU and REMU    against its normalized divisor, and   ``make model-check`` (int8
@@ -27,45 +34,45 @@ DR-1    high      Radix-4 digits of -2 to +2 reach at   The load cycle forms the
                   dividends, and int8 SQRTU fails for   radicand's top bits. The dividend
                   radicands 121 to 255.                 enters from a shift register two
                                                         bits a cycle. Iteration counts stay.
-DR-2    high      In an int64 stream on three engines   Tag, opcode and width travel in the   ``test=workload``,              planned
-                  an engine takes its next lane before  reservation shift register at the     ``test=random`` (each tag
-                  its last result reaches the           exit cycle of their result.           returned once with the result
-                  collection register. A tag record                                           of its beat)
+DR-2    high      In an int64 stream on three engines   The tag travels in the reservation    ``test=workload``,              passed
+                  an engine takes its next lane before  shift register at the exit cycle of   ``test=random`` (each tag
+                  its last result reaches the           its result. Opcode and width are not  returned once with the result
+                  collection register. A tag record     needed at the exit.                   of its beat)
                   per engine gives the earlier result
                   the later tag, so one tag is lost
                   and another returned twice.
-DR-3    high      With ``op_valid`` always high, three  Staging buffer of three entries,      ``test=workload``               planned
+DR-3    high      With ``op_valid`` always high, three  Staging buffer of three entries,      ``test=workload``               passed
                   engines freeing in successive cycles  ``op_ready`` low while it holds a     (``op_valid`` held high),
                   cause three back-to-back head reads   beat, and the 64-entry limit counts   ``test=backpressure`` (queue
                   of the single-port SRAM. Incoming     the pin-register beat and the         full at 64)
                   beats find no write cycle, a          one-cycle lag of ``op_ready``.
                   two-entry staging buffer overflows
                   and a beat is lost.
-DR-4    medium    The last queued result is being read  Bypass only when the queue is empty   ``test=backpressure`` (credits  planned
+DR-4    medium    The last queued result is being read  Bypass only when the queue is empty   ``test=backpressure`` (credits  passed
                   when the count already reads zero. A  and no SRAM read is in flight, in     released one at a time while
                   result collected in that cycle        both queues.                          results arrive)
                   bypasses into the output register,
                   and one of the two is lost or they
                   swap. The operand queue has the same
                   exposure.
-DR-5    medium    Two ring requests to the node in      A request that meets an access in     ``test=ring_regs``              planned
+DR-5    medium    Two ring requests to the node in      A request that meets an access in     ``test=ring_regs``              passed
                   consecutive slots. The second finds   progress is answered in its own slot  (back-to-back accesses),
                   the crossing busy, is dropped, and    with error 1 (busy), and the master   ``test=ring_reset`` (access in
                   the master waits for ever.            sends it again.                       the first ring cycle after
                                                                                               reset)
-DR-6    medium    ``rst_n`` is sampled low at edge t,   ``op_ready`` and ``res_valid`` take   ``test=core_reset`` (beat and   planned
+DR-6    medium    ``rst_n`` is sampled low at edge t,   ``op_ready`` and ``res_valid`` take   ``test=core_reset`` (beat and   passed
                   but the logic behind the pin          their reset straight from the         credit offered in each cycle
                   register resets only from t+1.        ``rst_n`` pin. A beat transferred at  around entry and exit)
                   ``op_ready`` is still high in that    the first reset edge is dropped with
                   cycle, so a beat is accepted and      the others, as specified.
                   lost, and ``res_valid`` can still
                   send.
-DR-7    medium    CTRL written with 0, or with only     engine_mask is ``NUM_ENGINES`` bits   ``test=ring_regs`` (0 and an    planned
+DR-7    medium    CTRL written with 0, or with only     engine_mask is ``NUM_ENGINES`` bits   ``test=ring_regs`` (0 and an    passed
                   engines that do not exist. Nothing    wide, and a write leaving no engine   out-of-range mask, then
                   is dispatched, 64 beats are accepted  enabled is refused with error 2.      traffic)
                   and none returns, and STATUS shows    Disabling a busy engine only stops
                   nothing.                              new dispatch.
-DR-8    medium    With the engines stacked in one       ``NUM_ENGINES`` is set at the first   ``runs/synthesis_first.rst``    planned
+DR-8    medium    With the engines stacked in one       ``NUM_ENGINES`` is set at the first   ``runs/synthesis_first.rst``    recorded
                   column north of the 24 um strip, 88   synthesis and the outline derived     (cells per engine count),
                   to 96 rows a register take 24 to      after it. The engines stand two side  ``runs/floorplan_tile.rst``
                   26 um, so three engines fill 98 um    by side.                              (measured utilization)
@@ -74,25 +81,25 @@ DR-8    medium    With the engines stacked in one       ``NUM_ENGINES`` is set a
                   The estimate of 16,500 cells for
                   three engines makes four the likely
                   choice.
-DR-9    low       The registers of the plan come to     The planned size is corrected in the  ``runs/synthesis_first.rst``    planned
+DR-9    low       The registers of the plan come to     The planned size is corrected in the  ``runs/synthesis_first.rst``    recorded
                   about 9,100 flip-flops, which puts    specification after the first         (top cell count)
                   the top near 19,000 cells instead of  synthesis. Nothing is padded or cut.
                   13,000.
-DR-10   medium    A ring-side detector of core reset    The clk side holds "copy wanted"      ``test=core_reset``,            planned
+DR-10   medium    A ring-side detector of core reset    The clk side holds "copy wanted"      ``test=core_reset``,            passed
                   misses a reset shorter than about     from its reset until a CTRL copy      ``test=ring_reset`` (one-cycle
                   nine clk cycles. No CTRL copy is      arrives. Each ``vdiv_sync`` is reset  resets in mid-traffic, then
                   sent and ``op_ready`` never rises. A  by the reset of its domain.           traffic and ring accesses)
                   synchronizer without reset keeps a
                   stale acknowledge across a one-cycle
                   ring reset.
-DR-11   low       Illegal opcodes have no latency, so   They take the int8 DIVU latency       ``test=random`` (illegal        planned
+DR-11   low       Illegal opcodes have no latency, so   They take the int8 DIVU latency       ``test=random`` (illegal        passed
                   the reservation register and the      (N = 8).                              opcodes mixed in),
                   in-flight count cannot place them.                                          ``test=directed``
-DR-12   low       A registered engine-free flag makes   The dispatcher counts each engine's   ``test=workload``               planned
+DR-12   low       A registered engine-free flag makes   The dispatcher counts each engine's   ``test=workload``               passed
                   each engine take its next lane one    remaining cycles and dispatches in    (``int64_cycles_per_beat``
                   cycle late, so int64 runs at          the cycle after its last busy cycle.  against 36 / ``NUM_ENGINES``)
                   37 / 3 = 12.33 cycles a beat.
-DR-13   low       An SRAM input launched by an SDFHx1   The SRAM clocks are tapped about      ``runs/cts_top.rst`` (hold at   planned
+DR-13   low       An SRAM input launched by an SDFHx1   The SRAM clocks are tapped about      ``runs/cts_top.rst`` (hold at   estimate
                   at FF arrives about 25 ps inside the  30 ps early. Write data has over      FF on all SRAM inputs, hold
                   macro's 50 ps hold plus 8 ps          500 ps of setup slack.                buffer count)
                   uncertainty, on about 1,600 inputs.
@@ -100,7 +107,24 @@ DR-14   low       The macro model charges about 1.3 pJ  The SRAM clocks are gate
                   a clock edge, 2.4 mW at 900 MHz                                             power per macro against 2 mW)
                   before any data toggles, above the
                   2 mW taken for IR drop.
-======  ========  ====================================  ====================================  ==============================  ========
+======  ========  ====================================  ====================================  ==============================  ==========
+
+The state of each cover rests on the runs below:
+
+* The nine testbench runs (``test=directed``, ``random``, ``backpressure``,
+  ``core_reset``, ``ring_reset``, ``ring_regs``, ``latency``, ``workload`` and
+  ``credit_tag``) all pass on the RTL, through the sign-off bench check at
+  both levels. The workload run measured 12.000 cycles a beat with three
+  engines, which is 36 / ``NUM_ENGINES`` (DR-12).
+* The model's self-check passes, with 27,394,528 checks and no failure, and
+  its run with a planted fault fails as it must.
+* ``runs/synthesis_first.rst`` gives the cell counts for two, three and four
+  engines and the top's count, and ``runs/floorplan_tile.rst`` the measured
+  utilization of 57.98% with three engines (DR-8, DR-9).
+* ``runs/cts_top.rst`` shows 31 of the 1,584 SRAM inputs buffered for hold at
+  the clock tree and none at routing (DR-13).
+* The top power run (DR-14) has not been made, so ``runs/power_top.rst`` does
+  not exist yet.
 
 2 Figures confirmed
 ===================
@@ -118,7 +142,8 @@ Tile row with channels                      413 of the planned 420 um
 ==========================================  ==========================================
 
 Because the tile row takes nearly the whole die width, the die width follows
-the final tile outline.
+the final tile outline. The floorplan of ``runs/place_top.rst`` is 430.704 um
+wide, because the tiles of that run are 50.085 um wide.
 
 A later change to the architecture is reviewed the same way, and its faults
 are added to the table in section 1.

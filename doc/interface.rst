@@ -17,8 +17,8 @@ clk-domain outputs are driven by flip-flops next to their pins. An edge in this
 document is a rising edge of the clock of the port in question, and a signal
 is "sampled high at edge t" when it is high just before t.
 
-Sizes that depend on the engine count use ``vdiv_pkg::NUM_ENGINES`` (3 until
-the first synthesis sets it, 2 to 4 allowed). The engine busy count N of an
+Sizes that depend on the engine count use ``vdiv_pkg::NUM_ENGINES``, which is
+3 (2 to 4 allowed). The engine busy count N of an
 operation is ``vdiv_pkg::engine_cycles(opcode, width)``, given in section 6.
 
 2 Top ports
@@ -195,7 +195,8 @@ The uncontended latency is N + 10 edges, counted from the edge at which the
 beat is transferred to the first edge at which its ``res_valid`` is sampled
 high, with credits held and the queues empty. The figures for each operation
 and width are given below, with the rate of a stream of one operation and
-width (N / ``NUM_ENGINES`` cycles a beat, at least one).
+width (N / ``NUM_ENGINES`` cycles a beat, at least one, except where the
+operand queue binds).
 
 =======================  =========  ====  =========  ==========  ==========  ==========
 Operation                Width      N     Latency    2 engines   3 engines   4 engines
@@ -204,7 +205,7 @@ DIVU, DIV, REMU, REM     int8       8     18         4           2.67        2
 DIVU, DIV, REMU, REM     int16      12    22         6           4           3
 DIVU, DIV, REMU, REM     int32      20    30         10          6.67        5
 DIVU, DIV, REMU, REM     int64      36    46         18          12          9
-SQRTU                    int8       6     16         3           2           1.5
+SQRTU                    int8       6     16         3           2           1.55
 SQRTU                    int16      8     18         4           2.67        2
 SQRTU                    int32      12    22         6           4           3
 SQRTU                    int64      20    30         10          6.67        5
@@ -216,6 +217,12 @@ result would leave the tiles is taken by an earlier dispatch, or while the
 result queue has no room. A stream therefore runs at the rates above only when
 credits are returned fast enough and all engines are enabled. In a mixed
 stream a beat can wait one or more cycles for a free exit cycle.
+
+The operand SRAMs are single-port, and a beat that meets a read waits in the
+staging buffer with ``op_ready`` low (section 11.1). With four engines an int8
+SQRTU stream is bound by this and not by the engines, and runs at 1.55 cycles
+a beat instead of 1.5. Every other entry of the table is 2 cycles a beat or
+more, and the engines bind it.
 
 7 Configuration ring packet
 ===========================

@@ -27,27 +27,37 @@ The unit is hardened as two levels:
   (four for the operand queue, two for the result queue), dispatch and tag
   tracking, the feeder and result pipelines and the configuration ring node.
 
-The planned sizes are given in the table below. All of them are estimates
-until the first synthesis, which sets ``NUM_ENGINES`` to the count (2, 3 or 4)
-that brings the tile nearest its planned size and corrects the planned sizes
-in this table. A level that is off its planned size with ``NUM_ENGINES`` in
-range is neither padded nor cut.
+The sizes below were planned before the RTL and corrected after its first
+synthesis at full size (run ``synthesis_first`` in ``runs/``), which set
+``NUM_ENGINES``. A level that is off its planned size with ``NUM_ENGINES`` in
+range is neither padded nor cut, so the synthesized counts replace the
+planned ones.
 
-==========================  ==============  ==========================================
-Item                        Planned         Note
-==========================  ==============  ==========================================
-Cells per tile              23,000          estimate
-Tiles                       8               one per lane
-Top logic cells             13,000          a count of the registers gives about 19,000
-All cells                   197,000         8 x 23,000 + 13,000
-``NUM_ENGINES``             3               2 to 4 allowed, set at the first synthesis
-SRAM macros                 6               ``fakeram7_64x256``, 33.25 x 46.8 um
-==========================  ==============  ==========================================
+==========================  ==============  ==============  ==========================================
+Item                        First plan      Corrected       Source
+==========================  ==============  ==============  ==========================================
+Cells per tile              23,000          21,128          synthesis of the current RTL
+Tiles                       8               8               one per lane
+Top logic cells             13,000          31,219          synthesis of the current RTL
+All cells                   197,000         200,243         8 x 21,128 + 31,219
+``NUM_ENGINES``             3               3               ``synthesis_first``
+SRAM macros                 6               6               ``fakeram7_64x256``, 33.25 x 46.8 um
+==========================  ==============  ==============  ==========================================
 
-The registers named in this plan (pin, staging, metadata, head, two feeder
-stages, collection, tags, output and control) come to about 9,100 flip-flops,
-so the top is expected near 19,000 cells rather than 13,000. The first
-synthesis of the top gives the figure that replaces the planned one.
+The engine count was chosen from three syntheses of the tile that differed
+only in ``vdiv_pkg``. They gave 14,931 cells with two engines, 20,940 with
+three and 26,446 with four, so one engine adds about 5,750 cells. Three
+engines fall 2,060 cells short of the planned 23,000 and four exceed it by
+3,446, so ``NUM_ENGINES`` is 3. The tile of the current RTL has 2,583
+registers and 2,694.8 um2 of cells, with 27.0% LVT and no SLVT cells.
+
+The first synthesis of the top, with the tile as a black box, gave 28,800
+cells and 11,400 registers. The current top has 31,219 cells of its own and
+12,436 registers, well above the 19,000 cells that a count of the planned
+registers had suggested. The locked ceiling of the top stays at 26,000
+planned cells, and the sign-off size check allows 1.5 times that figure
+(39,000 cells), which the top meets. All figures of this section are from
+synthesis at SS, and the top's count rests on the tile's Liberty view.
 
 The ports, registers, ring packets and all behaviour visible at the ports are
 specified in ``doc/interface.rst``.
@@ -102,9 +112,25 @@ engine serves one int64, two int32, four int16 or eight int8 elements at once.
 Each byte of the word has its own selection logic and guard bits. An int8
 element uses its byte alone. A wider element uses the selection logic of
 its top byte, and the carry-save adders carry across its lower byte boundaries
-while carries are cut at element boundaries. Each byte carries three or four
-guard bits (the sign and the integer bits of the shifted remainder in
-carry-save form), so a remainder word is 8 x 11 = 88 to 8 x 12 = 96 bits.
+while carries are cut at element boundaries. Each byte of the remainder
+takes 11 columns, its 8 bits and 3 guard bits above them (the sign and the
+integer bits of the shifted remainder in carry-save form), so a remainder
+word is 8 x 11 = 88 bits. Byte k occupies bits 11k to 11k+10, and its sign is
+bit 11k+10.
+
+The registers of one engine are listed below. Each is placed as a column of
+one bit a row (section 8.1).
+
+==================  ======  ==========================================
+Register            Bits    Content
+==================  ======  ==========================================
+``pr_sum_q``        88      partial remainder, sum word
+``pr_carry_q``      88      partial remainder, carry word
+``divisor_q``       64      normalized divisor
+``dividend_q``      64      dividend shift register (section 3.3)
+``quot_q``          64      quotient Q of the on-the-fly conversion
+``quot_m_q``        64      quotient QM of the on-the-fly conversion
+==================  ======  ==========================================
 
 3.3 Leading bit and dividend column
 -----------------------------------
@@ -193,6 +219,16 @@ The table below gives the int64 division rate for the allowed engine counts.
 4                  9
 =================  =========================
 
+The workload run of the testbench measured 12.000 cycles a beat with three
+engines (``FIGURE int64_cycles_per_beat``).
+
+The short operations can be bound by the operand queue instead of the
+engines. The operand SRAMs are single-port, and a beat that meets a read
+waits in the staging buffer with ``op_ready`` low (section 6.1). With four
+engines an int8 SQRTU stream (N = 6) would therefore run at 1.55 cycles a
+beat and not at 6 / 4 = 1.5. With three engines the engines bind it, at
+2 cycles a beat. ``doc/interface.rst`` gives the rate of every operation.
+
 Each tile takes at most one lane a cycle, and its normalizer is pipelined at
 that rate.
 
@@ -211,10 +247,15 @@ buffer holds a beat, because a stream of one beat a cycle leaves no free write
 cycle to drain it. Three entries hold the beat in the pin register, the beat
 accepted before the registered ``op_ready`` falls, and the beat that met the
 read. At the 64-entry limit ``op_ready`` also counts the beat in the pin
-register and the one-cycle lag of ``op_ready``. The head of the queue is held in
-flip-flops, so a dispatch never waits for an SRAM read. An accepted beat
-bypasses the SRAM only when the queue is empty and no SRAM read is in flight,
-to avoid overtaking a beat whose read has been issued.
+register and the one-cycle lag of ``op_ready``. An accepted beat bypasses the
+SRAM only when the queue is empty and no SRAM read is in flight, to avoid
+overtaking a beat whose read has been issued.
+
+The two oldest beats are held in two head entries of flip-flops, so a
+dispatch never waits for an SRAM read and a beat can follow the head without
+passing through the SRAM. The second entry costs 1,024 flip-flops. It is kept
+so that no control signal that crosses the band depends on the dispatch
+decision of the same cycle.
 
 6.2 Dispatch
 ------------
@@ -230,12 +271,13 @@ these hold:
 
 A dispatch at edge d reserves exit edge d+N+6, the edge at which its result is
 loaded into the tile result register. The reservations are kept in a shift
-register over the longest latency, and the tag, opcode and width of the
-operation travel in it at the position of that exit cycle. A record per engine
-would be overwritten, because an engine takes its next lane before its last
-result has reached the collection register. Tag tracking also holds a 128-bit
-in-flight vector, and a tag accepted while it is still in flight sets the
-sticky duplicate-tag flag. The operation is still processed. Illegal opcodes
+register over the longest latency, and the tag of the operation travels in it
+at the position of that exit cycle. A record per engine would be overwritten,
+because an engine takes its next lane before its last result has reached the
+collection register. The opcode and width are not needed at the exit,
+because the tile already returns zero for an illegal opcode, and they do not
+travel. Tag tracking also holds a 128-bit in-flight vector, and a tag accepted
+while it is still in flight sets the sticky duplicate-tag flag. The operation is still processed. Illegal opcodes
 take the int8 DIVU count of 8 cycles, so the reservation register and the
 in-flight count can place them like any other operation.
 
@@ -282,6 +324,19 @@ through top flip-flops and then through the four chains of lane i's tile in
 series. Chain 8 is the ``ring_clk`` chain. No chain ends on the first stage of
 a synchronizer.
 
+The measured chain lengths are listed below (runs ``route_tile`` and
+``place_top``). The top's share of chains 0 to 7 follows the placement of
+its flip-flops along the band.
+
+==============================  ==========================================
+Chain                           Flip-flops
+==============================  ==========================================
+Tile chains 0 to 3              645, 646, 646, 646 (2,583 in all)
+Top share of chains 0 to 7      1,059, 1,487, 1,492, 2,192, 2,138, 1,407,
+                                1,549, 991
+Chain 8 (``ring_clk``)          121
+==============================  ==========================================
+
 7.2 Wrappers
 ------------
 
@@ -325,71 +380,93 @@ until the reset value has been copied to it.
 8.1 Tile
 --------
 
-The tile core is sized from its cell area at the starting utilization of 58%,
-with a 2:1 outline and the long side north to south. The table below derives
-the planned outline. The cell area is an estimate, and the outline is derived
-again from the synthesized area once ``NUM_ENGINES`` is set.
+The tile core is sized from its synthesized cell area at the starting
+utilization of 58%, in whole sites of 0.054 um and rows of 0.27 um, with a
+2:1 die and the long side north to south. The table below sets the plan
+beside the outline measured in the floorplan of the current RTL (run
+``floorplan_tile``).
 
-==============================  ====================  ===============================
-Quantity                        Value                 Derivation
-==============================  ====================  ===============================
-Cell area                       2,800 um2             23,000 cells, estimate
-Core area                       4,830 um2             2,800 / 0.58
-Core width                      49.14 um              910 sites of 0.054 um
-Core height                     98.28 um              364 rows of 0.27 um
-South strip                     24.03 um              89 rows
-Engine region                   74.25 um              275 rows
-Engine slot                     24.57 x 37.1 um       half the width, half the region
-Register column                 23.8 to 25.9 um       88 to 96 rows, one bit a row
-==============================  ====================  ===============================
+==============================  ======================  ======================
+Quantity                        Plan                    Measured
+==============================  ======================  ======================
+Cell area                       2,800 um2 (estimate)    2,694.8 um2
+Core area                       4,830 um2               4,648.1 um2
+Core width                      49.14 um (910 sites)    48.222 um (893 sites)
+Core height                     98.28 um (364 rows)     96.390 um (357 rows)
+Die                                                     50.355 x 100.710 um
+Utilization at floorplan        58%                     57.98%
+Utilization after routing       about 72%               67.96%
+South strip                     24.03 um (89 rows)      29.97 um (111 rows)
+Register column, 88 rows                                23.76 um
+Register column, 64 rows                                17.28 um
+==============================  ======================  ======================
 
-Cell area is expected to grow by up to about a quarter through scan insertion,
-timing repair and hold fixing, which takes the core from 58% to about 72%.
-That growth is the margin kept by the starting utilization.
+The core stands at (1.080, 2.160) um in the die. Cell area grew by 17%
+through scan, timing repair, hold fixing and the clock tree, to 3,159.0 um2
+after routing (run ``route_tile``), against the quarter allowed for by the
+starting utilization.
 
 The south strip holds the input registers, the absolute value and
 leading-zero stage, the normalizer, the result multiplexer and the result
-register. The engines stand north of it in two columns, two engines side by
-side in each row, so that two to four engines fit the same outline. With three
-engines the north-east slot holds no engine, and the first floorplan decides
-whether the strip logic spreads into it.
+register. The engines stand north of it in two columns of slots, two engines
+side by side in each row. Engines 0 and 1 take the south row, with their
+columns starting at y = 32.130 um, and engine 2 takes the north-west slot,
+starting at y = 68.310 um. The north-east slot holds no engine, and the other
+logic is placed into it freely.
 
-Within an engine, each register of the partial remainder (``pr_sum_q`` and
-``pr_carry_q``), divisor (``divisor_q``), dividend shift (``dividend_q``) and
-quotient (``quot_q`` and ``quot_m_q``) is a bit-ordered column, one bit a row,
-with bit 0 at the south. A column of 96 rows is 25.9 um tall and fits a 137-row
-slot with 41 rows to spare. Six columns of SDFH cells (1.35 um each) take
-8.1 um of the 24.57 um slot width. The selection logic of each byte sits at
+Within an engine, each register of section 3.2 is a bit-ordered column, one
+bit a row, with bit 0 at the south. The selection logic of each byte sits at
 that byte's top row. A placement script puts these registers on their sites,
-and a report after routing shows each within 2 um of its site.
+and a report after routing shows each within 2 um of its site. The columns
+stand at the x positions below.
 
-The tile's 212 pins (listed in ``doc/interface.rst``) are on its south edge on
-M5, with the clock at the centre of the edge. At four M5 tracks a pin
-(0.192 um) they take 40.7 um of the 49.14 um edge.
+==================  ==========================  ==================
+Register            Engines 0 and 2 (um)        Engine 1 (um)
+==================  ==========================  ==================
+``dividend_q``      2.484                       26.622
+``divisor_q``       7.344                       31.428
+``pr_sum_q``        12.366                      35.748
+``pr_carry_q``      15.012                      39.366
+``quot_q``          19.386                      43.038
+``quot_m_q``        23.166                      46.872
+==================  ==========================  ==================
+
+A column must not lie under a pair of M5 straps, because the straps' via
+stacks down to the M2 rails leave the router no room for the flip-flops'
+pins. The slice script moves such a column to the side of the straps, and in
+the current floorplan six columns move by 0.16 to 0.76 um (run
+``route_tile``).
+
+The tile's 212 signal pins (listed in ``doc/interface.rst``) are on its south
+edge on M5, from x = 1.740 um to 46.812 um, at 4.14 M5 tracks a pin on
+average. The clock pin stands at x = 25.164 um, the centre of the edge. The
+supply pins are the tile's M6 straps.
 
 8.2 Top
 -------
 
 The eight tiles stand in one row along the north edge, lane 0 at the west end,
-each tile above the pins of its lane. The channels between tiles are 2 um wide,
-and the centre channel (tile 3 to tile 4) is 8 um wide for the clock trunk, the
-north-edge signals and their repeaters. The die width follows from the tile
-width, as derived below.
+each tile above the pins of its lane. The channels between tiles are about
+2 um wide, and the centre channel (tile 3 to tile 4) is about 8 um wide for
+the clock trunk, the north-edge signals and their repeaters. The die width
+follows from the tile width. The table below sets the plan beside the
+floorplan of run ``place_top``, which was made with the tile of run 8 in
+``runs/runs.rst`` (50.085 x 100.170 um).
 
-==============================  ==============  ================================
-Quantity                        Value           Derivation
-==============================  ==============  ================================
-Tile row                        393.12 um       8 x 49.14
-Channels                        20 um           6 x 2 + 8
-Tile row with channels          413.12 um
-Die edge margins                2 x 3.44 um     west and east
-Die width                       420 um
-==============================  ==============  ================================
+==============================  ======================  ======================
+Quantity                        Plan                    Measured
+==============================  ======================  ======================
+Tile width                      49.14 um                50.085 um
+Tile row                        393.12 um               400.68 um
+Channels                        6 x 2 + 8 um            6 x 2.187 + 8.235 um
+Die edge margins, west, east    3.44 um each            4.320 um, 4.347 um
+Die width                       420 um                  430.704 um
+==============================  ======================  ======================
 
 A band runs along the south edge under the tile row. From south to north it
-holds the pin registers, a row of six SRAMs with 2 um halos, and the feeder and
-collection registers facing the tiles' south edges. Its depth is set by the
-macro height, as derived below.
+holds the pin registers, a row of six SRAMs with 2 um halos, and the feeder
+and collection registers facing the tiles' south edges. Its depth is set by
+the macro height and not by its cells. The plan derived it as below.
 
 =======================================  =========  =================================
 Band part                                Depth      Derivation
@@ -402,46 +479,60 @@ Feeder and collection strip              14.04 um   52 rows
 Band                                     68.08 um
 =======================================  =========  =================================
 
-The feeder and collection strip needs 15 rows for its 2,689 flip-flops
-(980 um2 at 60% density). The other 37 rows (10 um) are the band's margin.
-They hold the staging buffers and head registers of the lanes that their SRAM
-does not lie under, and they absorb the expected growth of the top from
-13,000 to about 19,000 cells. The band is bound by the macro height and not by
-its cells. At about 4,300 um2 of top cells (19,000 cells, estimate) it is about
-26% full.
+In the floorplan the SRAMs stand at y = 8.64 to 55.44 um and the tiles at
+y = 66.96 um, so the band is 66.96 um deep. The top's own cells take
+6,319.5 um2 after synthesis, against about 4,300 um2 expected. The die height
+is completed in the table below.
 
-The table below completes the die height.
+==============================  ==============  ==============
+Part                            Plan            Measured
+==============================  ==============  ==============
+Band                            68.08 um        66.96 um
+Tile row                        98.28 um        100.17 um
+North margin                    3.64 um         1.08 um
+Die height                      170 um          168.21 um
+==============================  ==============  ==============
 
-==============================  ==============
-Part                            Height
-==============================  ==============
-Band                            68.08 um
-Tile row                        98.28 um
-North margin                    3.64 um
-Die height                      170 um
-==============================  ==============
+The tile of the current RTL is 50.355 x 100.710 um, so the top must be
+floorplanned again on it. With the channels as they are, the die grows by
+2.16 um in width and 0.54 um in height.
 
 West to east, the SRAMs are op0, res0, op1, op2, res1, op3, each under the
 lanes that it serves. Dispatch, tag tracking, the credit counter and the ring
 node stand in the centre of the band. The SRAM pins are all on the west edge
 on M4, so each macro stays R0 or MY to face its logic and is not rotated.
-The 1,024-bit feeder and 512-bit result paths are split by lane pair and kept
-local to their SRAMs, and only control is broadcast from the centre.
+In the floorplan op0, res0 and op1 are mirrored (MY) and op2, res1 and op3
+stand in R0. The 1,024-bit feeder and 512-bit result paths are split by lane
+pair and kept local to their SRAMs, and only control is broadcast from the
+centre.
 
 8.3 Pins
 --------
 
 The south edge carries 1,559 pins, which are 192 a lane (``op_a``, ``op_b``
-and ``res_data``, 64 bits each) and the 23 control pins of the two links. Each lane's
-group lies under its tile, bit by bit from the LSB in the order ``op_a[j]``,
-``op_b[j]``, ``res_data[j]``. A tile width of 49.14 um allows 0.256 um a pin,
-so the pins are placed on every fifth vertical M5 track (0.24 um), and a lane
-group takes 46.08 um centred under its tile. The control pins lie between lanes
-3 and 4, where 23 pins take 5.52 um of the 8 um centre channel.
+and ``res_data``, 64 bits each) and the 23 control pins of the two links. Each
+lane's group lies under its tile, bit by bit from the LSB in the order
+``op_a[j]``, ``op_b[j]``, ``res_data[j]``. The plan put the pins on every fifth
+vertical M5 track (0.24 um) under a 49.14 um tile. The control pins lie
+between lanes 3 and 4, in the centre channel. The north edge carries the
+clocks, resets, ring and scan pins (128 pins), centred on the centre channel,
+and their wires run down the channel and over the tiles on M6 and M7.
 
-The north edge carries the clocks, resets, ring and scan pins (128 pins). At
-the same pitch they take 30.7 um centred on the centre channel, and their
-wires run down the channel and over the tiles on M6 and M7.
+The pin placement of run ``place_top`` gave the spans below. Every lane group
+lies within its tile's span.
+
+==================  ======  ==========================  ==========================
+Group               Pins    Pins from, to (um)          Tile or channel (um)
+==================  ======  ==========================  ==========================
+Lane 0, south       192     9.276 to 49.404             4.320 to 54.405
+Control, south      23      212.988 to 217.644          211.221 to 219.456
+Lane 7, south       192     381.228 to 421.356          376.272 to 426.357
+North               128     201.488 to 229.136          die, 0 to 430.704
+==================  ======  ==========================  ==========================
+
+The other lanes follow the same pattern, 52.272 um apart, with 58.320 um
+between lanes 3 and 4 across the centre channel. The project's pin-order
+check passed on this placement, with all 1,687 signal pins written in order.
 
 8.4 Layers
 ----------
@@ -456,20 +547,42 @@ The clock enters at the north centre, runs down the centre channel as a trunk
 and is spread east and west along the band's feeder and collection strip. Each
 tile's clock pin is a sink whose arrival is set early by the tile's own
 insertion delay, so that tile registers and band registers see the clock
-together. The tile insertion delay is expected near 200 ps at SS (estimate)
-and is taken from the tile's clock tree run. Port registers on both sides of
-the tile boundaries are kept within 30 ps of the mean clock arrival.
+together. Port registers on both sides of the tile boundaries are kept within
+30 ps of the mean clock arrival.
 
 The SRAM clock pins are tapped about 30 ps ahead of the registers that drive
 their inputs. The macros need about 50 ps of hold on each of their 264 inputs,
 and an input launched by an SDFHx1 at FF arrives about 25 ps inside that hold
 plus the 8 ps uncertainty. Write data has over 500 ps of setup slack, so the
-early clock costs nothing there, and it replaces about 1,600 hold buffers
-(6 x 264 inputs). The SRAM clock pins are taken off the macro tree and hung on
-the register tree at that offset.
+early clock costs nothing there, and it takes the place of a hold buffer on
+each of the 1,584 inputs (6 x 264). Each SRAM's clock gate is moved up the
+register tree until the macro is clocked ahead of its drivers.
 
 The ``ring_clk`` domain is small and sits in the centre of the band next to
 its north-edge pins.
+
+The clock figures measured so far are listed below. The top figures come
+from a layout made with the tile of run 8, and all SRAM figures rest on the
+macro's typical-only timing view, so they are estimates.
+
+=========================================  ==================  ==========================
+Figure                                     Value               Run
+=========================================  ==================  ==========================
+Tile insertion delay, routed, SS           165.1 ps            ``route_tile``
+Tile insertion delay, routed, FF           94.9 ps             ``route_tile``
+Tile clock skew                            21.1 ps             ``signoff_tile_1``
+Tile pins early against band, SS           178 to 194 ps       ``route_top``
+Top insertion delay, routed, SS            322.4 ps            ``route_top``
+Port register skew, ``clk``, SS            12.0 ps (55.55)     ``route_top``, sign-off
+SRAM clock lead after routing, FF          23.6 to 36.8 ps     ``route_top``
+SRAM inputs given a hold buffer            31 of 1,584         ``cts_top``
+Hold cells added, clock tree and routing   2,920 and 2,372     ``cts_top``, ``route_top``
+=========================================  ==================  ==========================
+
+The taps kept hold buffers off nearly all SRAM inputs, but the band still
+needs several thousand hold cells. About 1,000 operand pins have a hold bound
+of zero at the mean clock arrival, and many band registers feed the next
+stage across differently gated clock branches with no logic between them.
 
 10 Power plan
 =============
@@ -494,8 +607,12 @@ Each SRAM is taken at 2 mW in the IR-drop analysis. With its clock gated by
 access, a macro in the int64 workload is clocked twice per beat (one write and
 one read), that is 2 of 12 cycles, or about 0.4 mW of clock power. Note that a
 sustained int8 SQRTU stream through a non-empty queue can clock an operand
-macro in each cycle (about 2.3 mW), above the 2 mW taken. The power run
-reports the figure per macro for the workload.
+macro in each cycle (about 2.3 mW), above the 2 mW taken. The top power
+run, which reports the figure per macro for the workload, has not been made.
+
+The tile's sign-off (run ``signoff_tile_1``) measured a static drop of 0.252%
+(1.76 mV) against its 1% share, with ideal supplies at its M6 pins, and a
+power of 3.76 mW in the workload. The top's drop has not been measured.
 
 11 Tile port budgets
 ====================
@@ -558,6 +675,9 @@ Run                         Checks
 ``test=latency``            uncontended int64 and int8 divide against N + 10
 ``test=workload``           int64 stream with credits always returned, rate against
                             36 / ``NUM_ENGINES``, each tag once
+``test=credit_tag``         65th credit dropped and STATUS.credit_overflow set, credits
+                            meeting sends in consecutive cycles, duplicate tags in flight
+                            processed and flagged, OPS_DONE against the beats returned
 ==========================  ==================================================================
 
 A scoreboard checks each result beat (data and tag), that each accepted tag
@@ -567,6 +687,24 @@ entry. The latency run prints ``FIGURE int64_latency_cycles`` and ``FIGURE
 int8_latency_cycles``. The workload run prints ``FIGURE
 int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
+
+All nine runs pass on the RTL, run through the sign-off bench check at both
+levels. They printed the figures below.
+
+==============================  ==========  ==========
+Figure                          Measured    Limit
+==============================  ==========  ==========
+``int64_latency_cycles``        46          50
+``int8_latency_cycles``         18          22
+``int64_cycles_per_beat``       12.000      36 / 3
+``engines_per_tile``            3
+==============================  ==========  ==========
+
+The model's self-check ran 27,394,528 checks with no failure, and its run with
+a planted fault failed as it must. The sign-off coverage check of the tile
+passed with all lines and branches covered (run ``signoff_tile_1``). Its
+mutant check caught 24 of 30 mutants against the 26 required, and the tests
+for the survivors are still to be written.
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.
@@ -599,3 +737,34 @@ cells), pin order and sides, register sites (within 2 um), scan chains by a
 shift simulation through all chains, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, and
 the split IR-drop figures.
+
+The cell ceiling is the planned cell count of the level, and the size check of
+the sign-off command allows 1.5 times it. The tile's 21,128 and the top's
+31,219 synthesized cells are within it.
+
+14 Status of the figures
+========================
+
+The figures in this document come from the runs recorded in ``runs/`` and
+listed in ``runs/runs.rst``. Figures of the plan that no run has replaced are
+estimates. Every timing figure of the top that involves an SRAM rests on the
+typical-only view of ``fakeram7_64x256`` and is an estimate, and so is every
+top figure made with the tile of run 8, which is not the current tile.
+
+The following has been run:
+
+* synthesis of both levels at full size, with two, three and four engines for
+  the tile,
+* the tile flow to GDS on the current RTL, and one whole sign-off of an
+  earlier build of it, which failed on the mutant score, the RTL reader, two
+  drivers on the scan outputs and the missing record row (a second one, on
+  the current build, was under way),
+* the top flow to GDS, and a subset of the sign-off checks (slack, clocks,
+  electrical rules, SDC, constraints and exceptions), which passed,
+* the nine testbench runs, the coverage check of the tile and the model's
+  self-check, all of which passed.
+
+The following has not been completed: a whole sign-off of the current tile, a
+whole sign-off of the top, the top's IR drop and DRC by the sign-off deck,
+the top power run with SRAM power per macro, and the top floorplan on the
+current tile outline.

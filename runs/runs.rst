@@ -1,0 +1,68 @@
+.. =============================================================================
+   runs.rst : table of flow and sign-off runs
+   =============================================================================
+
+==============================================================================
+Lijiang-VDIV runs
+==============================================================================
+
+1 Runs
+======
+
+Each run that decided something is listed below, in the order in which it was
+made, with the record file that gives its cause, fix and report lines. Timing
+is at SS with 5% OCV for setup and at FF for hold, in ps. WNS is the worst
+negative setup slack (0 when met), with the worst setup slack in parentheses.
+Hold is the worst hold slack. Overflow is the number of global-routing tracks
+over the adjusted capacity, and DRC is the count of detailed-routing
+violations, or of judged sign-off markers for a sign-off run. A dash means
+that the run does not produce the figure.
+
+=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
+No.    Run                           Stage       WNS          TNS   Hold    Overflow  DRC   Area                             Record
+=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
+1      tile, 3 engines, first RTL    synthesis   not kept     --    --      --        --    20,940 cells, 2,698.3 um2        ``synthesis_first.rst``
+2      tile, 2 engines               synthesis   -37          --    --      --        --    14,931 cells, 1,943.8 um2        ``synthesis_first.rst``
+3      tile, 4 engines               synthesis   -40          --    --      --        --    26,446 cells, 3,417.0 um2        ``synthesis_first.rst``
+4      top, tile as black box        synthesis   not kept     --    --      --        --    28,800 cells, 13,948 um2         ``synthesis_first.rst``
+5      tile floorplan                floorplan   --           --    --      --        --    58.05% of 48.222 x 96.390 um     ``floorplan_tile.rst``
+6      tile placement                placement   0 (+48)      0     --      --        --    66% utilization                  ``place_tile.rst``
+7      tile, first detailed route    routing     --           --    --      --        47    --                               ``route_tile.rst``
+8      tile, columns off the straps  ECO, GDS    0 (+33)      0     +10     not kept  0     24,188 cells, 3,102.5 um2        ``route_tile.rst``
+9      tile sign-off 1 (of run 8)    sign-off    0 (+47)      0     +7.9    --        0     23,300 cells, 3,076.6 um2        ``signoff_tile_1.rst``
+10     tile, after both fixes        ECO, GDS    0 (+46)      0     +9      638       0     24,579 cells, 3,159.0 um2        ``signoff_tile_1.rst``
+11     top placement, first pass     placement   0 (+55.5)    0     -8      --        --    --                               ``place_top.rst``
+12     top, first full pass          views       0 (+118)     0     +6      58        0     52,961 cells, 57,206.2 um2       ``route_top.rst``
+13     top, second full pass         ECO, GDS    0 (+121)     0     +7      43        0     53,155 cells, 57,264.1 um2       ``route_top.rst``
+14     top sign-off subset (run 12)  sign-off    0 (+124)     0     +5.0    --        --    --                               ``route_top.rst``
+=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
+
+The synthesis WNS is taken from the synthesis timing report, which has no
+wires or clock tree. By its own estimate of the layout, synthesis met the clock
+in rows 2 and 3 with 5 ps and 1 ps to spare. The cell counts of rows 8 and
+9 differ in kind, because the sign-off command leaves out the 888 tap and end
+cells that the flow's own reports count. The hold figure of row 11 is at the
+input pins before the clock tree. The areas of rows 12
+and 13 include the eight tiles and six SRAMs. The clock-tree stages of both
+levels are covered in ``route_tile.rst`` and ``cts_top.rst``.
+
+2 Estimates
+===========
+
+Every timing figure of the top rests on the typical-only Liberty view of
+``fakeram7_64x256`` for the paths that touch an SRAM, and those figures are
+estimates. Rows 11 to 14 were also made with the tile outline and timing
+views of run 8 (50.085 x 100.170 um). The tile of run 10 is 50.355 x
+100.710 um, so the top must be built again on it before its figures stand.
+
+3 Not run
+=========
+
+The following runs have not been made:
+
+* a completed whole sign-off of ``vdiv_tile`` after run 10 (one was under
+  way, with its structure and rtl checks passed), and its row in
+  ``runs/signoff.csv``,
+* a whole sign-off of ``vdiv_top``,
+* the top power run with the workload activity (SRAM power per macro against
+  2 mW).

@@ -38,6 +38,7 @@ FORCE:
 include tools/tools.mk
 include model/model.mk
 include sim/sim.mk
+include scripts/checks.mk
 -include flow/tile.mk
 -include flow/top.mk
 

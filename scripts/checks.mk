@@ -1,0 +1,164 @@
+# =============================================================================
+# checks.mk : layout and timing checks beyond sign-off
+# =============================================================================
+
+CHECKS_OUT     := build/checks
+CHECKS_BAD     := $(CHECKS_OUT)/bad
+PYTHON         := python3 -B
+STA            := sta -no_splash -threads $(THREADS) -exit
+
+CHECK_TILE     := build/vdiv_tile
+CHECK_TOP      := build/vdiv_top
+CHECK_TILE_DEF := $(CHECK_TILE)/final/vdiv_tile.def
+CHECK_TOP_DEF  := $(CHECK_TOP)/final/vdiv_top.def
+CHECK_TILE_LEF := $(CHECK_TILE)/views/vdiv_tile.lef
+CHECK_KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+CHECK_TARGETS  := check_flat_timing check_slvt check_tile_outline check_channels \
+                  check_pin_order check_slice_sites check_ir_split
+
+.PHONY: checks checks_bad $(CHECK_TARGETS) check_flat_timing_SS check_flat_timing_FF \
+        $(addsuffix _bad,$(CHECK_TARGETS))
+
+# Every check runs, and the target fails at the end if any of them did.
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+checks_bad:
+	@failed=""; \
+	for target in $(addsuffix _bad,$(CHECK_TARGETS)); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad-input checks failed:$$failed"; exit 1; fi; \
+	echo "bad-input checks passed"
+
+# $(call run_check,NAME,COMMAND) keeps the report and the script's status.
+run_check = mkdir -p $(CHECKS_OUT) && set -o pipefail && $(2) 2>&1 | tee $(CHECKS_OUT)/$(1).rpt
+
+# $(call expect_fail,NAME,COMMAND,MESSAGE) passes only when the script fails
+# on the bad input and names the miss that was planted.
+expect_fail = if $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; fi; \
+	if [ "$$(tail -n 1 $(CHECKS_BAD)/$(1).log)" != FAIL ] || ! grep -q "$(3)" $(CHECKS_BAD)/$(1).log; then \
+	  echo "$(1): the check failed without naming the planted miss"; tail -n 5 $(CHECKS_BAD)/$(1).log; exit 1; fi; \
+	echo "$(1)_bad: fails as it must"
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Setup at SS and hold at FF, one session a corner.
+flat_env = CHECK_CORNER=$(1) CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST)" \
+	CHECK_TOP_NETLIST=$(CHECK_TOP)/final/vdiv_top.v CHECK_TILE_NETLIST=$(CHECK_TILE)/final/vdiv_tile.v \
+	CHECK_TOP_SPEF=$(CHECK_TOP)/views/vdiv_top_$(1).spef CHECK_TILE_SPEF=$(CHECK_TILE)/views/vdiv_tile_$(1).spef \
+	CHECK_TOP_SDC=$(2) CHECK_SRAM_LIB=$(LIB_DIR)/fakeram7_64x256.lib
+
+check_flat_timing: check_flat_timing_SS check_flat_timing_FF
+
+check_flat_timing_SS check_flat_timing_FF: check_flat_timing_%:
+	$(call run_check,flat_timing_$*,$(call flat_env,$*,constraints/vdiv_top_func.sdc) $(STA) scripts/flat_timing.tcl)
+
+# The core clock at 600 ps must miss setup, and a tile SPEF without its
+# first 50 nets must leave loaded nets unannotated.
+check_flat_timing_bad:
+	mkdir -p $(CHECKS_BAD)
+	sed 's/^set clk_period .*/set clk_period 600/' constraints/vdiv_top_func.sdc > $(CHECKS_BAD)/flat_timing.sdc
+	awk '/^\*D_NET/ { count++; skip = count <= 50 } skip { if (/^\*END/) skip = 0; next } { print }' \
+	  $(CHECK_TILE)/views/vdiv_tile_SS.spef > $(CHECKS_BAD)/flat_timing_tile.spef
+	$(call expect_fail,flat_timing,$(call flat_env,SS,$(CHECKS_BAD)/flat_timing.sdc) \
+	  CHECK_TILE_SPEF=$(CHECKS_BAD)/flat_timing_tile.spef $(STA) scripts/flat_timing.tcl,setup slack at SS)
+	grep -q "loaded nets without parasitics" $(CHECKS_BAD)/flat_timing.log
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+check_slvt:
+	$(call run_check,slvt_share,$(PYTHON) scripts/slvt_share.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF))
+
+# Every tile cell turned SLVT
+check_slvt_bad:
+	mkdir -p $(CHECKS_BAD)
+	sed -E 's/^( +- \S+ \S+_ASAP7_75t_)[LR] /\1SL /' $(CHECK_TILE_DEF) > $(CHECKS_BAD)/slvt_tile.def
+	$(call expect_fail,slvt,$(PYTHON) scripts/slvt_share.py --tile-def $(CHECKS_BAD)/slvt_tile.def --top-def $(CHECK_TOP_DEF),vdiv_tile SLVT share)
+
+# -----------------------------------------------------------------------------
+# Tile outline and utilization
+# -----------------------------------------------------------------------------
+outline_args = --floorplan-report $(CHECK_TILE)/reports/floorplan.rpt --settings flow/tile/settings.tcl \
+	$(foreach lef,$(CHECK_KIT_LEFS),--lef $(lef))
+
+check_tile_outline:
+	$(call run_check,tile_outline,$(PYTHON) scripts/tile_outline.py --tile-def $(CHECK_TILE_DEF) $(outline_args))
+
+# The die squared
+check_tile_outline_bad:
+	mkdir -p $(CHECKS_BAD)
+	awk '/^DIEAREA/ { $$8 = $$7 } { print }' $(CHECK_TILE_DEF) > $(CHECKS_BAD)/outline_tile.def
+	$(call expect_fail,tile_outline,$(PYTHON) scripts/tile_outline.py --tile-def $(CHECKS_BAD)/outline_tile.def $(outline_args),off 2:1)
+
+# -----------------------------------------------------------------------------
+# Channels between tiles
+# -----------------------------------------------------------------------------
+check_channels:
+	$(call run_check,channels,$(PYTHON) scripts/channels.py --top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_LEF))
+
+# Lane 5 moved 12 um east, which widens channel 4-5 past the limit
+check_channels_bad:
+	mkdir -p $(CHECKS_BAD)
+	awk '/^ +- u_lane\\\[5\\\]\.u_tile / { $$7 += 12000 } { print } /^END COMPONENTS/ { exit }' \
+	  $(CHECK_TOP_DEF) > $(CHECKS_BAD)/channels_top.def
+	$(call expect_fail,channels,$(PYTHON) scripts/channels.py --top-def $(CHECKS_BAD)/channels_top.def --tile-lef $(CHECK_TILE_LEF),channel 4-5)
+
+# -----------------------------------------------------------------------------
+# Pin order and sides
+# -----------------------------------------------------------------------------
+pin_args = --order flow/top/vdiv_top.pins --tile-def $(CHECK_TILE_DEF) --tile-lef $(CHECK_TILE_LEF)
+
+check_pin_order:
+	$(call run_check,pin_order,$(PYTHON) scripts/pin_order.py --top-def $(CHECK_TOP_DEF) $(pin_args))
+
+# op_a[0] moved to the east end of the south edge
+check_pin_order_bad:
+	mkdir -p $(CHECKS_BAD)
+	awk '/^DIEAREA/ { east = $$7 - 2000 } /^ +- op_a\[0\] / { moving = 1 } \
+	     moving && /FIXED/ { sub(/\( [0-9]+ /, "( " east " "); moving = 0 } \
+	     { print } /^END PINS/ { exit }' $(CHECK_TOP_DEF) > $(CHECKS_BAD)/pin_order_top.def
+	$(call expect_fail,pin_order,$(PYTHON) scripts/pin_order.py --top-def $(CHECKS_BAD)/pin_order_top.def $(pin_args),leave the written order)
+
+# -----------------------------------------------------------------------------
+# Bit-slice register sites
+# -----------------------------------------------------------------------------
+slice_args = --sites $(CHECK_TILE)/reports/slice_sites.txt --settings flow/tile/settings.tcl
+
+check_slice_sites:
+	$(call run_check,slice_sites,$(PYTHON) scripts/slice_sites.py --tile-def $(CHECK_TILE_DEF) $(slice_args))
+
+# One remainder register moved 3 um west
+check_slice_sites_bad:
+	mkdir -p $(CHECKS_BAD)
+	awk '/^ +- u_eng\\\[1\\\]\.u_engine\.pr_sum_q\\\[40\\\]/ { $$7 -= 3000 } { print }' \
+	  $(CHECK_TILE_DEF) > $(CHECKS_BAD)/slice_tile.def
+	$(call expect_fail,slice_sites,$(PYTHON) scripts/slice_sites.py --tile-def $(CHECKS_BAD)/slice_tile.def $(slice_args),beyond 2 um)
+
+# -----------------------------------------------------------------------------
+# IR drop shares
+# -----------------------------------------------------------------------------
+IR_TILE_REPORT ?= build/signoff/vdiv_tile/report.json
+IR_TOP_REPORT  ?= build/signoff/vdiv_top/report.json
+
+check_ir_split:
+	$(call run_check,ir_split,$(PYTHON) scripts/ir_split.py --tile-report $(IR_TILE_REPORT) --top-report $(IR_TOP_REPORT))
+
+# Reports whose top drop is 2.4%, above its share and the sum
+check_ir_split_bad:
+	mkdir -p $(CHECKS_BAD)
+	for level in tile:0.8 top:2.4; do \
+	  echo "{\"name\": \"vdiv_$${level%:*}\", \"checks\": {\"ir\": {\"status\": \"pass\", \"items\": [], \
+	    \"figures\": {\"ir_drop_pct\": {\"value\": $${level#*:}}}}}}" > $(CHECKS_BAD)/ir_$${level%:*}.json; \
+	done
+	$(call expect_fail,ir_split,$(PYTHON) scripts/ir_split.py --tile-report $(CHECKS_BAD)/ir_tile.json --top-report $(CHECKS_BAD)/ir_top.json,above its 2% share)

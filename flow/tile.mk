@@ -91,7 +91,8 @@ $(TILE_FINAL)/vdiv_tile.png: $(TILE_FINAL)/vdiv_tile.gds $(call hashed,flow/comm
 TILE_VIEWS    := $(TILE_OUT)/views
 TILE_VIEW_ENV := $(TILE_ENV) FLOW_VIEWS=$(TILE_VIEWS)
 
-tile_views: $(TILE_VIEWS)/vdiv_tile.lef $(TILE_VIEWS)/vdiv_tile_SS.lib $(TILE_VIEWS)/vdiv_tile_FF.lib \
+tile_views: $(TILE_VIEWS)/vdiv_tile.lef $(TILE_VIEWS)/vdiv_tile_SS.lib $(TILE_VIEWS)/vdiv_tile_TT.lib \
+            $(TILE_VIEWS)/vdiv_tile_FF.lib \
             $(TILE_VIEWS)/vdiv_tile_func.sdc $(TILE_VIEWS)/vdiv_tile_shift.sdc
 
 $(TILE_VIEWS)/vdiv_tile.lef: $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/abstract.tcl)

@@ -146,4 +146,97 @@ the final tile outline. The floorplan of ``runs/place_top.rst`` is 430.704 um
 wide, because the tiles of that run are 50.085 um wide.
 
 A later change to the architecture is reviewed the same way, and its faults
-are added to the table in section 1.
+are listed in section 3.
+
+3 Changes made during implementation
+====================================
+
+The rows below come from a review of the changes that the implementation made
+to the reviewed plan, made in the same way by a reviewer who had no part in
+the design. The changes are the two-entry head of the operand queue, the tag
+alone in the reservation shift register, the sequence bit and second CTRL copy
+code of the crossing with the wait of three ``ring_clk`` cycles after a ring
+reset, the int8 SQRTU rate with four engines, and the limit of 64 results
+dispatched and not yet sent. In the failing cases, c is a ``clk`` edge
+(1,111 ps) and r a ``ring_clk`` edge (5,000 ps), and each ``vdiv_sync``
+takes two edges of its own clock.
+
+======  ========  ====================================  ====================================  ==============================  ==========
+ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
+======  ========  ====================================  ====================================  ==============================  ==========
+DR-15   low       The clk side takes a CTRL copy made   The clk side acts on a request only   ``test=core_reset`` (to add:    planned
+                  for copy wanted at edge c and clears  after it has seen the request low,    one-cycle reset two clk edges
+                  the level. ``rst_n`` is low for one   two edges or more after its own       after a CTRL copy is taken,
+                  cycle, sampled at c+1, so copy        reset ended. A request already up     STATUS read in each of the
+                  wanted is set again at c+2. The copy  then is answered without effect       next ring cycles, clk phase
+                  request is still up, so the clk side  (error 3 for an access, no copy and   swept)
+                  takes it a second time and clears     no clear for a CTRL copy), and the
+                  the level at c+5. The ``ring_clk``    ring side, which still sees copy
+                  samples at c + 1.0 ns and c + 6.0 ns  wanted, sends a new copy. This adds
+                  both miss it. A STATUS read taken at  one crossing of about 4 ring cycles
+                  the ring edge at c + 6.0 ns sees      to the 48 allowed for ``op_ready``.
+                  copy wanted low, crosses later and
+                  gets a normal answer (0), although
+                  ``op_ready`` rises only at c+6 and
+                  the read must get error 3.
+DR-16   low       A STATUS read is taken at ring edge   Count the allowance from the edge at  ``test=ring_reset`` (to add:    planned
+                  r, the first after a ring reset. It   which the access is raised on the     read in the first ring cycle
+                  waits behind the CTRL copy, which     crossing, or give it as 11 ring       after the reset, core reset
+                  the three-cycle wait raises at r+3    cycles for an access that waits       in each clk cycle around its
+                  and which ends at r+7, when the read  behind a CTRL copy (7 of wait after   crossing)
+                  is raised. The clk side answers it    a ring reset and 4 of crossing). A
+                  about 3.3 ns later at edge c, and     copy after a CTRL write gives a wait
+                  ``rst_n`` is sampled low at c+2. The  of 4, so 8 cycles there.
+                  answer is still up at the ring
+                  sample of r+8, so the read closes at
+                  r+9 with its normal value. It was
+                  taken 8 ring cycles before the
+                  reset, and doc/interface.rst allows
+                  a normal answer only within 4.
+======  ========  ====================================  ====================================  ==============================  ==========
+
+No fault was found in the two-entry head, the tag alone in the reservation
+shift register, the int8 SQRTU rate or the limit on results dispatched and not
+yet sent, so they have no row. The sequence bit, the second copy code and the
+three-cycle wait are not yet described in ``doc/spec.rst``, section 7.3.
+
+The rows and figures that these changes touch were recomputed as listed below.
+The queue figures come from a cycle model of the rules of ``doc/spec.rst``,
+section 6.1, with reads of the operand SRAM issued from registered state only,
+and random mixes of all operations over 40 seeds at each engine count.
+
+==================  ============================================  ============================================
+Row or figure       Case worked                                   Result
+==================  ============================================  ============================================
+DR-2                int64 stream on three engines. Tag A,         Holds. The exit needs only the tag, because
+                    dispatched at edge 2, is placed at exit edge  the tile zeroes illegal results and nothing
+                    44 (2 + 36 + 6). Engine 0 takes tag D at      at the exit reads opcode or width.
+                    edge 38, whose exit is edge 80.
+DR-3                ``op_valid`` held high, two to four engines,  Holds. At most 3 staging entries are used,
+                    two head entries refilled one cycle after     with ``op_ready`` following the staging
+                    each dispatch.                                buffer one edge late.
+DR-4                Same model and mixes, with reads, writes and  Holds. Beats leave in acceptance order in
+                    bypasses into the head.                       every run.
+DR-10               Core reset of one cycle.                      ``op_ready`` still rises, because copy
+                                                                  wanted stays set until a copy made for it
+                                                                  arrives. DR-15 is the new exception.
+int8 SQRTU rate     Four engines (N = 6), ``op_valid`` held       14/9 = 1.556 cycles a beat, which is 1.56
+                    high.                                         rounded. Three engines give 2.000.
+Top size            31,219 cells of its own, 12,436 registers.    2.40 times the planned 13,000, 1.64 times
+                                                                  the 19,000 of DR-9, 1.20 times the locked
+                                                                  26,000 and 0.80 of the 39,000 that the
+                                                                  sign-off size check allows.
+Second head entry   Registers 12,436 against 11,400 at the first  1,036 registers, exactly one entry of 1,024
+                    synthesis.                                    data and 12 metadata bits. Cells rose by
+                                                                  2,419 between the two syntheses.
+==================  ============================================  ============================================
+
+The int8 SQRTU figure depends on when ``op_ready`` follows the staging buffer.
+If it fell at the same edge at which the buffer fills, the same model gives
+2.000 cycles a beat, so the figure of doc/interface.rst holds only for the
+timing that needs three staging entries. Note that the top is above the locked
+figure of 26,000 cells, which the limits file describes as twice the planned
+13,000. It passes only because the sign-off size check reads that figure as
+the planned size and allows 1.5 times it. The top already had 28,800 cells
+before the second head entry, so removing the entry would not bring it under
+26,000.

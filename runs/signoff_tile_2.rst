@@ -38,10 +38,15 @@ Checks failed               mutants, rtl,       none
                             structure, record
 ==========================  ==================  ==================
 
-Three mutants still survive and are left for better tests: the test enable of
-one engine's clock gate inverted (the gate then never stops the clock), one
-inverted term of the digit-selection row update, and one inverted fill bit of
-the dividend shift. The draw of 30 reached the bar with 27 caught.
+The draw over all modules caught 27 of 30 (bar 26), and the draw in control
+logic caught 14 of 20, exactly at its bar. Nine survivors are left for better
+tests. Over all modules they are the test enable of one engine's clock gate
+inverted (the gate then never stops the clock), one inverted term of the
+digit-selection row update and one inverted fill bit of the dividend shift.
+In control logic they are three stuck split bits of the sign adder in the
+dividend shift, a lost reset of the tile's input valid bit, a busy condition
+stuck at 1 in an engine's cycle counter and an inverted reset value of that
+counter.
 
 The DRC check ran the kit's deck on 36 of the die's 66 windows. The IR-drop
 check fed each rail over its 18 M6 pin shapes with ideal supplies. Neither is

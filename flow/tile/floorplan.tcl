@@ -35,6 +35,14 @@ set core_target [expr {$cell_area / $tile_utilization}]
 set sites [expr {round(sqrt($core_target / $tile_aspect) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {round($core_target / $core_width / $row_height)}]
+
+# The outline is fixed from RTL freeze on, so that the top and its views do
+# not move with each synthesis.
+if {[info exists tile_frozen_sites]} {
+    set sites $tile_frozen_sites
+    set rows $tile_frozen_rows
+    set core_width [expr {$sites * $site_width}]
+}
 set core_height [expr {$rows * $row_height}]
 
 set margin_rows [expr {round(($tile_aspect * ($core_width + 2 * $tile_margin_x) - $core_height) / 2 / $row_height)}]

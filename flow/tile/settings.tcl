@@ -11,6 +11,10 @@ set tile_aspect         2.0
 set tile_margin_x       1.08
 set tile_site           asap7sc7p5t
 
+# Outline frozen with the RTL: core 48.222 x 96.390 um, die 50.355 x 100.710 um
+set tile_frozen_sites   893
+set tile_frozen_rows    357
+
 # -----------------------------------------------------------------------------
 # Pins and layers
 # -----------------------------------------------------------------------------

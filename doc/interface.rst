@@ -295,6 +295,52 @@ gives the answer:
 The busy answer of section 8.2 comes before all of these, because a busy node
 does not take the request.
 
+8.4 Crossing to the core
+------------------------
+
+The accesses to STATUS, OPS_DONE and BUSY_CYCLES and the copies of CTRL share
+one request and acknowledge channel to the clk domain, which carries one of
+them at a time. A request is raised at a ``ring_clk`` edge, and the clk side
+reads or writes its register at the third ``clk`` edge after it. The answer of an
+access is ready 3 ``ring_clk`` cycles after the request was raised, and the
+channel can raise its next request 7 cycles after it. An access taken while the
+channel is idle is raised at the next edge.
+
+A CTRL copy is due after each accepted CTRL write, after a ring reset ends, and
+while the ring side sees "copy wanted". The kind of copy is chosen when it is
+raised, as listed below.
+
+=============  ===============================================  ==============================================
+Copy           Raised                                           Effect in the clk domain
+=============  ===============================================  ==============================================
+plain copy     while the ring side does not see "copy wanted"   engine_mask loaded
+reset copy     while the ring side sees "copy wanted"           engine_mask loaded and "copy wanted" cleared
+=============  ===============================================  ==============================================
+
+Only a reset copy clears "copy wanted", and only when it was raised after the
+core reset ended, so ``op_ready`` rises after a core reset only once a copy
+made after that reset has arrived.
+
+After a ring reset the node raises no request for 3 ``ring_clk`` cycles. If r
+is the first edge at which ``ring_rst_n`` is sampled high, the copy is raised
+at r+3, and an access taken at r is raised at r+10.
+
+An access waits while the channel carries another request. The longest time
+from the edge at which an access is taken to the ``clk`` edge at which its
+register is read is given below for each state of the channel at the take.
+
+=================================================================  ======================
+Channel when the access is taken                                   Register read within
+=================================================================  ======================
+idle                                                               2 ring_clk cycles
+releasing the previous access                                      4 ring_clk cycles
+one CTRL copy under way or due, or in the wait after a ring reset  11 ring_clk cycles
+a CTRL copy under way and a second one due                         13 ring_clk cycles
+=================================================================  ======================
+
+The figures hold for the clocks of section 1 in simulation. In silicon each
+synchronizer can take one edge more of its clock.
+
 9 Registers
 ===========
 
@@ -389,10 +435,15 @@ At the first edge after a core reset, ``op_ready`` is still low, so no beat is
 transferred, and a credit sampled at that edge is counted. An access to
 STATUS, OPS_DONE or BUSY_CYCLES that is taken from the start of the core reset
 until ``op_ready`` first rises after it gets error 3. One taken within 4
-``ring_clk`` cycles after that rise may still get error 3. An access that is
-in flight when the core reset comes is answered with error 3 after the reset,
-except that one taken within 4 ``ring_clk`` cycles before the reset can
-instead complete normally.
+``ring_clk`` cycles after that rise may still get error 3.
+
+An access taken before a core reset has its register read at one ``clk`` edge,
+within the time given in section 8.4. If that edge comes no later than the
+first edge at which ``rst_n`` is sampled low, the access gets its normal
+answer, with the value from before the reset, even when the answer leaves
+after the reset. Otherwise it gets error 3. An access taken more than 13
+``ring_clk`` cycles before the reset therefore gets its normal answer, and one
+taken within 13 cycles before it gets either its normal answer or error 3.
 
 10.2 Ring reset alone
 ---------------------
@@ -412,7 +463,7 @@ reset of one cycle has the same effects.
 A request sampled at the first edge at which ``ring_rst_n`` is sampled high
 is handled normally. An access to ID or CTRL is answered at once, and an
 access to a clk-domain register waits behind the CTRL copy that follows the
-reset, with the node busy meanwhile.
+reset (section 8.4), with the node busy meanwhile.
 
 11 Contention and ordering
 ==========================

@@ -374,6 +374,51 @@ after its own reset ends and whenever it sees copy wanted. A ring reset alone
 returns CTRL and the ring node to reset, and the core keeps its copy of CTRL
 until the reset value has been copied to it.
 
+Each request carries one of the four codes listed below.
+
+======  ==============  ==========================================================
+Code    Request         Action of the clk side
+======  ==============  ==========================================================
+0       READ            returns the register value
+1       W1C             clears the STATUS bits written 1
+2       COPY            loads engine_mask
+3       RESET_COPY      loads engine_mask and clears copy wanted
+======  ==============  ==========================================================
+
+A copy raised while the ring side sees copy wanted is a RESET_COPY, and any
+other copy is a COPY. Only a RESET_COPY clears copy wanted, so ``op_ready``
+rises after a core reset only once the ring side has seen the level and sent a
+copy in answer to it.
+
+Each request also carries a sequence bit, which the ring side inverts at every
+request and the clk side returns with its answer. The ring side takes an
+acknowledge only when it carries the bit of the open request, because a
+request left up across a core reset can be acknowledged once before and once
+after the reset, and the second acknowledge must not close the next request.
+
+The clk side acts on a request only after it has seen the request line low
+since its own reset ended. Its request synchronizer shows its reset value for
+two edges after the reset, so the line is looked at from the third edge on. A
+request that is already up then may have been acted on before the reset, so it
+is acknowledged without effect. It loads no mask and clears nothing, and an
+access gets error 3 because copy wanted is set. The ring side, which sees copy
+wanted, then sends a new RESET_COPY. Without this rule a RESET_COPY taken just
+before a one-cycle core reset was taken again after it and cleared copy wanted
+before the ring side had seen the level.
+
+The response registers have no reset and are not loaded while the core is in
+reset. A request that the clk side answered before a reset and sees again after
+it keeps that first answer, because the ring side may be sampling it on an
+acknowledge that it saw before the reset. An access whose register was read
+before the reset therefore gets its normal answer, and one read after it gets
+error 3.
+
+After its own reset the ring side raises no request for three ``ring_clk``
+cycles, because the acknowledge synchronizer shows its reset value until then
+and an acknowledge still up from the clk side would otherwise be missed. The
+CTRL copy that is due after the reset goes first, and an access waits behind
+it. The resulting waits are given in ``doc/interface.rst``, section 8.4.
+
 8 Floorplan
 ===========
 

@@ -41,7 +41,11 @@ module vdiv_ring_crossing
   localparam logic [2:0] ADDRESS_BUSY   = 3'd4;
 
   logic        request_seen;
+  logic [1:0]  settle;
+  logic        request_armed;
   logic        take;
+  logic        apply;
+  logic        response_load;
   logic        copy_request;
   logic        clear_status;
   logic [2:0]  status;
@@ -61,7 +65,26 @@ module vdiv_ring_crossing
     .data_out (request_seen)
   );
 
+  // The synchronizer shows its own reset value for two edges after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      settle <= '0;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  // A request that was already up when the reset ended may have been acted on
+  // before it, so it is only answered, with no copy and no clear. A request is
+  // acted on once the request line has been seen low after the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_armed <= 1'b0;
+    else if (settle[1] && !request_seen)
+      request_armed <= 1'b1;
+  end
+
   assign take         = request_seen & ~acknowledge;
+  assign apply        = take & request_armed;
   assign copy_request = (request_op == REQUEST_COPY) | (request_op == REQUEST_RESET_COPY);
 
   always_ff @(posedge clk) begin
@@ -76,9 +99,11 @@ module vdiv_ring_crossing
   // ---------------------------------------------------------------------------
   // Response
   // ---------------------------------------------------------------------------
-  // A request still up after a core reset is answered with an error, since
-  // copy_wanted is set again by that reset. The response keeps no reset, so a
-  // reset cannot change it while the ring side samples it.
+  // The response keeps no reset and is not loaded in reset. A request answered
+  // before a reset and taken again after it keeps its first answer, because
+  // the ring side may be sampling that answer on an acknowledge seen before
+  // the reset. Any other request taken unarmed gets error 3, since the reset
+  // has set copy_wanted.
   always_comb begin
     case (request_address)
       ADDRESS_STATUS: read_value = {29'd0, status};
@@ -88,8 +113,10 @@ module vdiv_ring_crossing
     endcase
   end
 
+  assign response_load = take & rst_n & (request_armed | (response_sequence != request_sequence));
+
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (response_load) begin
       response_sequence <= request_sequence;
       response_error    <= copy_wanted & ~copy_request;
       response_data     <= (request_op == REQUEST_READ) ? read_value : 32'd0;
@@ -99,14 +126,14 @@ module vdiv_ring_crossing
   // ---------------------------------------------------------------------------
   // Engine mask copy
   // ---------------------------------------------------------------------------
-  // Only a copy that the ring side started after seeing copy_wanted clears
-  // it. A copy already under way when the core reset came is applied, but
+  // Only a reset copy, which the ring side starts after seeing copy_wanted,
+  // clears it. A plain copy taken while copy_wanted is set is applied, and
   // copy_wanted stays set until the ring side has seen it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_wanted <= 1'b1;
       engine_mask <= '1;
-    end else if (take && copy_request) begin
+    end else if (apply && copy_request) begin
       engine_mask <= request_data[NUM_ENGINES-1:0];
       if (request_op == REQUEST_RESET_COPY)
         copy_wanted <= 1'b0;
@@ -117,7 +144,7 @@ module vdiv_ring_crossing
   // STATUS
   // ---------------------------------------------------------------------------
   // A setting event in the same cycle as the clear wins
-  assign clear_status = take & (request_op == REQUEST_W1C) & ~copy_wanted
+  assign clear_status = apply & (request_op == REQUEST_W1C) & ~copy_wanted
                       & (request_address == ADDRESS_STATUS);
   assign status_clear = clear_status ? request_data[2:0] : 3'b000;
   assign status_set   = {overflow_event, duplicate_event, illegal_event};

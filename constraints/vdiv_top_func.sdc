@@ -18,7 +18,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Drivers and loads
 # =============================================================================
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written with top_views set. A driving cell
+# would then be counted into every arc of the model and hide hold misses
+# at the level above.
+if {![info exists ::top_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # =============================================================================
 # Core interface, clk
@@ -86,11 +91,23 @@ set_input_delay {*}$clk_outside  -min 0          [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $ring_half [get_ports scan_en] -add_delay
 set_input_delay {*}$ring_outside -min 0          [get_ports scan_en] -add_delay
 
-# The enable is timed once against each clock that it reaches. Its clk
-# delay means nothing at ring_clk registers, so that pairing is cut.
-set_false_path -from [get_clocks clk]      -through [get_ports scan_en] -to [get_clocks ring_clk]
-# Its ring_clk delay means nothing at clk registers either.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+if {[info exists ::SIGNOFF_MODE]} {
+    # Sign-off times the scan paths in shift mode, so its func mode holds
+    # the enable low, as in mission mode.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The flow leaves the enable free, so that hold repair also sees the
+    # scan paths. The enable changes only between shift and capture and is
+    # given two clk cycles to settle, so its setup counts two cycles.
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold  -from [get_ports scan_en]
+
+    # The enable is timed once against each clock that it reaches. Its clk
+    # delay means nothing at ring_clk registers, so that pairing is cut.
+    set_false_path -from [get_clocks clk]      -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # Its ring_clk delay means nothing at clk registers either.
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # =============================================================================
 # Clock crossings

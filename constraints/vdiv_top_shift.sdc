@@ -23,7 +23,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 # =============================================================================
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written with top_views set. A driving cell
+# would then be counted into every arc of the model and hide hold misses
+# at the level above.
+if {![info exists ::top_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # =============================================================================
 # Core interface, clk

@@ -1,5 +1,5 @@
 # =============================================================================
-# top.mk : vdiv_top from RTL to placement
+# top.mk : vdiv_top from RTL to GDS and hand-off views
 # =============================================================================
 # Included by the Makefile after tools/tools.mk and flow/tile.mk.
 
@@ -10,22 +10,32 @@ TOP_SDC        := constraints/vdiv_top_func.sdc
 TOP_NETLIST    := $(TOP_OUT)/synth/vdiv_top.v
 TOP_PIN_ORDER  := flow/top/vdiv_top.pins
 TOP_SCRIPTS    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl
+TOP_PROCS      := $(TOP_SCRIPTS) flow/top/corners.tcl flow/top/clock_taps.tcl flow/top/stitch.tcl
 TOP_BLACKBOXES := vdiv_tile fakeram7_64x256
 SRAM_LIB       := $(LIB_DIR)/fakeram7_64x256.lib
 
-# The tile's abstract comes from its floorplan. Its timing view joins the
-# top once the tile flow writes one, and the tile is a black box until then.
-TOP_TILE_PLAN  := build/vdiv_tile/2_floorplan
-TOP_TILE_LEF   := build/vdiv_tile/vdiv_tile_floorplan.lef
-TOP_TILE_LIB   ?= $(wildcard build/vdiv_tile/views/vdiv_tile_SS.lib)
-TOP_MACRO_LIBS := $(SRAM_LIB) $(TOP_TILE_LIB)
+# The tile joins the top by its routed abstract and its Liberty at both
+# corners. For an early start the top can take the abstract of the tile's
+# floorplan instead (TOP_TILE_LEF=$(TOP_TILE_PLAN_LEF) TOP_TILE_LIB=
+# TOP_TILE_FAST_LIB=), with the tile's pins left untimed.
+TOP_TILE_VIEWS    := build/vdiv_tile/views
+TOP_TILE_LEF      := $(TOP_TILE_VIEWS)/vdiv_tile.lef
+TOP_TILE_LIB      := $(TOP_TILE_VIEWS)/vdiv_tile_SS.lib
+TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/vdiv_tile_FF.lib
+TOP_TILE_GDS      := build/vdiv_tile/final/vdiv_tile.gds
+TOP_TILE_PLAN     := build/vdiv_tile/2_floorplan
+TOP_TILE_PLAN_LEF := build/vdiv_tile/vdiv_tile_floorplan.lef
+TOP_MACRO_LIBS    := $(SRAM_LIB) $(TOP_TILE_LIB)
+TOP_FAST_LIBS     := $(SRAM_LIB) $(TOP_TILE_FAST_LIB)
 
 TOP_ENV        := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(THREADS) \
                   FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
                   FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_TILE_LEF=$(TOP_TILE_LEF) \
-                  FLOW_PIN_ORDER=$(TOP_PIN_ORDER) FLOW_TOOL_HOOK=$(PNR_HOOK)
+                  FLOW_PIN_ORDER=$(TOP_PIN_ORDER) \
+                  FLOW_MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" FLOW_MACRO_LIBS_FF="$(TOP_FAST_LIBS)"
 
-.PHONY: top_synth top_abstract top_floorplan top_place top_pin_order top_pin_order_check top_early
+.PHONY: top_synth top_abstract top_floorplan top_place top_cts top_route top_eco top_gds top_picture top_views \
+        top_final top_pin_order top_pin_order_check top_early top_signoff
 
 # -----------------------------------------------------------------------------
 # Pin order
@@ -45,33 +55,97 @@ top_pin_order_check:
 # -----------------------------------------------------------------------------
 top_synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call hashed,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT))
+$(TOP_NETLIST): $(TOP_MACRO_LIBS) $(call hashed,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT))
 	$(call synth_level,vdiv_top,$(TOP_OUT)/synth,$(TOP_RTL),rtl,$(TOP_SDC),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
 # -----------------------------------------------------------------------------
 # Tile abstract
 # -----------------------------------------------------------------------------
-top_abstract: $(TOP_TILE_LEF)
+top_abstract: $(TOP_TILE_PLAN_LEF)
 
-$(TOP_TILE_LEF): $(TOP_TILE_PLAN).odb $(call hashed,flow/top/tile_abstract.tcl)
+$(TOP_TILE_PLAN_LEF): $(TOP_TILE_PLAN).odb $(call hashed,flow/top/tile_abstract.tcl)
 	$(call pnr_stage,flow/top/tile_abstract.tcl,$(TOP_OUT)/logs/1_tile_abstract.log,\
-	  $(TOP_ENV) FLOW_TILE_DEF=$(TOP_TILE_PLAN).def)
+	  $(TOP_ENV) FLOW_TILE_LEF=$@ FLOW_TILE_DEF=$(TOP_TILE_PLAN).def)
 
 # -----------------------------------------------------------------------------
 # Layout stages
 # -----------------------------------------------------------------------------
 top_floorplan: $(TOP_OUT)/2_floorplan.odb
 top_place:     $(TOP_OUT)/3_place.odb
+top_cts:       $(TOP_OUT)/4_cts.odb
+top_route:     $(TOP_OUT)/5_route.odb
+top_eco:       $(TOP_OUT)/6_eco.odb
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(call hashed,$(TOP_PIN_ORDER) $(TOP_SCRIPTS) \
+$(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(call hashed,$(TOP_PIN_ORDER) $(TOP_SCRIPTS) \
                             flow/top/floorplan.tcl flow/top/grid.tcl flow/top/place_pins.tcl)
 	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_OUT)/logs/2_floorplan.log,$(TOP_ENV))
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(call hashed,flow/top/place.tcl flow/top/stitch.tcl)
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(call hashed,flow/top/place.tcl flow/top/stitch.tcl $(TOP_SCRIPTS))
 	$(call pnr_stage,flow/top/place.tcl,$(TOP_OUT)/logs/3_place.log,$(TOP_ENV))
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(call hashed,flow/top/cts.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/cts.tcl,$(TOP_OUT)/logs/4_cts.log,$(TOP_ENV))
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(call hashed,flow/top/route.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/route.tcl,$(TOP_OUT)/logs/5_route.log,$(TOP_ENV))
+
+# The ECO stage writes the final database, DEF and netlist.
+$(TOP_OUT)/6_eco.odb: $(TOP_OUT)/5_route.odb $(call hashed,flow/top/eco.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/eco.tcl,$(TOP_OUT)/logs/6_eco.log,$(TOP_ENV))
+
+# -----------------------------------------------------------------------------
+# GDS and picture
+# -----------------------------------------------------------------------------
+# The tiles' GDS is merged in. The kit ships no layout of the SRAM, so its
+# cell stays empty as the kit gives it.
+TOP_FINAL := $(TOP_OUT)/final
+SRAM_LEF  := $(PLATFORM)/lef/fakeram7_64x256.lef
+
+top_gds:     $(TOP_FINAL)/vdiv_top.gds
+top_picture: $(TOP_FINAL)/vdiv_top.png
+
+$(TOP_FINAL)/vdiv_top.gds: $(TOP_OUT)/6_eco.odb $(TOP_TILE_GDS) $(call hashed,flow/top/gds.py)
+	$(KLAYOUT) -r flow/top/gds.py -rd def_file=$(TOP_FINAL)/vdiv_top.def \
+	  -rd lefs="$(KIT_LEFS) $(SRAM_LEF) $(abspath $(TOP_TILE_LEF))" -rd cells="$(KIT_GDS) $(TOP_TILE_GDS)" \
+	  -rd empty=fakeram7_64x256 -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd top=vdiv_top -rd out=$@ > $(TOP_OUT)/logs/7_gds.log 2>&1
+
+$(TOP_FINAL)/vdiv_top.png: $(TOP_FINAL)/vdiv_top.gds $(call hashed,flow/common/picture.py)
+	$(KLAYOUT) -r flow/common/picture.py -rd gds=$< -rd layers=$(KIT_LAYERS) \
+	  -rd size=800 -rd out=$@ > $(TOP_OUT)/logs/7_picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each corner's timing view and SPEF come from a session of its own.
+TOP_VIEWS    := $(TOP_OUT)/views
+TOP_VIEW_ENV := $(TOP_ENV) FLOW_VIEWS=$(TOP_VIEWS)
+
+top_views: $(TOP_VIEWS)/vdiv_top.lef $(TOP_VIEWS)/vdiv_top_SS.lib $(TOP_VIEWS)/vdiv_top_FF.lib \
+           $(TOP_VIEWS)/vdiv_top_func.sdc $(TOP_VIEWS)/vdiv_top_shift.sdc $(TOP_VIEWS)/vdiv_top.v
+
+$(TOP_VIEWS)/vdiv_top.lef: $(TOP_OUT)/6_eco.odb $(call hashed,flow/top/abstract.tcl)
+	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_OUT)/logs/7_abstract.log,$(TOP_VIEW_ENV))
+
+$(TOP_VIEWS)/vdiv_top_%.lib: $(TOP_OUT)/6_eco.odb $(call hashed,flow/top/views.tcl $(TOP_SDC) $(TOP_SCRIPTS))
+	$(call pnr_stage,flow/top/views.tcl,$(TOP_OUT)/logs/7_views_$*.log,$(TOP_VIEW_ENV) FLOW_CORNER=$*)
+
+$(TOP_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/vdiv_top.v: $(TOP_OUT)/6_eco.odb
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_FINAL)/vdiv_top.v $@
+
+top_final: top_gds top_picture top_views
 
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 top_early: $(TOP_OUT)/3_place.odb
 	signoff run signoff/vdiv_top.toml -j $(THREADS) --early $(TOP_OUT)/3_place.def --out $(TOP_OUT)/early
+
+# Timing, electrical and constraint checks of the final layout
+top_signoff: top_final
+	signoff run signoff/vdiv_top.toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
+	  --out $(TOP_OUT)/signoff

@@ -24,8 +24,16 @@ set m5_pitch  5.4
 set m5_pair   [expr {0.12 + 0.072 + 0.12}]
 set m5_offset [expr {fmod($centre_channel - $m5_pair / 2.0 - $top_core_margin, $m5_pitch)}]
 
+# The M6 pairs end half a micron short of the tiles' south edge. A pair
+# closer than the M6 spacing is cut over the tile, and its stub at the
+# tile's corner breaks the rule. The offset counts to the first strap's
+# centre line.
+set m6_pitch  5.4
+set m6_pair   [expr {0.288 + 0.096 + 0.288}]
+set m6_offset [expr {fmod($tile_y - 0.5 - ($m6_pair - 0.144) - $top_core_margin, $m6_pitch)}]
+
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0

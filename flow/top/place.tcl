@@ -38,6 +38,13 @@ global_placement -timing_driven -skip_io -density $top_place_density
 lassign [top_scan_stitch $tiles $tile_x $tile_width $top_ring_chain] chain_lengths synchronizers
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+# Every switching port meets a buffer of its own, the scan ports included,
+# so the outside sees one small load and one known drive.
+buffer_ports -inputs -outputs
+
+# =============================================================================
 # Repair and legalization
 # =============================================================================
 estimate_parasitics -placement

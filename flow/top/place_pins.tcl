@@ -28,29 +28,11 @@ if {[llength $missing] || [llength $extra] || [llength [lsort -unique $ordered]]
 # =============================================================================
 # Free tracks
 # =============================================================================
-# Vertical straps of one layer as {west east} in microns. Via boxes carry no
-# layer of their own and are passed over.
-proc vertical_straps {layer} {
-    set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-    set columns {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-                lappend columns [list [expr {double([$box xMin]) / $unit}] [expr {double([$box xMax]) / $unit}]]
-            }
-        }
-    }
-    return [lsort -unique -real -index 0 $columns]
-}
-
 # Pins keep one spacing clear of the grid's straps on their own layer, so
 # that each can leave the edge straight into the core.
 proc free_tracks {layer origin pitch low high} {
     set keep_off [expr {0.04 + 0.012}]
-    set columns [vertical_straps $layer]
+    set columns [strap_columns $layer]
     set tracks {}
     set first [expr {int(ceil(($low - $origin) / $pitch))}]
     set last  [expr {int(floor(($high - $origin) / $pitch))}]

@@ -1,5 +1,5 @@
 # =============================================================================
-# settings.tcl : top floorplan, grid, pin and scan settings
+# settings.tcl : top settings by stage of the flow
 # =============================================================================
 
 # =============================================================================
@@ -38,6 +38,35 @@ set top_ring_chain      8
 # Placement
 # =============================================================================
 set top_place_density   0.60
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# Clock wires are estimated as M5, where the trunks run. The SRAMs are
+# clocked 30 ps ahead of their earliest drivers at the fast corner, within
+# 4 ps, and their clock gates may take a tap up to 80 um away for it.
+set top_clock_layer     M5
+set top_clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_root      BUFx16f_ASAP7_75t_L
+set top_clock_cluster   24
+set top_sram_clock_lead 30.0
+set top_sram_tap_reach  80.0
+set top_tap_tolerance   4.0
+
+# =============================================================================
+# Hold repair
+# =============================================================================
+# Each repair keeps 1 ps in hand. It may take the kit's delay cells, and
+# its buffers may reach 40% of the cells, twice its default cap.
+set top_hold_margin     1.0
+set top_hold_percent    40
+set top_hold_cells      */HB*xp67_ASAP7_75t_*
+
+# =============================================================================
+# Routing and fill
+# =============================================================================
+set top_route_adjust    0.25
+set top_filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # The kit gives M8 and M9 no resistance, which stops drop analysis of the
 # core grid, so they take the extraction rules' values.

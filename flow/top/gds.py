@@ -51,5 +51,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.delete()
 
-layout.write(out)
+# No time stamps, so that an unchanged layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds: %s with %d cell layouts" % (out, len(placed)))

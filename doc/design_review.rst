@@ -164,35 +164,38 @@ takes two edges of its own clock.
 ======  ========  ====================================  ====================================  ==============================  ==========
 ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
 ======  ========  ====================================  ====================================  ==============================  ==========
-DR-15   low       The clk side takes a CTRL copy made   The clk side acts on a request only   ``test=core_reset`` (to add:    planned
-                  for copy wanted at edge c and clears  after it has seen the request low,    one-cycle reset two clk edges
-                  the level. ``rst_n`` is low for one   two edges or more after its own       after a CTRL copy is taken,
-                  cycle, sampled at c+1, so copy        reset ended. A request already up     STATUS read in each of the
-                  wanted is set again at c+2. The copy  then is answered without effect       next ring cycles, clk phase
-                  request is still up, so the clk side  (error 3 for an access, no copy and   swept)
-                  takes it a second time and clears     no clear for a CTRL copy), and the
-                  the level at c+5. The ``ring_clk``    ring side, which still sees copy
-                  samples at c + 1.0 ns and c + 6.0 ns  wanted, sends a new copy. This adds
-                  both miss it. A STATUS read taken at  one crossing of about 4 ring cycles
-                  the ring edge at c + 6.0 ns sees      to the 48 allowed for ``op_ready``.
-                  copy wanted low, crosses later and
-                  gets a normal answer (0), although
-                  ``op_ready`` rises only at c+6 and
-                  the read must get error 3.
-DR-16   low       A STATUS read is taken at ring edge   Count the allowance from the edge at  ``test=ring_reset`` (to add:    planned
-                  r, the first after a ring reset. It   which the access is raised on the     read in the first ring cycle
-                  waits behind the CTRL copy, which     crossing, or give it as 11 ring       after the reset, core reset
-                  the three-cycle wait raises at r+3    cycles for an access that waits       in each clk cycle around its
-                  and which ends at r+7, when the read  behind a CTRL copy (7 of wait after   crossing)
-                  is raised. The clk side answers it    a ring reset and 4 of crossing). A
-                  about 3.3 ns later at edge c, and     copy after a CTRL write gives a wait
-                  ``rst_n`` is sampled low at c+2. The  of 4, so 8 cycles there.
-                  answer is still up at the ring
-                  sample of r+8, so the read closes at
-                  r+9 with its normal value. It was
+DR-15   low       The clk side takes a reset copy at    Done in                               ``make crossing_unit`` (ring    passed
+                  edge c and clears copy wanted.        ``rtl/vdiv_ring_crossing.sv``. The    node and crossing alone, 139
+                  ``rst_n`` is low for one cycle,       clk side acts on a request only       one-cycle resets sampled 1 to
+                  sampled at c+1, so copy wanted is     after it has seen the request low,    3 edges after a reset copy is
+                  set again. The request is still up,   two edges or more after its own       taken, at 85 phases of
+                  so the clk side takes it a second     reset ended. A request already up     ``ring_clk``, STATUS reads in
+                  time three edges after the reset and  then is answered without effect       each of the next 8 ring
+                  clears the level with a copy raised   (error 3 for an access, no copy and   cycles), ``make
+                  before the reset. The fault stays     no clear for a CTRL copy), and the    crossing_unit_bad`` (the file
+                  inside the unit. The ring side still  ring side, which still sees copy      from before the fix fails with
+                  sees copy wanted from the first       wanted, sends a new copy. In the      139 stale clears)
+                  reset through its synchronizer, so a  unit test, ``op_ready`` would rise
+                  STATUS read taken at the ring edge    at most 9.6 ``ring_clk`` cycles
+                  at c + 6.0 ns gets error 3, as does   after the reset, against 48.
+                  every read taken before ``op_ready``
+                  rises. Only a unit test of the
+                  crossing sees the stale clear.
+DR-16   low       A STATUS read is taken at ring edge   Fixed in ``doc/interface.rst``.       ``test=ring_reset`` (read in    planned
+                  r, the first after a ring reset. It   Section 8.4 gives the longest time    the first ring cycle after the
+                  waits behind the CTRL copy, which     from the take of an access to the     reset). A bench test with a
+                  the three-cycle wait raises at r+3    read of its register for each state   core reset in each clk cycle
+                  and which ends at r+7, when the read  of the channel, 11 ``ring_clk``       around the crossing of such a
+                  is raised. The clk side answers it    cycles behind one CTRL copy and 13    read is planned. ``make
+                  about 3.3 ns later at edge c, and     behind a copy with a second one due.  crossing_unit`` checks the
+                  ``rst_n`` is sampled low at c+2. The  Section 10.1 allows a normal answer   rule of section 10.1 only with
+                  answer is still up at the ring        or error 3 for an access taken        the channel idle or releasing.
+                  sample of r+8, so the read closes at  within 13 cycles before the reset.
+                  r+9 with its normal value. It was     The RTL is unchanged.
                   taken 8 ring cycles before the
-                  reset, and doc/interface.rst allows
-                  a normal answer only within 4.
+                  reset, and the interface then
+                  allowed a normal answer only within
+                  4.
 ======  ========  ====================================  ====================================  ==============================  ==========
 
 No fault was found in the two-entry head, the tag alone in the reservation

@@ -1,9 +1,9 @@
 # =============================================================================
-# sim.mk : scan shift and reset simulations of both levels
+# sim.mk : scan shift, reset and ring crossing simulations
 # =============================================================================
 # Included by the Makefile after tools/tools.mk. The netlists are those that
 # the ECO stage of each level writes. The _bad targets pass only when their
-# check fails on a copy broken on purpose.
+# check fails on a copy broken on purpose or taken from before a fix.
 
 SIM_OUT          := build/sim
 SIM_TILE_NETLIST := build/vdiv_tile/final/vdiv_tile.v
@@ -15,7 +15,8 @@ SIM_LIBERTY      := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SE
 SIM_OPTIONS      := --seed 1 --threads $(THREADS)
 
 .PHONY: scan_shift_tile scan_shift_top scan_shift_tile_bad scan_shift_top_bad \
-        reset_x_tile reset_x_top reset_x_tile_bad reset_x_top_bad
+        reset_x_tile reset_x_top reset_x_tile_bad reset_x_top_bad \
+        crossing_unit crossing_unit_bad
 
 # $(call sim_expect,LOG,PASS_LINE) after a run whose status is in $$status
 # Passes when the run exits 0 and prints its final PASS line.
@@ -114,3 +115,27 @@ reset_x_top_bad: $(SIM_OUT)/rtl/cells.sv
 	  $(patsubst $(SIM_BAD_TOP_FILE),$(SIM_OUT)/reset_top_bad/$(notdir $(SIM_BAD_TOP_FILE)),$(SIM_RTL)) \
 	  sim/reset_x_tb.sv > $(SIM_OUT)/reset_top_bad/reset_x.log 2>&1; \
 	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/reset_top_bad/reset_x.log,unknown op_ready)
+
+# -----------------------------------------------------------------------------
+# Ring crossing
+# -----------------------------------------------------------------------------
+# The ring node and the core side of the crossing alone, because a clear of
+# copy wanted by a stale copy does not show at the ports of the top. The
+# broken copy is the core side from before the fix of that fault, which
+# needs the history of the checkout.
+SIM_CROSSING_RTL := rtl/vdiv_pkg.sv rtl/vdiv_sync.sv rtl/vdiv_ring_crossing.sv rtl/vdiv_ring_node.sv
+SIM_CROSSING_FIX := bda1338
+
+crossing_unit:
+	mkdir -p $(SIM_OUT)/crossing
+	$(SIM) $(SIM_OPTIONS) --top crossing_tb $(SIM_CROSSING_RTL) sim/crossing_tb.sv \
+	  > $(SIM_OUT)/crossing/crossing.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/crossing/crossing.log,crossing)
+
+crossing_unit_bad:
+	mkdir -p $(SIM_OUT)/crossing_bad
+	git show $(SIM_CROSSING_FIX)^:rtl/vdiv_ring_crossing.sv > $(SIM_OUT)/crossing_bad/vdiv_ring_crossing.sv
+	$(SIM) $(SIM_OPTIONS) --top crossing_tb \
+	  $(patsubst rtl/vdiv_ring_crossing.sv,$(SIM_OUT)/crossing_bad/vdiv_ring_crossing.sv,$(SIM_CROSSING_RTL)) \
+	  sim/crossing_tb.sv > $(SIM_OUT)/crossing_bad/crossing.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/crossing_bad/crossing.log,stale copy)

@@ -72,7 +72,8 @@ early-top: $(TOP_OUT)/3_place.odb
 # -----------------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-CI_STEPS := model-check bench-tile bench-top tile_placed tile_check tile_check_bad tile_equiv \
+CI_STEPS := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad \
+            bench-tile bench-top tile_placed tile_check tile_check_bad tile_equiv \
             early-tile early-top
 
 ci:

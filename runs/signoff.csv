@@ -10,7 +10,7 @@ vdiv_tile,excepted_endpoints,0
 vdiv_tile,exceptions,1
 vdiv_tile,hold_slack_ns,0.009617
 vdiv_tile,period_ns,1.111
-vdiv_tile,power_mw,3.83701
+vdiv_tile,power_mw,3.7208
 vdiv_tile,setup_slack_ns,0.055967
 vdiv_tile,synth_cells,21128
 vdiv_tile,timed_endpoints,13071

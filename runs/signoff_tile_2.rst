@@ -51,3 +51,10 @@ counter.
 The DRC check ran the kit's deck on 36 of the die's 66 windows. The IR-drop
 check fed each rail over its 18 M6 pin shapes with ideal supplies. Neither is
 a full-die or bump-fed figure.
+
+The tile was built once more from commit 8903513, with its outline frozen at the
+same 893 sites by 357 rows and the GDS written without time stamps. DEF,
+netlist, LEF and Liberty were identical to this run's, and the whole
+sign-off was repeated on the new GDS with the same verdict, SIGNOFF PASS, and
+the same slack figures. Those are the figures in runs/signoff.csv and in
+runs/reports/vdiv_tile_signoff.txt.

@@ -446,7 +446,10 @@ Register column, 88 rows                                23.76 um
 Register column, 64 rows                                17.28 um
 ==============================  ======================  ======================
 
-The core stands at (1.080, 2.160) um in the die. Cell area grew by 17%
+The outline is fixed from RTL freeze on, at the measured figures above:
+a die of 50.355 x 100.710 um and a core of 48.222 x 96.390 um (893 sites by
+357 rows), so that the top does not move with a later synthesis. The core
+stands at (1.080, 2.160) um in the die. Cell area grew by 17%
 through scan, timing repair, hold fixing and the clock tree, to 3,159.0 um2
 after routing (run ``route_tile``), against the quarter allowed for by the
 starting utilization.

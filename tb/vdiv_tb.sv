@@ -701,6 +701,39 @@ module vdiv_tb;
     send_queue.push_back(random_beat(test_random, opcode, width));
   endfunction
 
+  // Pattern p holds divisor 2^(p % 8) and dividend 64a + 8l + ((k + s) % 8) in byte k of lane l,
+  // with a = (p / 8) % 4 and s = p / 32
+  function automatic beat_t power_of_two_beat(input logic [2:0] opcode, input int pattern);
+    beat_t beat;
+    int    block;
+    int    offset;
+    beat        = '0;
+    beat.opcode = opcode;
+    beat.width  = W_INT8;
+    block       = (pattern / 8) % 4;
+    offset      = pattern / 32;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 8; k++) begin
+        beat.a[64*lane+8*k +: 8] = 8'(64 * block + 8 * lane + (k + offset) % 8);
+        beat.b[64*lane+8*k +: 8] = 8'd1 << (pattern % 8);
+      end
+    end
+    beat.expected = beat_result(opcode, W_INT8, beat.a, beat.b);
+    return beat;
+  endfunction
+
+  // Operations of eight engine cycles or fewer
+  function automatic void push_short(input int count);
+    for (int beat = 0; beat < count; beat++) begin
+      case (random_below(test_random, 4))
+        0:       push_beat(OP_SQRTU, W_INT8);
+        1:       push_beat(OP_SQRTU, W_INT16);
+        2:       push_beat(3'(random_below(test_random, 4)), W_INT8);
+        default: push_beat(3'(5 + random_below(test_random, 3)), 2'(random_below(test_random, 4)));
+      endcase
+    end
+  endfunction
+
   function automatic void push_tagged(input logic [2:0] opcode, input logic [1:0] width,
                                       input logic [6:0] tag);
     beat_t beat;
@@ -752,6 +785,29 @@ module vdiv_tb;
            real'(last - first);
   endfunction
 
+  // A result sampled at edge r was dispatched at edge r - N - 9, and its engine counted as busy at
+  // the N edges after that. Valid only while every result leaves without waiting for a credit.
+  function automatic logic [31:0] busy_from_returns(input int first, input int last);
+    bit          busy[];
+    longint      final_edge;
+    longint      exit_edge;
+    logic [31:0] total;
+    final_edge = 0;
+    for (int index = first; index < last; index++)
+      if (record_returned[index % MAX_BEATS] > final_edge)
+        final_edge = record_returned[index % MAX_BEATS];
+    busy = new[final_edge + 1];
+    for (int index = first; index < last; index++) begin
+      exit_edge = record_returned[index % MAX_BEATS] - (UNIT_EXTRA - 1);
+      for (int step = 0; step < record_cycles[index % MAX_BEATS]; step++)
+        busy[exit_edge - step] = 1'b1;
+    end
+    total = '0;
+    foreach (busy[position])
+      total += 32'(busy[position]);
+    return total;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -763,12 +819,26 @@ module vdiv_tb;
     drain(20000);
     expect_read(REG_STATUS, illegal ? STATUS_ILLEGAL : 32'd0);
     expect_read(REG_OPS_DONE, 32'(count));
+
+    // Every int8 dividend over every power-of-two divisor, in every element position of every
+    // engine. A stream of equal beats visits the engines in turn, so each beat goes out once per
+    // engine.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int pattern = 0; pattern < 256; pattern++) begin
+        for (int engine = 0; engine < NUM_ENGINES; engine++)
+          send_queue.push_back(power_of_two_beat(pass == 0 ? OP_DIVU : OP_REM, pattern));
+      end
+    end
+    drain(20000);
+    expect_read(REG_OPS_DONE, 32'(accepted_count));
   endtask
 
   task automatic run_random();
     localparam int BENCH_BEATS = 400;
+    localparam int BURSTS      = 120;
     int count;
     bit illegal;
+    int burst_beats;
     load_vectors("tests/cases/random.hex", count, illegal);
     gap_percent        = 20;
     credit_gap_percent = 30;
@@ -777,6 +847,26 @@ module vdiv_tb;
     $display("random: %0d beats from file, %0d from the bench", count, BENCH_BEATS);
     drain(40000);
     expect_read(REG_OPS_DONE, 32'(count + BENCH_BEATS));
+
+    // Short operations in bursts with op_valid held high, so that dispatch empties the head
+    // entries while beats are still arriving through the staging buffer
+    gap_percent        = 0;
+    credit_gap_percent = 0;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      push_short(1 + random_below(test_random, 6));
+      while (send_queue.size() > 0 || presenting)
+        wait_clk(1);
+      wait_clk(random_below(test_random, 9));
+    end
+    drain(20000);
+    burst_beats = accepted_count - count - BENCH_BEATS;
+    $display("random: %0d beats in %0d bursts", burst_beats, BURSTS);
+
+    // The count is read past 1,024, so that its upper bits are seen
+    if (accepted_count < 1100)
+      push_random(1100 - accepted_count, 10);
+    drain(40000);
+    expect_read(REG_OPS_DONE, 32'(accepted_count));
   endtask
 
   task automatic run_backpressure();
@@ -888,6 +978,23 @@ module vdiv_tb;
     push_random(20, 0);
     drain(20000);
     expect_read(REG_OPS_DONE, 32'(results_since_reset));
+
+    // One-cycle resets at 24 phases of an int64 stream, each followed by sparse int8 beats. A
+    // lane that the reset meets at the tile pins must not run on and meet a later result.
+    gap_percent = 60;
+    for (int phase = 0; phase < 24; phase++) begin
+      for (int beat = 0; beat < 2 * NUM_ENGINES; beat++)
+        push_beat(OP_DIVU, W_INT64);
+      wait_clk(phase);
+      core_reset(1);
+      wait_clk(1);
+      credits_to_send = QUEUE_DEPTH;
+      for (int beat = 0; beat < 16; beat++)
+        push_beat(3'(random_below(test_random, 5)), W_INT8);
+      drain(3000);
+    end
+    gap_percent = 0;
+    expect_read(REG_OPS_DONE, 32'(results_since_reset));
     $display("core_reset: %0d beats dropped in all", dropped_count);
   endtask
 
@@ -952,6 +1059,7 @@ module vdiv_tb;
     logic [31:0] busy_before;
     int          first;
     int          pair[2];
+    real         spacing;
 
     // Identity and read-only registers
     expect_read(REG_ID, ID_VALUE);
@@ -964,6 +1072,10 @@ module vdiv_tb;
     expect_read(REG_OPS_DONE, 32'd0);
     expect_read(REG_BUSY_CYCLES, 32'd0);
 
+    // A lone beat leaves its result in engine 0
+    send_queue.push_back(power_of_two_beat(OP_DIVU, 8));
+    drain(200);
+
     // CTRL masks
     expect_read(REG_CTRL, ALL_ENGINES);
     expect_error(1'b1, REG_CTRL, 32'd0, ERROR_REFUSED);
@@ -972,6 +1084,22 @@ module vdiv_tb;
     expect_read(REG_CTRL, ALL_ENGINES);
     expect_write(REG_CTRL, 32'hffff_fffe);
     expect_read(REG_CTRL, ALL_ENGINES & 32'hffff_fffe);
+    wait_ring(10);
+
+    // Traffic without engine 0, which must stay idle and silent meanwhile. Its nonzero result
+    // would corrupt the others' if it came out again. The int8 roots finish in two of every six
+    // cycles, so a stray result that repeats every 64 cycles meets them.
+    first = accepted_count;
+    for (int beat = 0; beat < 4 * (NUM_ENGINES - 1); beat++)
+      push_beat(OP_DIV, W_INT64);
+    for (int beat = 0; beat < 100; beat++)
+      push_beat(OP_SQRTU, W_INT8);
+    push_random(100, 5);
+    drain(5000);
+    spacing = result_spacing(first + NUM_ENGINES - 1, first + 3 * (NUM_ENGINES - 1));
+    if (spacing * real'(NUM_ENGINES - 1) != 36.0)
+      fail($sformatf("engine 0 off: int64 results %0.2f cycles apart, expected %0.2f", spacing,
+                     36.0 / real'(NUM_ENGINES - 1)));
     expect_write(REG_CTRL, 32'h1);
     expect_read(REG_CTRL, 32'h1);
     wait_ring(10);
@@ -1099,6 +1227,9 @@ module vdiv_tb;
     $display("FIGURE engines_per_tile %0d", NUM_ENGINES);
     if (per_beat > target * 1.01 || per_beat < target * 0.99)
       fail($sformatf("int64 workload at %0.3f cycles a beat, expected %0.3f", per_beat, target));
+
+    expect_read(REG_BUSY_CYCLES, busy_from_returns(0, accepted_count));
+    expect_read(REG_OPS_DONE, 32'(returned_count));
   endtask
 
   task automatic run_credit_tag();

@@ -1,6 +1,7 @@
 # vdiv_tile: implementation settings beside the locked limits
 include = "signoff/vdiv_tile.limits.toml"
 design  = "designs/vdiv_tile.json"
+patience = 2
 
 [files]
 synth = "build/vdiv_tile/synth/vdiv_tile.v"

@@ -28,9 +28,9 @@ lib  = { slow = "build/vdiv_tile/views/vdiv_tile_SS.lib", typical = "build/vdiv_
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "vdiv_tile/scan_in*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; each clk chain passes through the top's flip-flops before it enters its tile, so the tiles' scan inputs are rewired too"
 
 # clk and ring_clk crossings: one four-phase channel and one level
 [[crossing]]

@@ -51,10 +51,10 @@ BENCH_CHECKS  := lock,design,bench,mutants
 bench: bench-tile bench-top
 
 bench-tile:
-	signoff run signoff/vdiv_tile.toml --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_tile
+	signoff run signoff/vdiv_tile.toml -j 5 --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_tile
 
 bench-top:
-	signoff run signoff/vdiv_top.toml --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_top
+	signoff run signoff/vdiv_top.toml -j 5 --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_top
 
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps before routing
@@ -70,17 +70,35 @@ early-top: $(TOP_OUT)/3_place.odb
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Each step runs even when an earlier one failed, and the last line counts
-# them.
-CI_STEPS := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad \
-            bench-tile bench-top tile_placed tile_check tile_check_bad tile_equiv \
-            early-tile early-top
+# Three lanes run side by side: the benches of both levels through sign-off,
+# and the flow with its checks. Every step runs even when an earlier one
+# failed; each step's log is printed after the lanes end, and the last line
+# counts the steps.
+CI_LANE_QUICK := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad
+CI_LANE_BENCH := bench-tile bench-top
+CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top
+CI_LOGS       := $(CI_OUT)/logs
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOGS)
+	@run_lane() { \
+	    for step in "$$@"; do \
+	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	            echo pass > $(CI_LOGS)/$$step.status; \
+	        else \
+	            echo fail > $(CI_LOGS)/$$step.status; \
+	        fi; \
+	    done; \
+	}; \
+	run_lane $(CI_LANE_QUICK) $(CI_LANE_FLOW) & \
+	run_lane bench-tile & \
+	run_lane bench-top & \
+	wait; \
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_LANE_QUICK) $(CI_LANE_BENCH) $(CI_LANE_FLOW); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    tail -n 40 $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = pass ]; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); \

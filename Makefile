@@ -64,7 +64,7 @@ early: early-tile early-top
 early-tile: $(TILE_OUT)/6_placed.odb
 	signoff run signoff/vdiv_tile.toml --early $(TILE_OUT)/6_placed.def --out $(CI_OUT)/early_tile
 
-early-top: $(TOP_OUT)/3_place.odb
+early-top: $(TOP_OUT)/3_place.odb tile_views
 	signoff run signoff/vdiv_top.toml --early $(TOP_OUT)/3_place.def --out $(CI_OUT)/early_top
 
 # -----------------------------------------------------------------------------

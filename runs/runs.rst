@@ -35,6 +35,10 @@ No.    Run                           Stage       WNS          TNS   Hold    Over
 12     top, first full pass          views       0 (+118)     0     +6      58        0     52,961 cells, 57,206.2 um2       ``route_top.rst``
 13     top, second full pass         ECO, GDS    0 (+121)     0     +7      43        0     53,155 cells, 57,264.1 um2       ``route_top.rst``
 14     top sign-off subset (run 12)  sign-off    0 (+124)     0     +5.0    --        --    --                               ``route_top.rst``
+15     tile sign-off 2 (of run 10)   sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
+16     tile, outline frozen          sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
+17     top on the frozen tile        ECO, GDS    0 (+103)     0     +7      36        0     51,426 cells                     ``signoff_top_1.rst``
+18     top sign-off 1 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_1.rst``
 =====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -58,11 +62,5 @@ views of run 8 (50.085 x 100.170 um). The tile of run 10 is 50.355 x
 3 Not run
 =========
 
-The following runs have not been made:
-
-* a completed whole sign-off of ``vdiv_tile`` after run 10 (one was under
-  way, with its structure and rtl checks passed), and its row in
-  ``runs/signoff.csv``,
-* a whole sign-off of ``vdiv_top``,
-* the top power run with the workload activity (SRAM power per macro against
-  2 mW).
+The top's figures before run 17 were made on an older tile outline and
+are kept as a record only. Runs 17 and 18 stand on the frozen tile of run 16.

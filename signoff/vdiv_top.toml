@@ -27,10 +27,10 @@ gds  = "build/vdiv_tile/final/vdiv_tile.gds"
 lib  = { slow = "build/vdiv_tile/views/vdiv_tile_SS.lib", typical = "build/vdiv_tile/views/vdiv_tile_TT.lib", fast = "build/vdiv_tile/views/vdiv_tile_FF.lib" }
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "vdiv_tile/scan_in*"]
+hold   = { scan_en = 0, "vdiv_tile/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; each clk chain passes through the top's flip-flops before it enters its tile, so the tiles' scan inputs are rewired too"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; each clk chain passes through the top's flip-flops before it enters its tile, so the tiles' scan inputs are rewired too and are held at 0 here: with scan_en low, which the top passes to every tile, a tile never reads them (its own sign-off proves it equal to its RTL with scan_en at 0)"
 
 # clk and ring_clk crossings: one four-phase channel and one level
 [[crossing]]

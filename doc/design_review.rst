@@ -99,12 +99,13 @@ DR-12   low       A registered engine-free flag makes   The dispatcher counts ea
                   each engine take its next lane one    remaining cycles and dispatches in    (``int64_cycles_per_beat``
                   cycle late, so int64 runs at          the cycle after its last busy cycle.  against 36 / ``NUM_ENGINES``)
                   37 / 3 = 12.33 cycles a beat.
-DR-13   low       An SRAM input launched by an SDFHx1   The SRAM clocks are tapped about      ``runs/cts_top.rst`` (hold at   estimate
+DR-13   low       An SRAM input launched by an SDFHx1   The SRAM clocks are tapped about      ``runs/cts_top.rst`` (hold at   passed
                   at FF arrives about 25 ps inside the  30 ps early. Write data has over      FF on all SRAM inputs, hold
                   macro's 50 ps hold plus 8 ps          500 ps of setup slack.                buffer count)
                   uncertainty, on about 1,600 inputs.
-DR-14   low       The macro model charges about 1.3 pJ  The SRAM clocks are gated by access.  ``runs/power_top.rst`` (SRAM    planned
-                  a clock edge, 2.4 mW at 900 MHz                                             power per macro against 2 mW)
+DR-14   low       The macro model charges about 1.3 pJ  The SRAM clocks are gated by access.  ``runs/signoff_top_1.rst``      passed
+                  a clock edge, 2.4 mW at 900 MHz                                             (SRAM power per macro against
+                                                                                              2 mW)
                   before any data toggles, above the
                   2 mW taken for IR drop.
 ======  ========  ====================================  ====================================  ==============================  ==========
@@ -123,8 +124,11 @@ The state of each cover rests on the runs below:
   utilization of 57.98% with three engines (DR-8, DR-9).
 * ``runs/cts_top.rst`` shows 31 of the 1,584 SRAM inputs buffered for hold at
   the clock tree and none at routing (DR-13).
-* The top power run (DR-14) has not been made, so ``runs/power_top.rst`` does
-  not exist yet.
+* The top's whole sign-off (``runs/signoff_top_1.rst``) met hold at FF on
+  every SRAM input, so the taps of DR-13 hold. Its power run gave 0.53 mW for
+  each operand SRAM and 0.13 mW for each result SRAM over the int64 workload,
+  against the 2 mW taken for IR drop (DR-14). Both rest on the macro's
+  typical-only view and are estimates.
 
 2 Figures confirmed
 ===================

@@ -135,7 +135,10 @@ module vdiv_tb;
   int           reset_high_run     = 0;
   int           core_reset_hold;
   realtime      core_release_time  = 0;
+  realtime      core_reset_time    = 0;
   realtime      ring_release_time  = 0;
+  realtime      ready_delay        = 0;
+  realtime      ready_delay_most   = 0;
   bit           ready_due          = 1'b0;
 
   // Driver controls
@@ -280,9 +283,12 @@ module vdiv_tb;
 
     // After a reset op_ready returns within 48 ring cycles of the later release
     if (core_armed && ready_due && op_ready) begin
-      if ($realtime - (core_release_time > ring_release_time ? core_release_time : ring_release_time) >
-          48.0 * RING_PERIOD_NS + period_ns)
+      ready_delay = $realtime - (core_release_time > ring_release_time ? core_release_time :
+                                                                          ring_release_time);
+      if (ready_delay > 48.0 * RING_PERIOD_NS + period_ns)
         fail("op_ready rose later than 48 ring cycles after reset");
+      if (ready_delay > ready_delay_most)
+        ready_delay_most = ready_delay;
       ready_due = 1'b0;
     end
 
@@ -306,6 +312,8 @@ module vdiv_tb;
 
     // Reset edge drops everything in flight, including a beat taken at this edge
     if (reset_sampled) begin
+      if (!reset_seen)
+        core_reset_time = $realtime;
       flush_on_reset();
       core_armed     = 1'b1;
       ready_due      = 1'b1;
@@ -388,6 +396,7 @@ module vdiv_tb;
   int          request_busy    [REQUESTS];
   longint      request_retry   [REQUESTS];
   longint      request_taken   [REQUESTS];
+  realtime     request_taken_time [REQUESTS];
   int          request_next    = 0;
   int          ring_queue[$];
   int          ring_taken      = -1;
@@ -451,8 +460,9 @@ module vdiv_tb;
       if (!left_valid) begin
         if (ring_taken >= 0)
           fail("node took a request while another access was in progress");
-        request_state[id] = REQUEST_TAKEN;
-        request_taken[id] = ring_edge;
+        request_state[id]      = REQUEST_TAKEN;
+        request_taken[id]      = ring_edge;
+        request_taken_time[id] = $realtime - RING_DELAY * RING_PERIOD_NS;
         ring_taken = id;
       end
       else if (response && left_data[47:46] == KIND_ERROR && left_data[38:32] == entered_data[38:32]) begin
@@ -675,6 +685,40 @@ module vdiv_tb;
   task automatic core_reset(input int cycles);
     @(negedge clk);
     core_reset_hold = cycles;
+    wait (core_reset_hold == 0);
+    @(negedge clk);
+  endtask
+
+  // One-cycle core reset first sampled low at the clk edge that lies delay edges after the first
+  // edge following take_time. The driver lowers rst_n one edge early, so the choice is made at
+  // the falling edge before that.
+  task automatic core_reset_after(input realtime take_time, input int delay);
+    realtime half_period;
+    realtime reset_edge;
+    realtime rise;
+    bit      scheduled;
+    @(posedge clk);
+    rise = $realtime;
+    @(negedge clk);
+    half_period = $realtime - rise;
+    scheduled   = 1'b0;
+    while (!scheduled) begin
+      reset_edge = $realtime + 3.0 * half_period;
+      if (reset_edge - real'(delay + 1) * 2.0 * half_period > take_time + 0.0005) begin
+        fail($sformatf("core reset %0d edges after %0.3f ns was due before %0.3f ns", delay, take_time,
+                       $realtime));
+        return;
+      end
+      if (reset_edge - real'(delay) * 2.0 * half_period > take_time + 0.0005) begin
+        core_reset_hold = 1;
+        scheduled       = 1'b1;
+      end
+      else begin
+        @(negedge clk);
+      end
+      if (!op_ready)
+        fail("op_ready low between the ring reset and the core reset");
+    end
     wait (core_reset_hold == 0);
     @(negedge clk);
   endtask
@@ -998,11 +1042,92 @@ module vdiv_tb;
     $display("core_reset: %0d beats dropped in all", dropped_count);
   endtask
 
+  // A one-cycle ring reset and a tracked STATUS read, taken either in the first slot after the
+  // reset or behind two CTRL copies, then a one-cycle core reset delay clk edges after the take.
+  // STATUS holds the illegal bit, so a normal answer must carry it.
+  task automatic reset_window_trial(input bit behind_copies, input int delay, input real allowance,
+                                    output bit normal, output real lead);
+    int      first;
+    int      writes[2];
+    int      tracked;
+    realtime take_time;
+
+    ring_reset(1);
+    if (!behind_copies) begin
+      tracked   = new_request(1'b0, REG_STATUS, 32'd0);
+      take_time = $realtime + 2.0 * RING_PERIOD_NS;
+      ring_queue.push_back(tracked);
+    end
+    else begin
+      first = new_request(1'b0, REG_STATUS, 32'd0);
+      ring_queue.push_back(first);
+      wait_request(first, 100);
+      if (request_kind[first] != KIND_RESPONSE || request_value[first] != STATUS_ILLEGAL)
+        fail($sformatf("first-slot STATUS read: kind %0d data %h", request_kind[first],
+                       request_value[first]));
+
+      // Writes and the tracked read in alternate slots from the one after next
+      writes[0] = new_request(1'b1, REG_CTRL, ALL_ENGINES);
+      writes[1] = new_request(1'b1, REG_CTRL, ALL_ENGINES);
+      tracked   = new_request(1'b0, REG_STATUS, 32'd0);
+      request_retry[writes[0]] = ring_edge + 1;
+      request_retry[writes[1]] = ring_edge + 3;
+      request_retry[tracked]   = ring_edge + 5;
+      ring_queue.push_back(writes[0]);
+      ring_queue.push_back(writes[1]);
+      ring_queue.push_back(tracked);
+      take_time = $realtime + 5.5 * RING_PERIOD_NS;
+    end
+
+    core_reset_after(take_time, delay);
+    wait_clk(1);
+    wait_request(tracked, 100);
+
+    // Classify the answer
+    if (behind_copies) begin
+      foreach (writes[position]) begin
+        if (request_kind[writes[position]] != KIND_RESPONSE || request_value[writes[position]] != 32'd0 ||
+            request_busy[writes[position]] != 0)
+          fail($sformatf("CTRL write %0d before the tracked read: kind %0d data %h, %0d busy answers",
+                         position, request_kind[writes[position]], request_value[writes[position]],
+                         request_busy[writes[position]]));
+      end
+    end
+    if (request_busy[tracked] != 0 || request_taken_time[tracked] < take_time - 0.001 ||
+        request_taken_time[tracked] > take_time + 0.001)
+      fail($sformatf("tracked read taken at %0.3f ns after %0d busy answers, planned for %0.3f ns",
+                     request_taken_time[tracked], request_busy[tracked], take_time));
+    lead   = (core_reset_time - request_taken_time[tracked]) / RING_PERIOD_NS;
+    normal = request_kind[tracked] == KIND_RESPONSE;
+    if (normal && request_value[tracked] != STATUS_ILLEGAL)
+      fail($sformatf("read taken %0.2f ring cycles before a core reset: data %h, expected %h", lead,
+                     request_value[tracked], STATUS_ILLEGAL));
+    if (!normal && (request_kind[tracked] != KIND_ERROR || request_value[tracked] != ERROR_CORE_RESET))
+      fail($sformatf("read taken %0.2f ring cycles before a core reset: kind %0d data %h", lead,
+                     request_kind[tracked], request_value[tracked]));
+    if (!normal && lead > allowance)
+      fail($sformatf("read taken %0.2f ring cycles before a core reset got error 3, allowed within %0.0f",
+                     lead, allowance));
+
+    // Traffic again, which sets STATUS for the next trial
+    credits_to_send = QUEUE_DEPTH;
+    wait_ready();
+    push_beat(3'd5, W_INT8);
+    drain(500);
+  endtask
+
   task automatic run_ring_reset();
     logic [1:0]  kind;
     logic [31:0] value;
     int          first;
     int          earlier_count;
+    int          last_delay;
+    int          errors;
+    real         latest_error;
+    real         earliest_normal;
+    real         lead;
+    bit          normal;
+    string       placement;
 
     // One engine, then a one-cycle ring reset with an access in flight
     ring_filler_percent = 15;
@@ -1051,6 +1176,38 @@ module vdiv_tb;
     drain(30000);
     expect_read(REG_OPS_DONE, 32'(results_since_reset));
     expect_read(REG_CTRL, ALL_ENGINES);
+
+    // Core resets swept over the window in which a read taken before them may get either answer.
+    // A first-slot read waits only for the reset copy, so it must be read within 11 ring cycles.
+    ring_filler_percent = 0;
+    expect_write(REG_STATUS, STATUS_ILLEGAL | STATUS_DUPLICATE | STATUS_OVERFLOW);
+    push_beat(3'd5, W_INT8);
+    drain(500);
+    last_delay = int'($ceil(13.0 * RING_PERIOD_NS / period_ns)) + 4;
+    for (int variant = 0; variant < 2; variant++) begin
+      placement       = variant == 1 ? "queued" : "first-slot";
+      errors          = 0;
+      latest_error    = 0.0;
+      earliest_normal = 1000.0;
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        reset_window_trial(variant == 1, delay, variant == 1 ? 13.0 : 11.0, normal, lead);
+        if (!normal) begin
+          errors++;
+          if (lead > latest_error)
+            latest_error = lead;
+        end
+        else if (lead < earliest_normal) begin
+          earliest_normal = lead;
+        end
+      end
+      $display("ring_reset: %s read over %0d core resets, %0d error 3 answers", placement,
+               last_delay + 1, errors);
+      $display("ring_reset: error 3 up to %0.2f and normal from %0.2f ring cycles between take and reset",
+               latest_error, earliest_normal);
+    end
+    $display("ring_reset: op_ready rose at most %0.1f ring cycles after a core reset",
+             ready_delay_most / RING_PERIOD_NS);
+    expect_read(REG_OPS_DONE, 32'(results_since_reset));
   endtask
 
   task automatic run_ring_regs();

@@ -185,15 +185,15 @@ DR-15   low       The clk side takes a reset copy at    Done in                 
                   every read taken before ``op_ready``
                   rises. Only a unit test of the
                   crossing sees the stale clear.
-DR-16   low       A STATUS read is taken at ring edge   Fixed in ``doc/interface.rst``.       ``test=ring_reset`` (read in    planned
-                  r, the first after a ring reset. It   Section 8.4 gives the longest time    the first ring cycle after the
-                  waits behind the CTRL copy, which     from the take of an access to the     reset). A bench test with a
-                  the three-cycle wait raises at r+3    read of its register for each state   core reset in each clk cycle
-                  and which ends at r+7, when the read  of the channel, 11 ``ring_clk``       around the crossing of such a
-                  is raised. The clk side answers it    cycles behind one CTRL copy and 13    read is planned. ``make
+DR-16   low       A STATUS read is taken at ring edge   Fixed in ``doc/interface.rst``.       ``test=ring_reset``: a read in   passed
+                  r, the first after a ring reset. It   Section 8.4 gives the longest time    the first slot after a ring
+                  waits behind the CTRL copy, which     from the take of an access to the     reset, and one behind two CTRL
+                  the three-cycle wait raises at r+3    read of its register for each state   copies, each meet a core reset
+                  and which ends at r+7, when the read  of the channel, 11 ``ring_clk``       at every clk edge from 0 to 63
+                  is raised. The clk side answers it    cycles behind one CTRL copy and 13    after the take. ``make
                   about 3.3 ns later at edge c, and     behind a copy with a second one due.  crossing_unit`` checks the
-                  ``rst_n`` is sampled low at c+2. The  Section 10.1 allows a normal answer   rule of section 10.1 only with
-                  answer is still up at the ring        or error 3 for an access taken        the channel idle or releasing.
+                  ``rst_n`` is sampled low at c+2. The  Section 10.1 allows a normal answer   rule with the channel idle or
+                  answer is still up at the ring        or error 3 for an access taken        releasing.
                   sample of r+8, so the read closes at  within 13 cycles before the reset.
                   r+9 with its normal value. It was     The RTL is unchanged.
                   taken 8 ring cycles before the

@@ -58,3 +58,10 @@ netlist, LEF and Liberty were identical to this run's, and the whole
 sign-off was repeated on the new GDS with the same verdict, SIGNOFF PASS, and
 the same slack figures. Those are the figures in runs/signoff.csv and in
 runs/reports/vdiv_tile_signoff.txt.
+
+After the testbench gained the tests of the survivors and the DR-16 sweep,
+the tile's whole sign-off was run a third time on the same GDS and RTL, and
+ended in SIGNOFF PASS again, with 28 of 30 mutants caught over all modules
+(five more proved equivalent) and 15 of 20 in control logic. That run gives
+the summary in ``runs/reports/vdiv_tile_signoff.txt`` and the tile's rows of
+``runs/signoff.csv``.

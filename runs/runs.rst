@@ -40,6 +40,7 @@ No.    Run                           Stage       WNS          TNS   Hold    Over
 17     top on the frozen tile        ECO, GDS    0 (+103)     0     +7      36        0     51,426 cells                     ``signoff_top_1.rst``
 18     top sign-off 1 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_1.rst``
 19     top sign-off 2 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
+20     top sign-off 3 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
 =====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no

@@ -28,7 +28,7 @@ vdiv_top,hold_slack_ns,0.00724
 vdiv_top,int64_rate_engine_cycles,36
 vdiv_top,max_delays_ns,11.111
 vdiv_top,period_ns,1.111
-vdiv_top,power_mw,54.9403
+vdiv_top,power_mw,54.9769
 vdiv_top,setup_slack_ns,0.11092
 vdiv_top,synth_cells,31182
 vdiv_top,timed_endpoints,56430

@@ -47,8 +47,13 @@ alone with ``--only levels`` after the tile's run, and passed:
 ``build/signoff/vdiv_tile/report.json says PASS``. The recipe of
 ``make signoff`` no longer puts its commands on one line with the recursive
 make, so a dry run prints them without running them. A third whole run of
-the top (``signoff_top_3``) was started on the finished tile report to give
-one run in which every check saw final inputs.
+the top was then made on the finished tile report, from commit 603db5f, so
+that every check of one run saw final inputs. It ended in SIGNOFF PASS with
+29 checks passed and the same figures (setup +110.9 ps at SS, hold +7.2 ps
+at FF, power 55.0 mW, IR drop 0.67%, mutants 28 of 30 and 19 of 20), and
+the levels check read the tile's completed report. That run gives
+``runs/reports/vdiv_top_signoff.txt`` and the top's rows of
+``runs/signoff.csv``.
 
 The top synthesizes to 31,182 cells (sign-off size check), against the
 planned 13,000 and the 26,000 that the limits file gives as twice the planned

@@ -16,9 +16,9 @@ queues, with dispatch, tag tracking and a configuration ring node.
 
 The targets of the specification are set against the measured figures
 below. Sign-off figures come from the whole runs `signoff_tile_2` (tile,
-layout of commit 8903513) and `signoff_top_2` (top, layout of run 17 of
-`runs/runs.rst`, configuration of commit b300dd0); both ended in SIGNOFF
-PASS. The other figures name their check, run on the same layouts. Figures on
+layout of commit 8903513) and the third whole run recorded in
+`signoff_top_2` (top, layout of run 17 of `runs/runs.rst`, commit 603db5f);
+both ended in SIGNOFF PASS. The other figures name their check, run on the same layouts. Figures on
 SRAM paths rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Tile | Top | Source |
@@ -46,9 +46,7 @@ Closed:
 
 - `vdiv_tile` and `vdiv_top` are signed off: the whole sign-off of each
   ends in SIGNOFF PASS (`runs/signoff_tile_2.rst`, `runs/signoff_top_2.rst`,
-  summaries in `runs/reports/`). The top's levels check first read the tile's
-  report while that was being rebuilt, and passed again alone once it was
-  complete (`runs/signoff_top_2.rst`).
+  summaries in `runs/reports/`).
 - Flat timing of the whole chip, with each tile copy's parasitics, meets
   setup at SS and hold at FF, and the IR drops of the two levels add to
   0.79% on VDD and 0.90% on VSS against 3% (`make check_ir_split`).

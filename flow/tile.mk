@@ -5,7 +5,8 @@
 
 TILE_OUT      := build/vdiv_tile
 TILE_RTL      := rtl/vdiv_pkg.sv rtl/vdiv_tile.sv
-TILE_SOURCES  := $(wildcard rtl/*.sv)
+TILE_SOURCES  := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.sv rtl/vdiv_digit_select.sv \
+                 rtl/vdiv_engine.sv rtl/vdiv_tile.sv
 TILE_SDC      := constraints/vdiv_tile_func.sdc
 TILE_NETLIST  := $(TILE_OUT)/synth/vdiv_tile.v
 TILE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl

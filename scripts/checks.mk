@@ -162,3 +162,15 @@ check_ir_split_bad:
 	    \"figures\": {\"ir_drop_pct\": {\"value\": $${level#*:}}}}}}" > $(CHECKS_BAD)/ir_$${level%:*}.json; \
 	done
 	$(call expect_fail,ir_split,$(PYTHON) scripts/ir_split.py --tile-report $(CHECKS_BAD)/ir_tile.json --top-report $(CHECKS_BAD)/ir_top.json,above its 2% share)
+
+# -----------------------------------------------------------------------------
+# Port path report
+# -----------------------------------------------------------------------------
+# Buffer and hold cells between the top's inputs and their first logic. A
+# report, not a check: it fails only when the netlist or a port cannot be read.
+PORT_PATH_BUSES := op_a op_b op_valid op_opcode op_width op_tag res_credit rst_n ring_in_valid ring_in_data
+
+.PHONY: port_paths
+port_paths:
+	$(call run_check,port_paths,$(PYTHON) scripts/port_paths.py $(CHECK_TOP)/final/vdiv_top.v --module vdiv_top \
+	  --ports $(PORT_PATH_BUSES))

@@ -68,6 +68,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Port hold before repair
+set operand_inputs [get_ports {op_a* op_b* op_valid op_opcode* op_width* op_tag* res_credit}]
+report_checks -path_delay min -scenes FF -from $operand_inputs -group_path_count 5 \
+    -format full_clock_expanded > [report_file cts_port_hold.rpt]
+
 # About 1,000 operand pins have a hold bound of zero at the mean clock
 # arrival, and many band registers load the next stage's register across
 # differently gated branches with no logic between, so hold repair needs

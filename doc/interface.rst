@@ -259,20 +259,27 @@ described below. Packets of kind 2 and 3, and requests whose node differs from
 -------------------------
 
 A request (kind 0 or 1) whose node equals ``ring_node_id`` is handled in one
-of two ways:
+of three ways:
 
 * If the node is idle, the request is taken and its slot leaves empty. The
   node is busy from that edge until its response has left.
-* If the node is busy, the request is answered in its own slot by an error
-  response with data 1 (busy), and the ring master sends it again.
+* If the node holds a ready answer that waits for a slot, the answer leaves in
+  the request's slot and the request is taken. The node stays busy with the
+  new access.
+* If the node's access is still in progress, the request is answered in its
+  own slot by an error response with data 1 (busy), and the ring master sends
+  it again.
 
 A taken request is always answered once, by a response or an error response.
-The answer is placed into the first empty incoming slot once it is ready, at
-the earliest in the slot sampled at the edge after the one at which the
-request was taken. A request in the next slot after the answer can be taken
-again.
+Once the answer is ready it is placed into the first incoming slot that is
+empty or holds a request for this node, at the earliest in the slot sampled
+at the edge after the one at which the request was taken. The request whose
+slot carries the answer away is taken in the same slot, and the node is idle
+again only if no such request came. A ring whose every slot holds a request
+for this node therefore still carries each answer away.
 
-An access to ID or CTRL is ready at once. An access to STATUS, OPS_DONE or
+An access to ID or CTRL is ready at once, and so is an error answer of checks
+1 to 3 of section 8.3. An access to STATUS, OPS_DONE or
 BUSY_CYCLES crosses to the clk domain, and its answer must be ready within 16
 ``ring_clk`` cycles of the request being taken, or 32 cycles when it waits
 behind a CTRL copy. These bounds assume the clocks of section 1. Only one
@@ -416,7 +423,10 @@ clock. The state of the unit before that is undefined.
 ---------------------
 
 The core reset acts at the first edge at which ``rst_n`` is sampled low.
-``op_ready`` and ``res_valid`` are low after that edge. A beat transferred at
+``op_ready`` and ``res_valid`` are low after that edge, and they stay low
+after the reset ends until the unit is ready again: ``op_ready`` until the
+copy of CTRL has arrived, and ``res_valid`` until the result of a beat
+accepted after the reset is sent. A beat transferred at
 that edge is dropped with all other beats accepted and not yet sent, and no
 result of any of them appears after the reset. A result beat sampled with
 ``res_valid`` high at that edge was sent before the reset and is valid. Held
@@ -526,8 +536,9 @@ set, and a clear with no event in its window leaves it 0.
 ------------------
 
 A request to this node while its access is in progress, including one that
-waits for its answer slot or behind a CTRL copy, is answered busy (error 1) in
-its own slot. A CTRL copy and an access do not cross at the same time. The
+waits behind a CTRL copy, is answered busy (error 1) in its own slot. A request
+that meets a ready answer waiting for its slot carries the answer away and is
+taken (section 8.2). A CTRL copy and an access do not cross at the same time. The
 copy goes first, and the access waits. A CTRL write during a core reset is
 accepted, and its copy is taken by the core after the reset.
 
@@ -552,3 +563,22 @@ all ports (shift)               5,000 ps    0           5,000 ps    0
 ==============================  ==========  ==========  ==========  ==========
 
 ``ring_node_id`` is a static strap and is timed as a ring input.
+
+The mean clock arrival that these budgets count from is measured on the
+routed top by the sign-off timing run, from the ``clk`` pin to the clock pins
+of the port registers. It is a condition on the partition that drives the
+operand and credit inputs and receives the outputs: that partition must launch
+and capture against a clock that reaches the unit's port registers at the
+arrival below, or the chip's clock tree must make up the difference.
+
+==========  ==============
+Corner      Mean arrival
+==========  ==============
+SS          335 ps
+TT          248 ps
+FF          200 ps
+==========  ==============
+
+A source clocked earlier than this arrival by a time d needs d of added hold
+delay on its own side, since the unit's inputs meet hold only at a minimum
+input delay of 0 from that arrival.

@@ -122,9 +122,13 @@ module vdiv_ring_node
   assign in_value    = ring_in_data[31:0];
   assign in_write    = in_kind != KIND_READ;
   assign addressed   = ring_in_valid & ~in_kind[1] & (in_node == ring_node_id);
-  assign take        = addressed & ~busy;
-  assign refuse_busy = addressed & busy;
-  assign insert      = ~ring_in_valid & response_ready;
+
+  // A ready answer also leaves in the slot of a request to this node, which is
+  // then taken. A ring full of retried requests would otherwise never show
+  // the node an empty slot.
+  assign insert      = response_ready & (~ring_in_valid | addressed);
+  assign take        = addressed & (~busy | response_ready);
+  assign refuse_busy = addressed & busy & ~response_ready;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin

@@ -64,7 +64,9 @@
    "+test=ring_regs",
    "+test=latency",
    "+test=workload",
-   "+test=credit_tag"
+   "+test=credit_tag",
+   "+test=reset_edges",
+   "+test=ring_full"
   ],
   "timescale": "1ns/1ps"
  },

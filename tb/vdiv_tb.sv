@@ -140,6 +140,9 @@ module vdiv_tb;
   realtime      ready_delay        = 0;
   realtime      ready_delay_most   = 0;
   bit           ready_due          = 1'b0;
+  longint       release_edge       = 0;
+  int           reset_transfers    = 0;
+  int           reset_results      = 0;
 
   // Driver controls
   beat_t        send_queue[$];
@@ -157,6 +160,7 @@ module vdiv_tb;
   bit           credit_auto        = 1'b1;
   bit           force_credit       = 1'b0;
   longint       credit_balance     = 0;
+  bit           credit_plan[longint];
 
   // Scoreboard
   logic [511:0] record_expected [MAX_BEATS];
@@ -273,13 +277,19 @@ module vdiv_tb;
     clk_edge++;
     reset_sampled = !rst_n;
 
-    // Outputs right after a reset edge
+    // Outputs after a reset edge. op_ready stays low for at least two edges after the reset ends,
+    // and no result can leave before a beat has been accepted again.
     if (core_armed && reset_seen) begin
       if (op_ready)
         fail("op_ready high in the cycle after a reset edge");
       if (res_valid)
         fail("res_valid high in the cycle after a reset edge");
     end
+    else if (core_armed && reset_high_run == 1 && op_ready) begin
+      fail("op_ready high at the second edge after a reset");
+    end
+    if (core_armed && ready_due && !reset_seen && res_valid)
+      fail("res_valid high after a reset before op_ready rose");
 
     // After a reset op_ready returns within 48 ring cycles of the later release
     if (core_armed && ready_due && op_ready) begin
@@ -312,16 +322,21 @@ module vdiv_tb;
 
     // Reset edge drops everything in flight, including a beat taken at this edge
     if (reset_sampled) begin
-      if (!reset_seen)
-        core_reset_time = $realtime;
+      if (!reset_seen) begin
+        core_reset_time  = $realtime;
+        reset_transfers += int'(op_valid && op_ready);
+        reset_results   += int'(res_valid);
+      end
       flush_on_reset();
       core_armed     = 1'b1;
       ready_due      = 1'b1;
       reset_high_run = 0;
     end
     else begin
-      if (reset_seen)
+      if (reset_seen) begin
         core_release_time = $realtime;
+        release_edge      = clk_edge;
+      end
       reset_high_run++;
     end
     reset_seen = reset_sampled;
@@ -363,9 +378,11 @@ module vdiv_tb;
       op_tag    <= 7'(random_below(core_random, 128));
     end
 
-    // Credit driver
-    if (force_credit) begin
+    // Credit driver. A value driven here after edge e is sampled by the unit at edge e+1, so a
+    // credit planned for edge e goes out one edge early and a reset edge cannot cancel it.
+    if (force_credit || credit_plan.exists(clk_edge + 1)) begin
       res_credit <= 1'b1;
+      credit_plan.delete(clk_edge + 1);
     end
     else if (credits_to_send > 0 && random_below(core_random, 100) >= credit_gap_percent) begin
       res_credit <= 1'b1;
@@ -397,6 +414,7 @@ module vdiv_tb;
   longint      request_retry   [REQUESTS];
   longint      request_taken   [REQUESTS];
   realtime     request_taken_time [REQUESTS];
+  longint      request_done    [REQUESTS];
   int          request_next    = 0;
   int          ring_queue[$];
   int          ring_taken      = -1;
@@ -409,6 +427,15 @@ module vdiv_tb;
   logic [48:0] in_history[$];
   int          id_history[$];
   int          driven_id       = -1;
+
+  // Full ring: each slot that leaves the node comes back to it loop_slots edges later
+  int          loop_slots      = 0;
+  int          loop_line[$];
+  int          slot_resend     = -1;
+  int          answer_bound    = 0;
+  longint      answer_most     = 0;
+  int          node_run        = 0;
+  int          node_run_most   = 0;
 
   function automatic logic [47:0] packet(input logic [1:0] kind, input logic [6:0] node,
                                          input logic [6:0] address, input logic [31:0] data);
@@ -438,10 +465,36 @@ module vdiv_tb;
     if (ring_filler_percent == 0 && ring_edge - request_taken[ring_taken] > 32 + RING_DELAY + 1)
       fail($sformatf("ring answer to %h came %0d ring cycles after the request was taken",
                      request_address[ring_taken], ring_edge - request_taken[ring_taken]));
+    if (answer_bound > 0 && ring_edge - request_taken[ring_taken] > answer_bound)
+      fail($sformatf("ring answer to %h left %0d slots after the take, bound %0d",
+                     request_address[ring_taken], ring_edge - request_taken[ring_taken], answer_bound));
+    if (ring_edge - request_taken[ring_taken] > answer_most)
+      answer_most = ring_edge - request_taken[ring_taken];
     request_kind[ring_taken]  = data[47:46];
     request_value[ring_taken] = data[31:0];
     request_state[ring_taken] = REQUEST_DONE;
+    request_done[ring_taken]  = ring_edge;
     ring_taken = -1;
+  endfunction
+
+  // ID, CTRL and every access refused by the address check are answered without a crossing
+  function automatic bit answer_at_once(input int id);
+    logic [6:0] address;
+    address = request_address[id];
+    if (address > REG_BUSY_CYCLES)
+      return 1'b1;
+    if (address == REG_ID || address == REG_CTRL)
+      return 1'b1;
+    return request_write[id] && (address == REG_OPS_DONE || address == REG_BUSY_CYCLES);
+  endfunction
+
+  function automatic void take_request(input int id);
+    if (ring_taken >= 0)
+      fail("node took a request while another access was in progress");
+    request_state[id]      = REQUEST_TAKEN;
+    request_taken[id]      = ring_edge;
+    request_taken_time[id] = $realtime - RING_DELAY * RING_PERIOD_NS;
+    ring_taken = id;
   endfunction
 
   // Every slot that left the node is checked against the slot that entered it
@@ -452,34 +505,43 @@ module vdiv_tb;
     logic        left_valid;
     logic [47:0] left_data;
     bit          response;
+    bit          busy;
     {entered_valid, entered_data} = entered;
     {left_valid, left_data}       = left;
     response = left_valid && left_data[47] && left_data[45:39] == NODE_ID;
+    busy     = response && left_data[47:46] == KIND_ERROR && left_data[31:0] == ERROR_BUSY;
+
+    // An answer that is ready at once leaves in the first slot that is empty or holds a request
+    // for this node, and such a slot never comes out empty or busy while it waits
+    if (ring_taken >= 0 && answer_at_once(ring_taken) && (!entered_valid || id >= 0) &&
+        !(response && !busy))
+      fail($sformatf("answer to %h held back from slot %b/%h, which left as %b/%h",
+                     request_address[ring_taken], entered_valid, entered_data, left_valid, left_data));
 
     if (id >= 0) begin
       if (!left_valid) begin
-        if (ring_taken >= 0)
-          fail("node took a request while another access was in progress");
-        request_state[id]      = REQUEST_TAKEN;
-        request_taken[id]      = ring_edge;
-        request_taken_time[id] = $realtime - RING_DELAY * RING_PERIOD_NS;
-        ring_taken = id;
+        take_request(id);
       end
-      else if (response && left_data[47:46] == KIND_ERROR && left_data[38:32] == entered_data[38:32]) begin
-        if (left_data[31:0] == ERROR_BUSY) begin
-          request_busy[id]++;
-          request_state[id] = REQUEST_QUEUED;
+      else if (busy && left_data[38:32] == entered_data[38:32]) begin
+        if (ring_taken < 0)
+          fail($sformatf("request %h answered busy with no access in progress", entered_data));
+        request_busy[id]++;
+        request_state[id] = REQUEST_QUEUED;
+        if (loop_slots > 0) begin
+          slot_resend = id;
+        end
+        else begin
           request_retry[id] = ring_edge + RETRY_DELAY;
           ring_queue.push_back(id);
         end
-        else begin
-          request_kind[id]  = KIND_ERROR;
-          request_value[id] = left_data[31:0];
-          request_state[id] = REQUEST_DONE;
-        end
+      end
+      else if (response && !busy && ring_taken >= 0) begin
+        // The answer to the earlier access leaves in this slot, and this request is taken
+        deliver_response(left_data);
+        take_request(id);
       end
       else begin
-        fail($sformatf("request %h left the node as %h", entered_data, left_data));
+        fail($sformatf("request %h left the node as %b/%h", entered_data, left_valid, left_data));
       end
     end
     else if (entered_valid) begin
@@ -503,12 +565,20 @@ module vdiv_tb;
     left = {ring_out_valid, ring_out_data};
 
     // Output check, one slot behind the input
+    slot_resend = -1;
     if (in_history.size() >= RING_DELAY) begin
       entered = in_history.pop_front();
       id      = id_history.pop_front();
       if (ring_armed)
         check_slot(entered, id, left);
     end
+    if (loop_slots > 0)
+      loop_line.push_back(slot_resend);
+
+    // Longest run of entering slots that hold a request for this node
+    node_run = driven_id >= 0 ? node_run + 1 : 0;
+    if (node_run > node_run_most)
+      node_run_most = node_run;
 
     // A reset edge drops what is in the node
     if (!ring_rst_n) begin
@@ -539,7 +609,24 @@ module vdiv_tb;
     end
     else begin
       ring_rst_n <= 1'b1;
-      if (ring_queue.size() > 0 && request_retry[ring_queue[0]] <= ring_edge) begin
+      if (loop_slots > 0) begin
+        // A slot that left busy comes back with the same request, any other with the next one
+        id = loop_line.size() > 0 ? loop_line.pop_front() : -1;
+        if (id < 0 && ring_queue.size() > 0)
+          id = ring_queue.pop_front();
+        if (id >= 0) begin
+          request_state[id] = REQUEST_SENT;
+          driven_id         = id;
+          ring_in_valid    <= 1'b1;
+          ring_in_data     <= packet(request_write[id] ? KIND_WRITE : KIND_READ, NODE_ID,
+                                     request_address[id], request_write[id] ? request_data[id] : 32'd0);
+        end
+        else begin
+          ring_in_valid <= 1'b0;
+          ring_in_data  <= 48'(next_random(ring_random));
+        end
+      end
+      else if (ring_queue.size() > 0 && request_retry[ring_queue[0]] <= ring_edge) begin
         id = ring_queue.pop_front();
         request_state[id] = REQUEST_SENT;
         driven_id         = id;
@@ -578,6 +665,7 @@ module vdiv_tb;
     request_value[id]   = '0;
     request_busy[id]    = 0;
     request_retry[id]   = 0;
+    request_done[id]    = -1;
     return id;
   endfunction
 
@@ -719,6 +807,26 @@ module vdiv_tb;
       if (!op_ready)
         fail("op_ready low between the ring reset and the core reset");
     end
+    wait (core_reset_hold == 0);
+    @(negedge clk);
+  endtask
+
+  // Core reset with credit pulses planned by the edge that samples them. Called in the cycle after
+  // edge c, it sets the reset hold after edge c+2, so rst_n is sampled low at edges c+4 to
+  // c+cycles+3 and E1, the first edge sampled high, is c+cycles+4. Pulses go to the two edges
+  // before the reset (early), the last edges sampled low (low) and the edges from E1 on (high).
+  task automatic reset_with_credits(input int cycles, input int early, input int low, input int high,
+                                    output longint first_high);
+    @(negedge clk);
+    first_high = clk_edge + cycles + 4;
+    for (int pulse = 1; pulse <= early; pulse++)
+      credit_plan[first_high - cycles - pulse] = 1'b1;
+    for (int pulse = 1; pulse <= low; pulse++)
+      credit_plan[first_high - pulse] = 1'b1;
+    for (int pulse = 0; pulse < high; pulse++)
+      credit_plan[first_high + pulse] = 1'b1;
+    wait_clk(2);
+    core_reset_hold = cycles;
     wait (core_reset_hold == 0);
     @(negedge clk);
   endtask
@@ -1302,19 +1410,34 @@ module vdiv_tb;
     expect_write(REG_STATUS, STATUS_OVERFLOW);
     expect_read(REG_STATUS, 32'd0);
 
-    // Back-to-back requests: the second is answered busy and sent again
-    for (int round = 0; round < 3; round++) begin
-      pair[0] = new_request(1'b0, round == 0 ? REG_ID : REG_STATUS, 32'd0);
-      pair[1] = new_request(1'b0, round == 2 ? REG_CTRL : REG_OPS_DONE, 32'd0);
+    // Back-to-back requests. One that meets a clk-domain access in progress is answered busy and
+    // sent again. One that follows an ID or CTRL access carries its answer out and is taken.
+    for (int round = 0; round < 5; round++) begin
+      case (round)
+        0:       pair[0] = new_request(1'b0, REG_STATUS, 32'd0);
+        1:       pair[0] = new_request(1'b0, REG_BUSY_CYCLES, 32'd0);
+        2:       pair[0] = new_request(1'b0, REG_ID, 32'd0);
+        3:       pair[0] = new_request(1'b1, REG_CTRL, ALL_ENGINES);
+        default: pair[0] = new_request(1'b0, REG_CTRL, 32'd0);
+      endcase
+      pair[1] = new_request(1'b0, round == 1 ? REG_CTRL : REG_OPS_DONE, 32'd0);
       ring_queue.push_back(pair[0]);
       ring_queue.push_back(pair[1]);
       wait_request(pair[0], 400);
       wait_request(pair[1], 400);
-      if (request_busy[pair[0]] != 0 || request_busy[pair[1]] == 0)
-        fail($sformatf("back-to-back requests: %0d and %0d busy answers, expected none and some",
-                       request_busy[pair[0]], request_busy[pair[1]]));
+      if (round < 2 && (request_busy[pair[0]] != 0 || request_busy[pair[1]] == 0))
+        fail($sformatf("back-to-back after %h: %0d and %0d busy answers, expected none and some",
+                       request_address[pair[0]], request_busy[pair[0]], request_busy[pair[1]]));
+      if (round >= 2 && (request_busy[pair[0]] != 0 || request_busy[pair[1]] != 0 ||
+                         request_taken[pair[1]] != request_taken[pair[0]] + 1))
+        fail($sformatf("back-to-back after %h: %0d busy answers, taken %0d slots after the first",
+                       request_address[pair[0]], request_busy[pair[1]],
+                       request_taken[pair[1]] - request_taken[pair[0]]));
       if (request_kind[pair[0]] != KIND_RESPONSE || request_kind[pair[1]] != KIND_RESPONSE)
         fail("back-to-back requests were not both answered");
+      if (request_value[pair[1]] != (round == 1 ? ALL_ENGINES : 32'(returned_count)))
+        fail($sformatf("back-to-back read of %h: data %h", request_address[pair[1]],
+                       request_value[pair[1]]));
     end
 
     // A full ring holds the response until an empty slot comes by
@@ -1430,6 +1553,178 @@ module vdiv_tb;
     expect_read(REG_OPS_DONE, 32'(returned_count));
   endtask
 
+  // Results stream from a filled result queue while a beat is offered in every cycle, and a core
+  // reset of cycles edges comes phase cycles after the first credit
+  task automatic stream_reset_trial(input int phase, input int cycles);
+    localparam int FILL_BEATS   = 40;
+    localparam int STREAM_BEATS = 60;
+    int returned_before;
+    credit_auto     = 1'b0;
+    returned_before = returned_count;
+    for (int beat = 0; beat < FILL_BEATS; beat++)
+      push_beat(3'(random_below(test_random, 5)), beat % 3 == 0 ? W_INT16 : W_INT8);
+    wait_clk(200);
+    if (outstanding.size() != FILL_BEATS || returned_count != returned_before)
+      fail($sformatf("%0d beats held and %0d returned with no credit, expected %0d and none",
+                     outstanding.size(), returned_count - returned_before, FILL_BEATS));
+
+    push_short(STREAM_BEATS);
+    force_offer     = 1'b1;
+    credits_to_send = FILL_BEATS + STREAM_BEATS;
+    wait_clk(phase);
+    core_reset(cycles);
+
+    // Credits granted again for exactly the beats still to come, so the next trial starts with none
+    wait_clk(1);
+    credits_to_send = send_queue.size() + int'(presenting);
+    wait_ready();
+    drain(3000);
+    force_offer = 1'b0;
+  endtask
+
+  // A receiver whose entries are granted by the high pulses around a core reset. With auto_return
+  // it frees an entry per result at once. Otherwise it holds them, and the unit must send exactly
+  // one result per pulse sampled with rst_n high before the entries are freed.
+  task automatic credit_reset_trial(input int cycles, input int early, input int low, input int high,
+                                    input bit auto_return);
+    localparam int BEATS = 8;
+    longint first_high;
+    credit_auto     = auto_return;
+    credits_to_send = 0;
+    reset_with_credits(cycles, early, low, high, first_high);
+    wait_clk(2);
+    wait_ready();
+    if (release_edge != first_high)
+      fail($sformatf("reset released at edge %0d, planned for %0d", release_edge, first_high));
+    for (int beat = 0; beat < BEATS; beat++)
+      push_beat(3'(random_below(test_random, 5)), W_INT8);
+    if (!auto_return) begin
+      wait_clk(150);
+      if (results_since_reset != high)
+        fail($sformatf("%0d results after a %0d-cycle reset, %0d credits sampled with rst_n high",
+                       results_since_reset, cycles, high));
+      credit_auto     = 1'b1;
+      credits_to_send = results_since_reset;
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_reset_edges();
+    int phases[] = '{0, 1, 2, 3, 4, 6, 9, 14, 20, 29, 41};
+    int transfers;
+    int results;
+
+    // Case A: one-cycle resets at several phases of a result stream, then one of four cycles
+    transfers = reset_transfers;
+    results   = reset_results;
+    foreach (phases[position])
+      stream_reset_trial(phases[position], 1);
+    stream_reset_trial(5, 4);
+    $display("reset_edges: %0d stream resets, a beat taken at %0d reset edges, a result sent at %0d",
+             phases.size() + 1, reset_transfers - transfers, reset_results - results);
+    if (reset_transfers - transfers < phases.size() / 2 || reset_results - results < phases.size() / 2)
+      fail("stream resets missed the beat and result streams");
+    expect_read(REG_OPS_DONE, 32'(results_since_reset));
+
+    // Case B: credits at the first edges after a reset
+    credit_reset_trial(1, 0, 0, 1, 1'b1);
+    credit_reset_trial(1, 0, 0, 4, 1'b0);
+    credit_reset_trial(6, 0, 0, 1, 1'b1);
+    credit_reset_trial(6, 0, 0, 4, 1'b0);
+    credit_reset_trial(6, 0, 6, 2, 1'b0);
+    credit_reset_trial(1, 2, 1, 3, 1'b0);
+    credit_reset_trial(2, 2, 2, 1, 1'b1);
+    $display("reset_edges: %0d beats dropped by reset", dropped_count);
+    expect_read(REG_OPS_DONE, 32'(results_since_reset));
+    expect_read(REG_STATUS, 32'd0);
+  endtask
+
+  // A master that owns all slots of the ring and loads each with a read for this node. A slot
+  // answered busy comes back to the node with the same read, any other slot with the next read. The node
+  // always holds one access, so the reads run back to back: one slot for an ID or CTRL read, and
+  // for a clk-domain read taken while the channel releases the one before, a raise within 4 ring
+  // cycles, a ready answer 3 cycles later and one slot to leave.
+  task automatic ring_full_trial(input int slots, input int reads, input logic [31:0] busy_value);
+    logic [6:0]  addresses[5] = '{REG_ID, REG_STATUS, REG_OPS_DONE, REG_CTRL, REG_BUSY_CYCLES};
+    logic [31:0] values[5];
+    int          ids[];
+    int          choice[];
+    longint      start;
+    longint      finish;
+    longint      bound;
+    int          busy_most;
+    values        = '{ID_VALUE, STATUS_ILLEGAL, 32'(returned_count), ALL_ENGINES, busy_value};
+    ids           = new[reads];
+    choice        = new[reads];
+    answer_most   = 0;
+    node_run_most = 0;
+    bound         = slots;
+    for (int read = 0; read < reads; read++) begin
+      choice[read] = (read + random_below(test_random, 2)) % 5;
+      ids[read]    = new_request(1'b0, addresses[choice[read]], 32'd0);
+      bound       += answer_at_once(ids[read]) ? 1 : 8;
+    end
+
+    wait_ring(1);
+    loop_line.delete();
+    repeat (slots - 2)
+      loop_line.push_back(-1);
+    answer_bound = 8;
+    start        = ring_edge;
+    foreach (ids[read])
+      ring_queue.push_back(ids[read]);
+    loop_slots = slots;
+    foreach (ids[read])
+      while (request_state[ids[read]] != REQUEST_DONE && ring_edge < start + bound + 20)
+        wait_ring(1);
+    loop_slots   = 0;
+    answer_bound = 0;
+    loop_line.delete();
+
+    finish    = 0;
+    busy_most = 0;
+    foreach (ids[read]) begin
+      if (request_state[ids[read]] != REQUEST_DONE)
+        fail($sformatf("full ring read %0d of %h never answered, %0d busy answers", read,
+                       addresses[choice[read]], request_busy[ids[read]]));
+      else if (request_kind[ids[read]] != KIND_RESPONSE || request_value[ids[read]] != values[choice[read]])
+        fail($sformatf("full ring read %0d of %h: kind %0d data %h, expected %h", read,
+                       addresses[choice[read]], request_kind[ids[read]], request_value[ids[read]],
+                       values[choice[read]]));
+      if (request_done[ids[read]] > finish)
+        finish = request_done[ids[read]];
+      if (request_busy[ids[read]] > busy_most)
+        busy_most = request_busy[ids[read]];
+    end
+    $display("ring_full: %0d slots, %0d reads answered in %0d ring cycles (bound %0d)", slots, reads,
+             finish - start, bound);
+    $display("ring_full: answers left at most %0d slots after the take, up to %0d busy answers a read, %0d request slots in a row",
+             answer_most, busy_most, node_run_most);
+    if (finish - start > bound)
+      fail($sformatf("full ring: %0d reads took %0d ring cycles, bound %0d", reads, finish - start, bound));
+    if (node_run_most < reads)
+      fail($sformatf("full ring: only %0d request slots in a row", node_run_most));
+  endtask
+
+  task automatic run_ring_full();
+    logic [1:0]  kind;
+    logic [31:0] busy_value;
+
+    // Quiet core with every clk-domain register nonzero
+    for (int beat = 0; beat < 12; beat++)
+      push_beat(3'(random_below(test_random, 5)), 2'(random_below(test_random, 4)));
+    push_beat(3'd7, W_INT16);
+    drain(2000);
+    ring_access(1'b0, REG_BUSY_CYCLES, 32'd0, kind, busy_value);
+    expect_read(REG_STATUS, STATUS_ILLEGAL);
+
+    ring_full_trial(4, 24, busy_value);
+    ring_full_trial(8, 40, busy_value);
+    ring_full_trial(3, 30, busy_value);
+    expect_read(REG_OPS_DONE, 32'(returned_count));
+    expect_read(REG_BUSY_CYCLES, busy_value);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run selection and watchdog
   // ---------------------------------------------------------------------------
@@ -1447,7 +1742,7 @@ module vdiv_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
-    start_up(test_name == "backpressure" ? 0 : QUEUE_DEPTH);
+    start_up(test_name == "backpressure" || test_name == "reset_edges" ? 0 : QUEUE_DEPTH);
     $display("run %s, clk period %0.3f ns, %0d engines", test_name, period_ns, NUM_ENGINES);
     case (test_name)
       "directed":     run_directed();
@@ -1459,6 +1754,8 @@ module vdiv_tb;
       "latency":      run_latency();
       "workload":     run_workload();
       "credit_tag":   run_credit_tag();
+      "reset_edges":  run_reset_edges();
+      "ring_full":    run_ring_full();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     wait_clk(20);

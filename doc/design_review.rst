@@ -247,3 +247,57 @@ figure of 26,000 cells, which the limits file describes as twice the planned
 the planned size and allows 1.5 times it. The top already had 28,800 cells
 before the second head entry, so removing the entry would not bring it under
 26,000.
+
+4 Second review of the plan
+===========================
+
+A second review of the plan against the requirements worked the four cases
+below through it. Each case was then tested on the design as it stood. In the
+failing cases, E0 is the only ``clk`` edge at which ``rst_n`` is sampled low
+and E1, E2 and so on are the edges after it.
+
+======  ========  ====================================  ====================================  ==============================  ==========
+ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
+======  ========  ====================================  ====================================  ==============================  ==========
+DR-17   medium    A result is queued, credits are       None needed. The pin register and     ``test=reset_edges`` (one-cycle  passed
+                  held and beats are offered. If        every register behind it, the         and four-cycle resets at
+                  ``op_ready`` and ``res_valid`` were   tiles' included, clear at E1 from     several phases of a result
+                  reset only from the pin, they would   the one registered copy of            stream, with beats offered in
+                  load at E1 from logic still holding   ``rst_n``. At E1 ``op_ready`` and     every cycle; both outputs low
+                  its old state, so a result of a       ``res_valid`` load terms that         from E1 until the unit is
+                  dropped beat could be sent at E2 and  include that copy, and afterwards     ready again)
+                  a beat accepted before the CTRL copy  copy wanted holds ``op_ready`` low
+                  arrived.                              and the cleared credits hold
+                                                        ``res_valid`` low. Section 10.1 of
+                                                        the interface now says how long
+                                                        both stay low.
+DR-18   medium    A receiver with one entry sends its   None needed. The credit pulse         ``test=reset_edges`` (one       passed
+                  credit so that it is sampled at E1.   register has no reset, and the        credit at E1 after one-cycle
+                  If the pulse register were cleared    counter clears at E1, so the pulse    and six-cycle resets, four at
+                  by the registered reset copy, the     sampled at E1 is counted at E2.       E1 to E4, and pulses during
+                  pulse would be lost, the counter      Pulses sampled while ``rst_n`` is     the reset, which must be
+                  would end one short for good, and     low meet the counter in reset and     ignored)
+                  the link would hang.                  are ignored, as specified.
+DR-19   medium    The ring master holds more reads for  Fixed in ``rtl/vdiv_ring_node.sv``    ``test=ring_full`` (every slot  passed
+                  this node than the ring has slots     and in sections 8.2 and 11.7 of the   holding a request for the node
+                  and resends each busy answer in its   interface. A ready answer also        for a long stretch, four and
+                  own slot. Every slot then holds a     leaves in the slot of a request for   eight slots), ``test=ring_regs``
+                  request for the node, the finished    this node, which is then taken. A     (back-to-back requests under
+                  answer never meets an empty slot,     request that meets an access still    the new rule)
+                  and the ring hangs.                   in progress is answered busy as
+                                                        before.
+DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/cts_top.rst`` (port      passed
+                  registers about 200 ps after the      budgets count from the mean clock     hold before repair, hold cells
+                  ``clk`` pin. An input bound of zero   arrival at the port registers at      on port paths),
+                  counted from the pin would need over  each corner (the input delays name    ``runs/signoff_top_3.rst``
+                  200 ps of added delay on each of      a port register's clock pin as        (hold at FF)
+                  about 1,038 inputs, some 7,300        reference after the tree), so the
+                  cells, and put the top over its       insertion delay does not enter the
+                  size.                                 hold bound. What remains is the
+                                                        spread between port registers under
+                                                        the 5% clock derates, about 39 ps at
+                                                        FF before repair. The arrival is
+                                                        given in section 12 of the
+                                                        interface as a condition on the
+                                                        driving partition.
+======  ========  ====================================  ====================================  ==============================  ==========

@@ -94,7 +94,7 @@ early-top: $(TOP_OUT)/3_place.odb tile_views
 # counts the steps.
 CI_LANE_QUICK := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad
 CI_LANE_BENCH := bench-tile bench-top
-CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top
+CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top top_cts_summary
 CI_LOGS       := $(CI_OUT)/logs
 
 ci:

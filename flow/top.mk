@@ -35,7 +35,7 @@ TOP_ENV        := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(
                   FLOW_MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" FLOW_MACRO_LIBS_FF="$(TOP_FAST_LIBS)"
 
 .PHONY: top_synth top_abstract top_floorplan top_place top_cts top_route top_eco top_gds top_picture top_views \
-        top_final top_pin_order top_pin_order_check top_early top_signoff
+        top_final top_pin_order top_pin_order_check top_early top_signoff top_cts_summary
 
 # -----------------------------------------------------------------------------
 # Pin order
@@ -149,3 +149,8 @@ top_early: $(TOP_OUT)/3_place.odb
 top_signoff: top_final
 	signoff run signoff/vdiv_top.toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	  --out $(TOP_OUT)/signoff
+
+# Clock-tree figures, with the worst port hold before repair, for CI
+top_cts_summary: $(TOP_OUT)/4_cts.odb
+	cat $(TOP_OUT)/reports/cts.rpt
+	grep -m 1 -B 4 "slack (" $(TOP_OUT)/reports/cts_port_hold.rpt

@@ -112,9 +112,9 @@ DR-14   low       The macro model charges about 1.3 pJ  The SRAM clocks are gate
 
 The state of each cover rests on the runs below:
 
-* The nine testbench runs (``test=directed``, ``random``, ``backpressure``,
-  ``core_reset``, ``ring_reset``, ``ring_regs``, ``latency``, ``workload`` and
-  ``credit_tag``) all pass on the RTL, through the sign-off bench check at
+* The eleven testbench runs (``test=directed``, ``random``, ``backpressure``,
+  ``core_reset``, ``ring_reset``, ``ring_regs``, ``latency``, ``workload``,
+  ``credit_tag``, ``reset_edges`` and ``ring_full``) all pass on the RTL, through the sign-off bench check at
   both levels. The workload run measured 12.000 cycles a beat with three
   engines, which is 36 / ``NUM_ENGINES`` (DR-12).
 * The model's self-check passes, with 27,394,528 checks and no failure, and
@@ -286,7 +286,7 @@ DR-19   medium    The ring master holds more reads for  Fixed in ``rtl/vdiv_ring
                   answer never meets an empty slot,     request that meets an access still    the new rule)
                   and the ring hangs.                   in progress is answered busy as
                                                         before.
-DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/cts_top.rst`` (port      passed
+DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/route_top_2.rst`` (port  passed
                   registers about 200 ps after the      budgets count from the mean clock     hold before repair, hold cells
                   ``clk`` pin. An input bound of zero   arrival at the port registers at      on port paths),
                   counted from the pin would need over  each corner (the input delays name    ``runs/signoff_top_3.rst``
@@ -301,3 +301,19 @@ DR-20   low       The clock reaches the operand pin     None needed in the desig
                                                         interface as a condition on the
                                                         driving partition.
 ======  ========  ====================================  ====================================  ==============================  ==========
+
+The runs behind these rows are listed below.
+
+* ``test=reset_edges`` and ``test=ring_full`` pass on the RTL, through the
+  sign-off bench check at both levels (``runs/signoff_tile_3.rst``,
+  ``runs/signoff_top_3.rst``). ``ring_full`` fails on the ring node from
+  before the fix, and ``reset_edges`` fails on two scratch copies of the RTL,
+  one whose credit pulse register is cleared by the reset copy and one whose
+  ``op_ready`` ignores the reset copy.
+* Before hold repair the worst operand input missed hold at FF by 38.9 ps.
+  Repair left every port path met, and the operand buses carry 2,856 of the
+  top's 4,386 delay cells, about 2.8 an input bit. The top synthesizes to
+  31,211 cells, within the sign-off size bound, and the routed top has
+  51,752 cells as the flow counts them. CI now builds the top's clock
+  tree and prints the port hold before repair, so the cost shows before a
+  whole build.

@@ -565,8 +565,8 @@ all ports (shift)               5,000 ps    0           5,000 ps    0
 ``ring_node_id`` is a static strap and is timed as a ring input.
 
 The mean clock arrival that these budgets count from is measured on the
-routed top by the sign-off timing run, from the ``clk`` pin to the clock pins
-of the port registers. It is a condition on the partition that drives the
+routed top by the sign-off timing run (``runs/signoff_top_3.rst``), from the
+``clk`` pin to the clock pins of the port registers. It is a condition on the partition that drives the
 operand and credit inputs and receives the outputs: that partition must launch
 and capture against a clock that reaches the unit's port registers at the
 arrival below, or the chip's clock tree must make up the difference.
@@ -574,9 +574,9 @@ arrival below, or the chip's clock tree must make up the difference.
 ==========  ==============
 Corner      Mean arrival
 ==========  ==============
-SS          335 ps
-TT          248 ps
-FF          200 ps
+SS          337 ps
+TT          250 ps
+FF          201 ps
 ==========  ==============
 
 A source clocked earlier than this arrival by a time d needs d of added hold

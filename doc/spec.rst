@@ -38,8 +38,8 @@ Item                        First plan      Corrected       Source
 ==========================  ==============  ==============  ==========================================
 Cells per tile              23,000          21,128          synthesis of the current RTL
 Tiles                       8               8               one per lane
-Top logic cells             13,000          31,219          synthesis of the current RTL
-All cells                   197,000         200,243         8 x 21,128 + 31,219
+Top logic cells             13,000          31,211          synthesis of the current RTL
+All cells                   197,000         200,235         8 x 21,128 + 31,211
 ``NUM_ENGINES``             3               3               ``synthesis_first``
 SRAM macros                 6               6               ``fakeram7_64x256``, 33.25 x 46.8 um
 ==========================  ==============  ==============  ==========================================
@@ -52,7 +52,7 @@ engines fall 2,060 cells short of the planned 23,000 and four exceed it by
 registers and 2,694.8 um2 of cells, with 27.0% LVT and no SLVT cells.
 
 The first synthesis of the top, with the tile as a black box, gave 28,800
-cells and 11,400 registers. The current top has 31,219 cells of its own and
+cells and 11,400 registers. The current top has 31,211 cells of its own and
 12,436 registers, well above the 19,000 cells that a count of the planned
 registers had suggested. The locked ceiling of the top stays at 26,000
 planned cells, and the sign-off size check allows 1.5 times that figure
@@ -726,17 +726,22 @@ Run                         Checks
 ``test=credit_tag``         65th credit dropped and STATUS.credit_overflow set, credits
                             meeting sends in consecutive cycles, duplicate tags in flight
                             processed and flagged, OPS_DONE against the beats returned
+``test=reset_edges``        one-cycle and longer core resets in a result stream with beats
+                            offered every cycle (DR-17), credits sampled at the first edges
+                            after a reset and during it (DR-18)
+``test=ring_full``          every slot of a 3, 4 or 8 slot ring holding a request for the
+                            node, each answer bounded (DR-19)
 ==========================  ==================================================================
 
 A scoreboard checks each result beat (data and tag), that each accepted tag
 returns exactly once, ``res_data`` and ``res_tag`` holding while
-``res_valid`` is low, and ``op_ready`` and ``res_valid`` low right after reset
-entry. The latency run prints ``FIGURE int64_latency_cycles`` and ``FIGURE
+``res_valid`` is low, and ``op_ready`` and ``res_valid`` low from reset
+entry until the unit is ready again. The latency run prints ``FIGURE int64_latency_cycles`` and ``FIGURE
 int8_latency_cycles``. The workload run prints ``FIGURE
 int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
 
-All nine runs pass on the RTL, run through the sign-off bench check at both
+All eleven runs pass on the RTL, run through the sign-off bench check at both
 levels. They printed the figures below.
 
 ==============================  ==========  ==========
@@ -749,10 +754,11 @@ Figure                          Measured    Limit
 ==============================  ==========  ==========
 
 The model's self-check ran 27,394,528 checks with no failure, and its run with
-a planted fault failed as it must. The sign-off coverage check of the tile
-passed with all lines and branches covered (run ``signoff_tile_1``). Its
-mutant check caught 24 of 30 mutants against the 26 required, and the tests
-for the survivors are still to be written.
+a planted fault failed as it must. The sign-off coverage check passed at both
+levels with all lines and branches covered. The mutant checks caught 28 of 30
+mutants over all modules and 15 of 20 in control logic at the tile
+(``runs/signoff_tile_3.rst``), and 28 of 30 and 19 of 20 at the top
+(``runs/signoff_top_3.rst``).
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.
@@ -788,31 +794,19 @@ the split IR-drop figures.
 
 The cell ceiling is the planned cell count of the level, and the size check of
 the sign-off command allows 1.5 times it. The tile's 21,128 and the top's
-31,219 synthesized cells are within it.
+31,211 synthesized cells are within it.
 
 14 Status of the figures
 ========================
 
 The figures in this document come from the runs recorded in ``runs/`` and
-listed in ``runs/runs.rst``. Figures of the plan that no run has replaced are
-estimates. Every timing figure of the top that involves an SRAM rests on the
-typical-only view of ``fakeram7_64x256`` and is an estimate, and so is every
-top figure made with the tile of run 8, which is not the current tile.
+listed in ``runs/runs.rst``. Every timing figure of the top that involves an
+SRAM rests on the typical-only view of ``fakeram7_64x256``, derated by 10%,
+and is an estimate.
 
-The following has been run:
-
-* synthesis of both levels at full size, with two, three and four engines for
-  the tile,
-* the tile flow to GDS on the current RTL, and one whole sign-off of an
-  earlier build of it, which failed on the mutant score, the RTL reader, two
-  drivers on the scan outputs and the missing record row (a second one, on
-  the current build, was under way),
-* the top flow to GDS, and a subset of the sign-off checks (slack, clocks,
-  electrical rules, SDC, constraints and exceptions), which passed,
-* the nine testbench runs, the coverage check of the tile and the model's
-  self-check, all of which passed.
-
-The following has not been completed: a whole sign-off of the current tile, a
-whole sign-off of the top, the top's IR drop and DRC by the sign-off deck,
-the top power run with SRAM power per macro, and the top floorplan on the
-current tile outline.
+Both levels are built from the RTL to GDS and views by ``make signoff``. The
+whole sign-off of the tile (``runs/signoff_tile_3.rst``) and of the top
+(``runs/signoff_top_3.rst``) ends in SIGNOFF PASS, and the project's checks of
+section 13 pass on the same layouts. The sign-off DRC runs the kit's deck on
+a sample of windows, and ASAP7 has no antenna rules, so neither is a
+full-die result.

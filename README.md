@@ -15,17 +15,18 @@ queues, with dispatch, tag tracking and a configuration ring node.
 ## Targets and results
 
 The targets of the specification are set against the measured figures
-below. Sign-off figures come from the whole runs `signoff_tile_2` (tile,
-layout of commit 8903513) and the third whole run recorded in
-`signoff_top_2` (top, layout of run 17 of `runs/runs.rst`, commit 603db5f);
-both ended in SIGNOFF PASS. The other figures name their check, run on the same layouts. Figures on
+below. Sign-off figures come from the whole runs `signoff_tile_3` (tile,
+layout of commit 8903513, testbench of commit eaa1eab) and `signoff_top_3`
+(top, layout of run 21 of `runs/runs.rst`, sources of commit 64090ce and
+testbench of commit eaa1eab); both ended in SIGNOFF PASS. The other figures
+name their check, run on the same layouts. Figures on
 SRAM paths rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +110.9 ps | sign-off slack |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +117.5 ps | sign-off slack |
 | Hold at FF (8 ps) | slack >= 0 | +9.6 ps | +7.2 ps | sign-off slack |
-| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +7.4 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
+| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +7.3 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
 | Ring clock 200 MHz, scan shift 100 MHz | met | | met in both modes | sign-off slack |
 | int64 latency, acceptance to result | <= 50 cycles | | 46 | bench `test=latency` |
 | int8 latency | <= 22 cycles | | 18 | bench `test=latency` |
@@ -34,10 +35,10 @@ SRAM paths rest on the macro's typical-only view and are estimates.
 | Starting utilization, tile | 58% | 57.98% | | `make check_tile_outline` |
 | Tile outline | 2:1 | 50.355 x 100.710 um | | `make check_tile_outline` |
 | Channels between tiles | <= 10 um | | 2.349 and 8.397 um | `make check_channels` |
-| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.67% (0.90% with the tile's) | sign-off ir, `make check_ir_split` |
+| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.77% (1.00% with the tile's) | sign-off ir, `make check_ir_split` |
 | Bit-slice registers from their sites | <= 2 um | 0.000 um, 1,296 registers | | `make check_slice_sites` |
 | Pins: south edge in the written order, ring and clock north | as written | 212 on the south edge | 1,559 south, 128 north | `make check_pin_order` |
-| Cells, planned | tile 23,000, top 13,000 | 21,128 synthesized | 31,182 synthesized | sign-off size |
+| Cells, planned | tile 23,000, top 13,000 | 21,128 synthesized | 31,211 synthesized | sign-off size |
 | Layers | tile M1-M5, top M1-M7 | M2-M5 signals | M2-M7 signals | sign-off routing |
 
 ## Status
@@ -45,15 +46,24 @@ SRAM paths rest on the macro's typical-only view and are estimates.
 Closed:
 
 - `vdiv_tile` and `vdiv_top` are signed off: the whole sign-off of each
-  ends in SIGNOFF PASS (`runs/signoff_tile_2.rst`, `runs/signoff_top_2.rst`,
+  ends in SIGNOFF PASS (`runs/signoff_tile_3.rst`, `runs/signoff_top_3.rst`,
   summaries in `runs/reports/`).
+- The second review of the plan (DR-17 to DR-20 in `doc/design_review.rst`)
+  is closed. Its ring case was a fault: with every ring slot holding a
+  retried request for the node, a finished answer never left. The ring node
+  now sends a ready answer in the slot of such a request (DR-19), and the
+  new `ring_full` run covers it. The reset and credit cases held and are
+  covered by the new `reset_edges` run. The port hold case holds because the
+  port budgets count from the port registers' clock arrival, which the
+  interface now gives for the driving partition.
 - Flat timing of the whole chip, with each tile copy's parasitics, meets
   setup at SS and hold at FF, and the IR drops of the two levels add to
-  0.79% on VDD and 0.90% on VSS against 3% (`make check_ir_split`).
+  0.87% on VDD and 1.00% on VSS against 3% (`make check_ir_split`).
 - RTL freeze is declared at commit bda1338 (the DR-15 fix of the ring
-  crossing), with the tile outline fixed at a die of 50.355 x 100.710 um and a
-  core of 48.222 x 96.390 um (57.98% starting utilization), and the top's die
-  at 434.16 x 168.75 um. Later RTL changes need a reason from a report, a
+  crossing); the DR-19 fix of the ring node (commit 64090ce) is the one
+  change since, inside the top only. The tile outline is fixed at a die of
+  50.355 x 100.710 um and a core of 48.222 x 96.390 um (57.98% starting
+  utilization), and the top's die at 434.16 x 168.75 um. Later RTL changes need a reason from a report, a
   review or a failing test.
 - Both levels reach GDS, with LEF, Liberty at SS, TT and FF, SPEF, netlist and
   SDC built by `make`.
@@ -65,11 +75,19 @@ Closed:
 
 Open:
 
-- The top synthesizes to 31,182 cells, against the planned 13,000 of the
+- The top synthesizes to 31,211 cells, against the planned 13,000 of the
   plan (DR-9); the specification carries the synthesized figure.
-- The top needs about 6,000 hold cells, most on the operand pin registers,
-  whose minimum input delay is zero at the mean clock arrival, and between
-  band registers on separately gated clock branches.
+- The top needs 3,945 hold cells (`runs/route_top_2.rst`). The operand
+  inputs take about 2.8 delay cells a bit: their minimum input delay of zero
+  counts from the mean clock arrival, and the pin registers sit on a later
+  gated branch, with 5% clock derates on both sides. Delay cells as port
+  buffers were tried and saved nothing once routed. Most of the hold cells
+  are added at routing, and why was not traced.
+- Mutant survivors without a better test: at the tile, an engine clock
+  gate's test enable and four fill and reset terms of the dividend shift and
+  input valid; at the top, the DR-15 guard of the ring crossing (covered by
+  `make crossing_unit` only), a bit of the tile's int32 mask and the reset
+  of the operand queue's empty flag.
 - The top's flow keeps `scan_en` free, with a two-cycle multicycle from the
   port; sign-off holds it low in func mode and times it in shift mode. The
   integration notes must give `scan_en` two clk cycles to settle.
@@ -84,8 +102,9 @@ Open:
 The test command is `bash .ci/run`, which runs `make ci`: the C model's
 self-check, the testbench through sign-off at both levels (lock, design,
 bench, mutants), the tile's flow through placement with its floorplan and
-scan check and the equivalence of the placed netlist with the RTL, and the
-early sign-off of both levels. `make signoff` builds both levels from the RTL
+scan check and the equivalence of the placed netlist with the RTL, the
+early sign-off of both levels, and the top's flow through the clock tree with
+its worst port hold before repair. `make signoff` builds both levels from the RTL
 to GDS with their views and runs the whole sign-off and the project's own
 checks. Other targets are listed by `make help`.
 

@@ -42,8 +42,11 @@ synth_level = mkdir -p $(2) && \
 # Stage scripts are plain OpenROAD Tcl, which the router takes as it stands.
 PNR           := laypnr -no_splash -threads $(THREADS) -exit
 
+# Options of the router's own, which a stage script takes from FLOW_HOOKS
+PNR_HOOKS     := tools/pnr_hooks.tcl
+
 # $(call pnr_stage,SCRIPT,LOG,ENVIRONMENT)
-pnr_stage = mkdir -p $(dir $(2)) && $(3) $(PNR) -log $(2) $(1) > /dev/null
+pnr_stage = mkdir -p $(dir $(2)) && $(3) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(2) $(1) > /dev/null
 
 # Open OpenROAD, for pictures and for the project's own check scripts,
 # which read DEF because OpenROAD cannot read the router's database.

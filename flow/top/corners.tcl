@@ -90,10 +90,16 @@ proc sram_input_drivers {srams} {
     return $drivers
 }
 
+# Router options of its own, when the make include names a hook file
+set router_hold_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Hold repair with the kit's delay cells allowed. Returns the cells it
 # added and the SRAM inputs that it gave a new driver.
 proc repair_hold {} {
-    global top_hold_cells top_hold_margin top_hold_percent
+    global top_hold_cells top_hold_margin top_hold_percent router_hold_options
     set block [ord::get_db_block]
     set srams [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [$inst getName] : [continue]}
@@ -102,7 +108,7 @@ proc repair_hold {} {
     set cells_before [count_cells $block]
     set drivers_before [sram_input_drivers $srams]
 
-    repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_percent
+    repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $top_hold_percent {*}$router_hold_options
 
     set sram_inputs 0
     dict for {pin driver} [sram_input_drivers $srams] {

@@ -19,8 +19,8 @@ repair went on until the worst end held 6.2 ps::
         final |   500 |  1374 |  0 | +0.1% |  6.230 |  0.000 | u_ring_node.ring_out_data[26]/D
 
 The router's hold repair pads ends that already meet the hold margin by
-default, which OpenROAD's does not. The clock-tree stage did the same on
-top of the 1,098 operand and feeder ends that really missed. A session that
+default, unless told to keep to the ends that miss. The clock-tree stage
+did the same on top of the 1,098 ends that really missed. A session that
 opened the run's ``4_cts`` database, routed it globally and timed it on the
 global routes found hold at FF met everywhere, by 5.6 ps or more, before any
 repair of the routing stage. The padding, not the routed wires, is why most
@@ -31,8 +31,8 @@ hold cells of the earlier runs came at routing.
 
 The top's hold repair now keeps to the ends that miss its 1 ps margin. The
 option is the router's own, so it is held in the tools folder's hook file
-and passed to the stage scripts, and the repair runs as OpenROAD's would
-without it. The tile keeps its repair as it was, with its 6 ps margin for
+and passed to the stage scripts, which run the plain command when no hook
+file is named. The tile keeps its repair as it was, with its 6 ps margin for
 flat timing, so its layout and views are those of run 16.
 
 The top was built again from its clock-tree stage on commit 5c8b9ca, in

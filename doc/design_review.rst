@@ -311,9 +311,9 @@ The runs behind these rows are listed below.
   one whose credit pulse register is cleared by the reset copy and one whose
   ``op_ready`` ignores the reset copy.
 * Before hold repair the worst operand input missed hold at FF by 38.9 ps.
-  Repair left every port path met, and the operand buses carry 2,856 of the
-  top's 4,386 delay cells, about 2.8 an input bit. The top synthesizes to
+  Repair left every port path met, and the operand buses carry 1,738 of the
+  top's 1,852 delay cells, about 1.7 an input bit. The top synthesizes to
   31,211 cells, within the sign-off size bound, and the routed top has
-  51,752 cells as the flow counts them. CI now builds the top's clock
+  49,893 cells as the flow counts them (``runs/route_top_3.rst``). CI now builds the top's clock
   tree and prints the port hold before repair, so the cost shows before a
   whole build.

@@ -609,9 +609,10 @@ register tree until the macro is clocked ahead of its drivers.
 The ``ring_clk`` domain is small and sits in the centre of the band next to
 its north-edge pins.
 
-The clock figures measured so far are listed below. The top figures come
-from a layout made with the tile of run 8, and all SRAM figures rest on the
-macro's typical-only timing view, so they are estimates.
+The clock figures measured so far are listed below. Most top figures come
+from a layout made with the tile of run 8, and the hold cell counts from
+run 25. All SRAM figures rest on the macro's typical-only timing view, so
+they are estimates.
 
 =========================================  ==================  ==========================
 Figure                                     Value               Run
@@ -624,13 +625,13 @@ Top insertion delay, routed, SS            322.4 ps            ``route_top``
 Port register skew, ``clk``, SS            12.0 ps (55.55)     ``route_top``, sign-off
 SRAM clock lead after routing, FF          23.6 to 36.8 ps     ``route_top``
 SRAM inputs given a hold buffer            31 of 1,584         ``cts_top``
-Hold cells added, clock tree and routing   2,920 and 2,372     ``cts_top``, ``route_top``
+Hold cells added, clock tree and routing   1,881 and 185       ``route_top_3``
 =========================================  ==================  ==========================
 
-The taps kept hold buffers off nearly all SRAM inputs, but the band still
-needs several thousand hold cells. About 1,000 operand pins have a hold bound
-of zero at the mean clock arrival, and many band registers feed the next
-stage across differently gated clock branches with no logic between them.
+The taps kept hold buffers off nearly all SRAM inputs. The band still needs
+about 2,000 hold cells, most of them on the 1,024 operand inputs, whose hold
+bound of zero counts from the mean clock arrival while their pin registers
+are clocked later, behind their own clock gate.
 
 10 Power plan
 =============

@@ -437,7 +437,10 @@ The ring node, ID and CTRL keep working through a core reset. The clk domain
 sets "copy wanted" from its reset until a copy of CTRL arrives, and
 ``op_ready`` stays low until then. With ``ring_rst_n`` high throughout,
 ``op_ready`` must rise within 48 ``ring_clk`` cycles of the first edge at
-which ``rst_n`` is sampled high again. While the ring is in reset, ``op_ready``
+which ``rst_n`` is sampled high again. After a one-cycle core reset that finds
+the channel of section 8.4 idle, the bound is 6 ``ring_clk`` cycles, because
+the reset copy is then raised within 3 ``ring_clk`` cycles of that edge and
+read at the third ``clk`` edge after it. While the ring is in reset, ``op_ready``
 stays low until the ring reset has ended and the copy has arrived. A core reset of one
 cycle has the same effects.
 

@@ -716,7 +716,9 @@ Run                         Checks
 ``test=backpressure``       operand queue full with ``op_valid`` held high, credits withheld
                             then released one at a time, order and nothing lost
 ``test=core_reset``         core reset alone in mid-traffic, beat and credit offered around
-                            entry and exit, one-cycle reset, traffic and ring access after
+                            entry and exit, one-cycle reset, traffic and ring access after,
+                            one-cycle resets meeting a dropped beat at each stage up to the
+                            engines, ``op_ready`` within 6 ``ring_clk`` cycles after them
 ``test=ring_reset``         ring reset alone in mid-traffic, one-cycle reset, access in the
                             first ring cycle after it
 ``test=ring_regs``          all registers, CTRL refusal, STATUS set and clear, busy answers,

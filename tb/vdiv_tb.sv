@@ -15,6 +15,8 @@ module vdiv_tb;
   localparam int          MAX_BEATS      = 4096;
   localparam int          MAX_FAILURES   = 20;
   localparam int          QUEUE_DEPTH    = 64;
+  localparam real         PROMPT_READY   = 6.0;
+  localparam int          CHANNEL_SETTLE = 8;
   localparam logic [31:0] ALL_ENGINES    = (32'd1 << NUM_ENGINES) - 32'd1;
   localparam logic [31:0] ID_VALUE       = {16'h5644, 8'h01, 8'(NUM_ENGINES)};
 
@@ -139,6 +141,7 @@ module vdiv_tb;
   realtime      ring_release_time  = 0;
   realtime      ready_delay        = 0;
   realtime      ready_delay_most   = 0;
+  realtime      prompt_ready_most  = 0;
   bit           ready_due          = 1'b0;
   longint       release_edge       = 0;
   int           reset_transfers    = 0;
@@ -1063,10 +1066,65 @@ module vdiv_tb;
     expect_read(REG_OPS_DONE, 32'(returned_count));
   endtask
 
+  // op_ready after the last reset, which was one cycle long and found the channel idle
+  task automatic check_prompt_ready();
+    if (ready_due)
+      fail("op_ready has not risen since the last reset");
+    else if (ready_delay > PROMPT_READY * RING_PERIOD_NS)
+      fail($sformatf("op_ready rose %0.2f ring cycles after a one-cycle reset on an idle channel, bound %0.0f",
+                     ready_delay / RING_PERIOD_NS, PROMPT_READY));
+    if (ready_delay > prompt_ready_most)
+      prompt_ready_most = ready_delay;
+  endtask
+
+  // Two int64 beats are taken at edges t and t+1 on an idle unit, the second with an all-ones
+  // quotient, and rst_n is sampled low at edge t+phase alone. An int8 root is then offered to be
+  // taken at edge t+31, so that it leaves the tiles in the cycle in which the second beat would
+  // have left. Any trace of the dropped beat in the tiles would then show in the root's result.
+  task automatic dropped_exit_trial(input int phase, output bit placed);
+    beat_t  dropped;
+    longint first_edge;
+    int     first;
+    int     probe;
+
+    wait_ready();
+    first = accepted_count;
+    push_beat(OP_DIVU, W_INT64);
+    dropped          = '0;
+    dropped.opcode   = OP_DIVU;
+    dropped.width    = W_INT64;
+    dropped.a        = '1;
+    dropped.b        = {LANES{64'd1}};
+    dropped.expected = '1;
+    send_queue.push_back(dropped);
+    first_edge = clk_edge + 2;
+
+    while (clk_edge < first_edge + phase - 2)
+      wait_clk(1);
+    core_reset_hold = 1;
+    wait (core_reset_hold == 0);
+    @(negedge clk);
+    wait_clk(1);
+    credits_to_send = QUEUE_DEPTH;
+    if (accepted_count != first + 2 || record_accepted[first % MAX_BEATS] != first_edge ||
+        record_accepted[(first + 1) % MAX_BEATS] != first_edge + 1)
+      fail($sformatf("beats before the reset at phase %0d were not taken at edges %0d and %0d", phase,
+                     first_edge, first_edge + 1));
+
+    while (clk_edge < first_edge + 29)
+      wait_clk(1);
+    probe = accepted_count;
+    push_beat(OP_SQRTU, W_INT8);
+    drain(500);
+    placed = record_accepted[probe % MAX_BEATS] == first_edge + 31;
+  endtask
+
   task automatic run_core_reset();
     logic [1:0]  kind;
     logic [31:0] value;
     int          earlier_count;
+    int          placed_count;
+    bit          placed;
 
     // Long reset in mid-traffic, offers in every cycle around both edges
     push_random(200, 0);
@@ -1132,7 +1190,9 @@ module vdiv_tb;
     expect_read(REG_OPS_DONE, 32'(results_since_reset));
 
     // One-cycle resets at 24 phases of an int64 stream, each followed by sparse int8 beats. A
-    // lane that the reset meets at the tile pins must not run on and meet a later result.
+    // lane that the reset meets at the tile pins must not run on and meet a later result. The
+    // ring is quiet from here on, so every reset finds the channel idle.
+    wait_ring(CHANNEL_SETTLE);
     gap_percent = 60;
     for (int phase = 0; phase < 24; phase++) begin
       for (int beat = 0; beat < 2 * NUM_ENGINES; beat++)
@@ -1144,8 +1204,22 @@ module vdiv_tb;
       for (int beat = 0; beat < 16; beat++)
         push_beat(3'(random_below(test_random, 5)), W_INT8);
       drain(3000);
+      check_prompt_ready();
     end
     gap_percent = 0;
+
+    // One-cycle resets that meet a dropped int64 beat at each stage up to the engines
+    placed_count = 0;
+    for (int phase = 1; phase <= 9; phase++) begin
+      dropped_exit_trial(phase, placed);
+      placed_count += int'(placed);
+      check_prompt_ready();
+    end
+    $display("core_reset: %0d of 9 roots left the tiles in the exit cycle of a dropped beat", placed_count);
+    if (placed_count < 5)
+      fail("roots after a reset missed the exit cycles of the dropped beats");
+    $display("core_reset: op_ready rose at most %0.2f ring cycles after a one-cycle reset on an idle channel",
+             prompt_ready_most / RING_PERIOD_NS);
     expect_read(REG_OPS_DONE, 32'(results_since_reset));
     $display("core_reset: %0d beats dropped in all", dropped_count);
   endtask

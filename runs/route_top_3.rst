@@ -83,3 +83,16 @@ worst of them misses before repair (``route_top_2.rst``). The feeder and
 staging registers, which took about 1,200 padding cells in run 21, now take
 almost none. The scan-shift simulation of all nine chains (33,103
 flip-flops) and the four-state reset simulation passed on this layout.
+
+4 Same option in the tile
+=========================
+
+A trial build in a scratch checkout gave the tile's three hold repairs the
+same option, with the tile's 6 ps margin unchanged. The tile kept 327 hold
+cells at the clock tree and 59 at routing, against 391 and 253, and ended
+with 24,208 cells in place of 24,579. Its routed hold slack fell to +4 ps
+and its setup slack to +27 ps, against +9 ps and +46 ps. The tile's 6 ps
+margin is kept for flat timing of the top, where hold inside a block can
+read 4 to 6 ps worse than the block alone, so a tile at +4 ps could miss
+hold in the whole chip. Flat timing was not run on the trial. The change was not kept for the tile, and its layout stays that of
+run 16.

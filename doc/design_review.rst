@@ -289,7 +289,7 @@ DR-19   medium    The ring master holds more reads for  Fixed in ``rtl/vdiv_ring
 DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/route_top_2.rst`` (port  passed
                   registers about 200 ps after the      budgets count from the mean clock     hold before repair, hold cells
                   ``clk`` pin. An input bound of zero   arrival at the port registers at      on port paths),
-                  counted from the pin would need over  each corner (the input delays name    ``runs/signoff_top_3.rst``
+                  counted from the pin would need over  each corner (the input delays name    ``runs/signoff_top_4.rst``
                   200 ps of added delay on each of      a port register's clock pin as        (hold at FF)
                   about 1,038 inputs, some 7,300        reference after the tree), so the
                   cells, and put the top over its       insertion delay does not enter the

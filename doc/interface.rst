@@ -568,7 +568,7 @@ all ports (shift)               5,000 ps    0           5,000 ps    0
 ``ring_node_id`` is a static strap and is timed as a ring input.
 
 The mean clock arrival that these budgets count from is measured on the
-routed top by the sign-off timing run (``runs/signoff_top_3.rst``), from the
+routed top by the sign-off timing run (``runs/signoff_top_4.rst``), from the
 ``clk`` pin to the clock pins of the port registers. It is a condition on the partition that drives the
 operand and credit inputs and receives the outputs: that partition must launch
 and capture against a clock that reaches the unit's port registers at the
@@ -577,7 +577,7 @@ arrival below, or the chip's clock tree must make up the difference.
 ==========  ==============
 Corner      Mean arrival
 ==========  ==============
-SS          337 ps
+SS          338 ps
 TT          250 ps
 FF          201 ps
 ==========  ==============

@@ -759,9 +759,9 @@ Figure                          Measured    Limit
 The model's self-check ran 27,394,528 checks with no failure, and its run with
 a planted fault failed as it must. The sign-off coverage check passed at both
 levels with all lines and branches covered. The mutant checks caught 28 of 30
-mutants over all modules and 15 of 20 in control logic at the tile
-(``runs/signoff_tile_3.rst``), and 28 of 30 and 19 of 20 at the top
-(``runs/signoff_top_3.rst``).
+mutants over all modules and 16 of 20 in control logic at the tile
+(``runs/signoff_tile_4.rst``), and 29 of 30 and 19 of 20 at the top
+(``runs/signoff_top_4.rst``).
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.
@@ -808,8 +808,8 @@ SRAM rests on the typical-only view of ``fakeram7_64x256``, derated by 10%,
 and is an estimate.
 
 Both levels are built from the RTL to GDS and views by ``make signoff``. The
-whole sign-off of the tile (``runs/signoff_tile_3.rst``) and of the top
-(``runs/signoff_top_3.rst``) ends in SIGNOFF PASS, and the project's checks of
+whole sign-off of the tile (``runs/signoff_tile_4.rst``) and of the top
+(``runs/signoff_top_4.rst``) ends in SIGNOFF PASS, and the project's checks of
 section 13 pass on the same layouts. The sign-off DRC runs the kit's deck on
 a sample of windows, and ASAP7 has no antenna rules, so neither is a
 full-die result.

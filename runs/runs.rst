@@ -47,6 +47,8 @@ No.    Run                           Stage       WNS          TNS   Hold    Over
 24     top sign-off 4 (of run 21)    sign-off    0 (+117.5)   0     +7.2    --        0     7,527.8 um2 of top cells         ``signoff_top_3.rst``
 25     top, hold on failing ends     ECO, GDS    0 (+114)     0     +3      42        0     49,893 cells, 57,487.6 um2       ``route_top_3.rst``
 26     top slack subset (run 25)     sign-off    0 (+118.8)   0     +2.4    --        --    --                               ``route_top_3.rst``
+27     tile sign-off 4 (of run 16)   sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_4.rst``
+28     top sign-off 5 (of run 25)    sign-off    0 (+118.8)   0     +2.4    --        0     7,410.8 um2 of top cells         ``signoff_top_4.rst``
 =====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -71,7 +73,7 @@ views of run 8 (50.085 x 100.170 um). The tile of run 10 is 50.355 x
 =========
 
 The top's figures before run 17 were made on an older tile outline and
-are kept as a record only. Runs 17 to 26 stand on the frozen tile of run 16.
-Runs 21 to 24 are on the ring node of DR-19, and run 22 was a trial that was
-not kept. Runs 25 and 26 keep the top's hold repair to the ends that
-miss its margin.
+are kept as a record only. Runs 17 to 28 stand on the frozen tile of run 16.
+Runs 21 to 28 are on the ring node of DR-19, and run 22 was a trial that was
+not kept. Runs 25 to 28 keep the top's hold repair to the ends that
+miss its margin, and runs 27 and 28 use the testbench of commit 8be8d86.

@@ -15,18 +15,19 @@ queues, with dispatch, tag tracking and a configuration ring node.
 ## Targets and results
 
 The targets of the specification are set against the measured figures
-below. Sign-off figures come from the whole runs `signoff_tile_3` (tile,
-layout of commit 8903513, testbench of commit eaa1eab) and `signoff_top_3`
-(top, layout of run 21 of `runs/runs.rst`, sources of commit 64090ce and
-testbench of commit eaa1eab); both ended in SIGNOFF PASS. The other figures
+below. Sign-off figures come from the whole runs `signoff_tile_4` (tile,
+layout of commit 8903513, testbench of commit 8be8d86) and `signoff_top_4`
+(top, layout of run 25 of `runs/runs.rst`, sources of commit 64090ce, hold
+repair of commit 5c8b9ca and testbench of commit 8be8d86); both ended in
+SIGNOFF PASS. The other figures
 name their check, run on the same layouts. Figures on
 SRAM paths rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +117.5 ps | sign-off slack |
-| Hold at FF (8 ps) | slack >= 0 | +9.6 ps | +7.2 ps | sign-off slack |
-| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +7.3 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +118.8 ps | sign-off slack |
+| Hold at FF (8 ps) | slack >= 0 | +9.6 ps | +2.4 ps | sign-off slack |
+| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +3.1 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
 | Ring clock 200 MHz, scan shift 100 MHz | met | | met in both modes | sign-off slack |
 | int64 latency, acceptance to result | <= 50 cycles | | 46 | bench `test=latency` |
 | int8 latency | <= 22 cycles | | 18 | bench `test=latency` |
@@ -35,7 +36,7 @@ SRAM paths rest on the macro's typical-only view and are estimates.
 | Starting utilization, tile | 58% | 57.98% | | `make check_tile_outline` |
 | Tile outline | 2:1 | 50.355 x 100.710 um | | `make check_tile_outline` |
 | Channels between tiles | <= 10 um | | 2.349 and 8.397 um | `make check_channels` |
-| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.77% (1.00% with the tile's) | sign-off ir, `make check_ir_split` |
+| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.78% (1.00% with the tile's) | sign-off ir, `make check_ir_split` |
 | Bit-slice registers from their sites | <= 2 um | 0.000 um, 1,296 registers | | `make check_slice_sites` |
 | Pins: south edge in the written order, ring and clock north | as written | 212 on the south edge | 1,559 south, 128 north | `make check_pin_order` |
 | Cells, planned | tile 23,000, top 13,000 | 21,128 synthesized | 31,211 synthesized | sign-off size |
@@ -46,7 +47,7 @@ SRAM paths rest on the macro's typical-only view and are estimates.
 Closed:
 
 - `vdiv_tile` and `vdiv_top` are signed off: the whole sign-off of each
-  ends in SIGNOFF PASS (`runs/signoff_tile_3.rst`, `runs/signoff_top_3.rst`,
+  ends in SIGNOFF PASS (`runs/signoff_tile_4.rst`, `runs/signoff_top_4.rst`,
   summaries in `runs/reports/`).
 - The second review of the plan (DR-17 to DR-20 in `doc/design_review.rst`)
   is closed. Its ring case was a fault: with every ring slot holding a
@@ -77,25 +78,32 @@ Open:
 
 - The top synthesizes to 31,211 cells, against the planned 13,000 of the
   plan (DR-9); the specification carries the synthesized figure.
-- The top needs 3,945 hold cells (`runs/route_top_2.rst`). The operand
-  inputs take about 2.8 delay cells a bit: their minimum input delay of zero
-  counts from the mean clock arrival, and the pin registers sit on a later
-  gated branch, with 5% clock derates on both sides. Delay cells as port
-  buffers were tried and saved nothing once routed. Most of the hold cells
-  are added at routing, and why was not traced.
-- Mutant survivors without a better test: at the tile, an engine clock
-  gate's test enable and four fill and reset terms of the dividend shift and
-  input valid; at the top, the DR-15 guard of the ring crossing (covered by
-  `make crossing_unit` only), a bit of the tile's int32 mask and the reset
-  of the operand queue's empty flag.
+- The top still needs about 2,000 hold cells (`runs/route_top_3.rst`),
+  1,738 of them on the operand inputs, 1.7 a bit: their minimum input delay
+  of zero counts from the mean clock arrival, and the pin registers sit on a
+  later gated branch, with 5% clock derates on both sides. The router's hold
+  repair had padded ends that already met, which took the count to 3,945;
+  it now keeps to failing ends, and the top's hold slack is +2.4 ps at
+  sign-off and +3.1 ps in flat timing, where it was +7.2 and +7.3 ps. The
+  tile keeps its padded repair, because the same change left it at +4 ps,
+  under the 6 ps it keeps for flat timing.
+- Eight mutants survive without a test that catches them, and none can
+  change what the top's ports show (`runs/signoff_tile_4.rst`,
+  `runs/signoff_top_4.rst`): at the tile, an engine clock gate held open
+  (power only), four fill terms of the dividend shift that the correction
+  overwrites, and a `remaining_q` reset seen only on the tile's unused
+  `rs_valid`; at the top, one equivalent compare of the int32 mask and the
+  reset of the operand queue's empty flag, which three engines cannot
+  reach. A bench of the tile alone would be needed for the `rs_valid` case.
 - The top's flow keeps `scan_en` free, with a two-cycle multicycle from the
   port; sign-off holds it low in func mode and times it in shift mode. The
   integration notes must give `scan_en` two clk cycles to settle.
 - The DRC check runs the kit's deck on a sample of windows (36 of 66 in the
   tile, 150 of 748 at the top), and ASAP7 has no antenna rules or LVS deck
   beyond the metal trace that sign-off makes.
-- CI takes about 25 to 35 minutes, over its 20-minute aim, because the mutant runs
-  of both levels take most of it.
+- A dry run of CI from a fresh clone of commit 168b316 took 22 minutes on
+  15 cores, over its 20-minute aim, because the mutant runs of both levels
+  take most of it.
 
 ## Building and testing
 

@@ -174,3 +174,118 @@ proc tap_early {macro lead corner reach} {
     lassign [sram_latencies $macro $corner] launch capture
     return [list $macro [expr {$launch - $capture}] [[$gate_clock getNet] getName]]
 }
+
+# =============================================================================
+# Operand pin registers
+# =============================================================================
+# The clock gate above a register's clock pin, through the buffers that
+# the tree put below the gate.
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Clock gates of the registers that the named input buses load first,
+# each with its registers.
+proc port_register_gates {patterns} {
+    set block [ord::get_db_block]
+    set gates [dict create]
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        foreach flop [fanout_flops [$bterm getNet] 2] {
+            set gate [clock_gate_above [$flop findITerm CLK]]
+            if {$gate eq ""} {
+                error "clock_taps: [$flop getName] has no clock gate"
+            }
+            dict lappend gates [$gate getName] [$flop getName]
+        }
+    }
+    dict for {gate flops} $gates {
+        dict set gates $gate [lsort -unique $flops]
+    }
+    return $gates
+}
+
+proc mean_register_arrival {flops corner} {
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [rise_arrival $flop/CLK $corner]}]
+    }
+    return [expr {$sum / [llength $flops]}]
+}
+
+# Moves each pin register gate to the tree net that clocks its registers
+# the given lead ahead of the mean arrival of all registers. The input
+# budgets count from that mean, so a pin register clocked later than it
+# loses the difference and both derates from its hold check.
+proc tap_pin_gates {patterns lead corner reach} {
+    global top_tap_tolerance
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set tree [tree_nets [$block findNet clk]]
+
+    set moves {}
+    dict for {gate_name flops} [port_register_gates $patterns] {
+        set gate [$block findInst $gate_name]
+        set gate_clock [$gate findITerm CLK]
+        lassign [$gate getLocation] gate_x gate_y
+        set gate_x [expr {double($gate_x) / $unit}]
+        set gate_y [expr {double($gate_y) / $unit}]
+        set before [mean_register_arrival $flops $corner]
+        set mean_before [mean_clock_arrival clk $corner]
+
+        # Measured again after each move, since the gate's delay changes
+        # with its new wire and the mean moves with the registers.
+        for {set attempt 0} {$attempt < 3} {incr attempt} {
+            set shortfall [expr {[mean_register_arrival $flops $corner] - ([mean_clock_arrival clk $corner] - $lead)}]
+            if {abs($shortfall) < $top_tap_tolerance} break
+            set wanted [expr {[rise_arrival $gate_name/CLK $corner] - $shortfall}]
+            set best ""
+            set best_cost [expr {abs($shortfall)}]
+            foreach candidate $tree {
+                lassign $candidate net driver x y
+                if {$net eq [$gate_clock getNet]} continue
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$distance > $reach} continue
+                # Each 10 um of new wire costs about a picosecond at the gate.
+                set cost [expr {abs([rise_arrival $driver $corner] + $distance / 10.0 - $wanted)}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $net
+                }
+            }
+            if {$best eq ""} break
+            $gate_clock disconnect
+            $gate_clock connect $best
+            estimate_parasitics -placement
+        }
+        lappend moves [list $gate_name [llength $flops] $mean_before $before \
+            [mean_clock_arrival clk $corner] [mean_register_arrival $flops $corner] [[$gate_clock getNet] getName]]
+    }
+    return $moves
+}

@@ -36,6 +36,15 @@ read_constraints [flow_env FLOW_SDC]
 estimate_parasitics -placement
 
 # =============================================================================
+# Operand pin register taps
+# =============================================================================
+# The operand inputs have a hold bound of zero at the mean arrival. Their
+# pin registers' gates take taps higher in the tree, so that the registers
+# are clocked a little ahead of that mean.
+set pin_taps [tap_pin_gates {op_a* op_b*} $top_pin_clock_lead FF $top_pin_tap_reach]
+estimate_parasitics -placement
+
+# =============================================================================
 # SRAM taps
 # =============================================================================
 # The macros want 50 ps of hold on their 264 inputs, and the write data has
@@ -109,6 +118,14 @@ write_figures [report_file cts.rpt] $figures
 
 write_sram_leads [report_file cts_sram.rpt]
 write_tile_clocks [report_file cts_tiles.rpt]
+set report [open [report_file cts_pin_taps.rpt] w]
+puts $report [format "%-44s %6s %12s %12s %12s %12s  %s" gate flops mean_before_ps regs_before_ps mean_after_ps regs_after_ps tap]
+foreach tap $pin_taps {
+    lassign $tap gate flops mean_before before mean_after after net
+    puts $report [format "%-44s %6d %12.1f %12.1f %12.1f %12.1f  %s" $gate $flops $mean_before $before $mean_after $after $net]
+}
+close $report
+
 set report [open [report_file cts_taps.rpt] w]
 puts $report [format "%-40s %12s %12s  %s" sram tree_lead_ps tap_lead_ps tap]
 foreach tap $taps {

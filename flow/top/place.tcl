@@ -11,7 +11,6 @@ read_top_parasitics
 set_routing_layers -signal [join $top_signal_layers -]
 
 set block [ord::get_db_block]
-set unit  [$block getDbUnitsPerMicron]
 
 # =============================================================================
 # Tiles in the row
@@ -22,10 +21,6 @@ foreach inst [$block getInsts] {
     regexp {u_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
     dict set tiles $lane $inst
 }
-set tile_x [lmap lane [lsort -integer [dict keys $tiles]] {
-    expr {double([lindex [[dict get $tiles $lane] getLocation] 0]) / $unit}
-}]
-set tile_width [expr {double([[[dict get $tiles 0] getMaster] getWidth]) / $unit}]
 
 # =============================================================================
 # Global placement
@@ -35,7 +30,7 @@ global_placement -timing_driven -skip_io -density $top_place_density
 # =============================================================================
 # Scan chains
 # =============================================================================
-lassign [top_scan_stitch $tiles $tile_x $tile_width $top_ring_chain] chain_lengths synchronizers
+lassign [top_scan_stitch $tiles $top_ring_chain] chain_lengths synchronizers
 
 # =============================================================================
 # Port buffers

@@ -53,6 +53,12 @@ set top_sram_clock_lead 30.0
 set top_sram_tap_reach  80.0
 set top_tap_tolerance   4.0
 
+# The operand pin registers are clocked 10 ps ahead of the mean arrival at
+# the fast corner. Their staging registers load them with no logic between,
+# so a larger lead only moves the hold misses there.
+set top_pin_clock_lead  10.0
+set top_pin_tap_reach   80.0
+
 # =============================================================================
 # Hold repair
 # =============================================================================

@@ -143,16 +143,15 @@ proc synchronizer_pairs {domain} {
 # Chain k (k < lanes) runs from scan_in[k] through the clk flops of lane k's
 # strip of the band and then into scan_in[0] of lane k's tile, whose own
 # chains carry it on to scan_out[k]. The ring chain takes every ring_clk flop
-# from its scan_in to its scan_out. Strips are cut at the middle of the
-# channels between tiles.
+# from its scan_in to its scan_out.
 #
 # A synchronizer's first stage is followed in its chain by its own second
 # stage. No chain then ends on a first stage, and no first stage feeds any
 # flop but its second stage, even in shift.
-proc top_scan_stitch {tiles tile_x tile_width ring_chain} {
+proc top_scan_stitch {tiles ring_chain} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
-    set lanes [llength $tile_x]
+    set lanes [dict size $tiles]
 
     set domain [scan_domains]
     set second_of [synchronizer_pairs $domain]
@@ -162,26 +161,36 @@ proc top_scan_stitch {tiles tile_x tile_width ring_chain} {
     }
 
     # Strips by lane
-    set borders {}
-    for {set lane 1} {$lane < $lanes} {incr lane} {
-        set west_end [expr {[lindex $tile_x [expr {$lane - 1}]] + $tile_width}]
-        lappend borders [expr {round(($west_end + [lindex $tile_x $lane]) / 2.0 * $unit)}]
-    }
+    # Every tile adds the same chains behind its strip, so strips of equal
+    # flop counts give chains of equal length. The flops are taken in x
+    # order, and each strip ends where its share is reached, so a strip
+    # stays beside its own tile give or take a few microns.
     set members [dict create]
+    set ordered {}
     dict for {inst root} $domain {
         if {[dict exists $seconds $inst]} continue
         if {$root eq "ring_clk"} {
             dict lappend members $ring_chain $inst
             continue
         }
-        set x [lindex [inst_centre $inst] 0]
-        set lane 0
-        foreach border $borders {
-            if {$x >= $border} {
-                incr lane
-            }
+        set weight 1
+        set follower $inst
+        while {[dict exists $second_of $follower]} {
+            set follower [dict get $second_of $follower]
+            incr weight
+        }
+        lappend ordered [list [lindex [inst_centre $inst] 0] [$inst getName] $inst $weight]
+    }
+    set total [tcl::mathop::+ {*}[lmap item $ordered {lindex $item 3}]]
+    set lane 0
+    set taken 0
+    foreach item [lsort -real -index 0 [lsort -index 1 $ordered]] {
+        lassign $item x name inst weight
+        if {$lane < $lanes - 1 && $taken >= ($lane + 1) * $total / double($lanes)} {
+            incr lane
         }
         dict lappend members $lane $inst
+        incr taken $weight
     }
 
     # Chains

@@ -62,15 +62,17 @@ bench-top:
 # Both levels from the RTL to GDS and views, the whole sign-off of the tile
 # and then of the top (which needs the tile's pass on the same GDS), and the
 # project's own checks. Every part runs; the target fails if any part did.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit
 
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_FLAGS  :=
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory tile_final top_final || echo layout >> $(SIGNOFF_FAILED)
-	signoff run signoff/vdiv_tile.toml -j 6 || echo vdiv_tile >> $(SIGNOFF_FAILED)
-	signoff run signoff/vdiv_top.toml -j 6 || echo vdiv_top >> $(SIGNOFF_FAILED)
+	signoff run signoff/vdiv_tile.toml -j 6 $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
+	signoff run signoff/vdiv_top.toml -j 6 $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 

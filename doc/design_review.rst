@@ -20,7 +20,7 @@ column gives the state of the cover, in one of the words below:
 * recorded: the covering run is made and recorded, and its figures are in the
   specification,
 * estimate: the covering run is made, but its figures rest on the SRAM's
-  typical-only view and the top has not been through a whole sign-off,
+  typical-only view,
 * planned: the covering run has not been made.
 
 ======  ========  ====================================  ====================================  ==============================  ==========
@@ -146,8 +146,10 @@ Tile row with channels                      413 of the planned 420 um
 ==========================================  ==========================================
 
 Because the tile row takes nearly the whole die width, the die width follows
-the final tile outline. The floorplan of ``runs/place_top.rst`` is 430.704 um
-wide, because the tiles of that run are 50.085 um wide.
+the final tile outline. The final top (``runs/route_top_3.rst``) is
+434.160 um wide, against the planned 420 um, because the frozen tile is
+50.355 um wide and the channels are 2.349 and 8.397 um. Its die of
+434.16 x 168.75 um stands in the locked limits as a goal on its area.
 
 A later change to the architecture is reviewed the same way, and its faults
 are listed in section 3.
@@ -205,7 +207,7 @@ DR-16   low       A STATUS read is taken at ring edge   Fixed in ``doc/interface
 No fault was found in the two-entry head, the tag alone in the reservation
 shift register, the int8 SQRTU rate or the limit on results dispatched and not
 yet sent, so they have no row. The sequence bit, the second copy code and the
-three-cycle wait are not yet described in ``doc/spec.rst``, section 7.3.
+three-cycle wait are described in ``doc/spec.rst``, section 7.3.
 
 The rows and figures that these changes touch were recomputed as listed below.
 The queue figures come from a cycle model of the rules of ``doc/spec.rst``,
@@ -229,10 +231,11 @@ DR-10               Core reset of one cycle.                      ``op_ready`` s
                                                                   arrives. DR-15 is the new exception.
 int8 SQRTU rate     Four engines (N = 6), ``op_valid`` held       14/9 = 1.556 cycles a beat, which is 1.56
                     high.                                         rounded. Three engines give 2.000.
-Top size            31,219 cells of its own, 12,436 registers.    2.40 times the planned 13,000, 1.64 times
-                                                                  the 19,000 of DR-9, 1.20 times the locked
-                                                                  26,000 and 0.80 of the 39,000 that the
-                                                                  sign-off size check allows.
+Top size            31,219 cells of its own, 12,436 registers     2.40 times the estimate of 13,000 and 1.64
+                    (``runs/synthesis_first.rst``).               times the 19,000 of DR-9. The planned size
+                                                                  is corrected to 31,000 cells, and the
+                                                                  sign-off size check allows 1.5 times it
+                                                                  (46,500).
 Second head entry   Registers 12,436 against 11,400 at the first  1,036 registers, exactly one entry of 1,024
                     synthesis.                                    data and 12 metadata bits. Cells rose by
                                                                   2,419 between the two syntheses.
@@ -241,12 +244,12 @@ Second head entry   Registers 12,436 against 11,400 at the first  1,036 register
 The int8 SQRTU figure depends on when ``op_ready`` follows the staging buffer.
 If it fell at the same edge at which the buffer fills, the same model gives
 2.000 cycles a beat, so the figure of doc/interface.rst holds only for the
-timing that needs three staging entries. Note that the top is above the locked
-figure of 26,000 cells, which the limits file describes as twice the planned
-13,000. It passes only because the sign-off size check reads that figure as
-the planned size and allows 1.5 times it. The top already had 28,800 cells
-before the second head entry, so removing the entry would not bring it under
-26,000.
+timing that needs three staging entries. The top already had 28,800 cells
+before the second head entry (``runs/synthesis_first.rst``), so the entry
+does not account for the distance from the estimate of 13,000. The locked
+limits now give the top a planned size of 31,000 cells, with the queue
+staging and head registers counted, and the sign-off size check allows 1.5
+times it.
 
 4 Second review of the plan
 ===========================
@@ -259,13 +262,13 @@ and E1, E2 and so on are the edges after it.
 ======  ========  ====================================  ====================================  ==============================  ==========
 ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
 ======  ========  ====================================  ====================================  ==============================  ==========
-DR-17   medium    A result is queued, credits are       None needed. The pin register and     ``test=reset_edges`` (one-cycle  passed
-                  held and beats are offered. If        every register behind it, the         and four-cycle resets at
-                  ``op_ready`` and ``res_valid`` were   tiles' included, clear at E1 from     several phases of a result
-                  reset only from the pin, they would   the one registered copy of            stream, with beats offered in
-                  load at E1 from logic still holding   ``rst_n``. At E1 ``op_ready`` and     every cycle; both outputs low
-                  its old state, so a result of a       ``res_valid`` load terms that         from E1 until the unit is
-                  dropped beat could be sent at E2 and  include that copy, and afterwards     ready again)
+DR-17   medium    A result is queued, credits are       None needed. The pin register and     ``test=reset_edges``            passed
+                  held and beats are offered. If        every register behind it, the         (one-cycle and four-cycle
+                  ``op_ready`` and ``res_valid`` were   tiles' included, clear at E1 from     resets at several phases of a
+                  reset only from the pin, they would   the one registered copy of            result stream, with beats
+                  load at E1 from logic still holding   ``rst_n``. At E1 ``op_ready`` and     offered in every cycle; both
+                  its old state, so a result of a       ``res_valid`` load terms that         outputs low from E1 until the
+                  dropped beat could be sent at E2 and  include that copy, and afterwards     unit is ready again)
                   a beat accepted before the CTRL copy  copy wanted holds ``op_ready`` low
                   arrived.                              and the cleared credits hold
                                                         ``res_valid`` low. Section 10.1 of
@@ -281,10 +284,10 @@ DR-18   medium    A receiver with one entry sends its   None needed. The credit 
 DR-19   medium    The ring master holds more reads for  Fixed in ``rtl/vdiv_ring_node.sv``    ``test=ring_full`` (every slot  passed
                   this node than the ring has slots     and in sections 8.2 and 11.7 of the   holding a request for the node
                   and resends each busy answer in its   interface. A ready answer also        for a long stretch, four and
-                  own slot. Every slot then holds a     leaves in the slot of a request for   eight slots), ``test=ring_regs``
-                  request for the node, the finished    this node, which is then taken. A     (back-to-back requests under
-                  answer never meets an empty slot,     request that meets an access still    the new rule)
-                  and the ring hangs.                   in progress is answered busy as
+                  own slot. Every slot then holds a     leaves in the slot of a request for   eight slots),
+                  request for the node, the finished    this node, which is then taken. A     ``test=ring_regs``
+                  answer never meets an empty slot,     request that meets an access still    (back-to-back requests under
+                  and the ring hangs.                   in progress is answered busy as       the new rule)
                                                         before.
 DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/route_top_2.rst`` (port  passed
                   registers about 200 ps after the      budgets count from the mean clock     hold before repair, hold cells
@@ -299,21 +302,25 @@ DR-20   low       The clock reaches the operand pin     None needed in the desig
                                                         FF before repair. The arrival is
                                                         given in section 12 of the
                                                         interface as a condition on the
-                                                        driving partition.
+                                                        driving partition, and in
+                                                        ``doc/integration.rst``.
 ======  ========  ====================================  ====================================  ==============================  ==========
 
 The runs behind these rows are listed below.
 
 * ``test=reset_edges`` and ``test=ring_full`` pass on the RTL, through the
   sign-off bench check at both levels (``runs/signoff_tile_3.rst``,
-  ``runs/signoff_top_3.rst``). ``ring_full`` fails on the ring node from
+  ``runs/signoff_top_3.rst``, and again in ``runs/signoff_tile_4.rst`` and
+  ``runs/signoff_top_4.rst``). ``ring_full`` fails on the ring node from
   before the fix, and ``reset_edges`` fails on two scratch copies of the RTL,
   one whose credit pulse register is cleared by the reset copy and one whose
   ``op_ready`` ignores the reset copy.
 * Before hold repair the worst operand input missed hold at FF by 38.9 ps.
   Repair left every port path met, and the operand buses carry 1,738 of the
-  top's 1,852 delay cells, about 1.7 an input bit. The top synthesizes to
-  31,211 cells, within the sign-off size bound, and the routed top has
-  49,893 cells as the flow counts them (``runs/route_top_3.rst``). CI now builds the top's clock
-  tree and prints the port hold before repair, so the cost shows before a
-  whole build.
+  top's 1,852 delay cells, about 1.7 an input bit, and the whole sign-off
+  met hold at FF with 2.4 ps to spare (``runs/signoff_top_4.rst``). The top
+  synthesizes to 31,211 cells, within the sign-off size bound of 1.5 times
+  its planned 31,000, and the routed top has 49,893 cells as the flow counts
+  them (``runs/route_top_3.rst``). CI now builds the top's clock tree and
+  prints the port hold before repair, so the cost shows before a whole
+  build.

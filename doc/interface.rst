@@ -552,20 +552,22 @@ The port budgets of ``vdiv_top`` are given below as the delay outside the
 unit, counted from the mean clock arrival at the port registers. Inputs are
 driven by a ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
 
-==============================  ==========  ==========  ==========  ==========
-Ports                           Input max   Input min   Output max  Output min
-==============================  ==========  ==========  ==========  ==========
-``op_*`` inputs                 440 ps      0
-``op_ready``                                            440 ps      0
-``res_*`` outputs                                       440 ps      0
-``res_credit``                  500 ps      0
-``ring_*`` (func)               2,500 ps    0           2,500 ps    0
-``rst_n`` (func)                555 ps      0
-``scan_*`` (func)               555 ps      0           555 ps      0
-all ports (shift)               5,000 ps    0           5,000 ps    0
-==============================  ==========  ==========  ==========  ==========
+========================================  ==========  ==========  ==========  ==========
+Ports                                     Input max   Input min   Output max  Output min
+========================================  ==========  ==========  ==========  ==========
+``op_*`` inputs                           440 ps      0
+``op_ready``                                                      440 ps      0
+``res_*`` outputs                                                 440 ps      0
+``res_credit``                            500 ps      0
+``ring_*``, scan chain 8 (func)           2,500 ps    0           2,500 ps    0
+``rst_n`` (func)                          555 ps      0
+``scan_en``, scan chains 0 to 7 (func)    555 ps      0           555 ps      0
+all ports (shift)                         5,000 ps    0           5,000 ps    0
+========================================  ==========  ==========  ==========  ==========
 
-``ring_node_id`` is a static strap and is timed as a ring input.
+``ring_node_id`` is a static strap and is timed as a ring input. Scan chain 8
+is clocked by ``ring_clk``, so its ports take the ring budget, and
+``scan_en`` also takes 2,500 ps at the ``ring_clk`` registers.
 
 The mean clock arrival that these budgets count from is measured on the
 routed top by the sign-off timing run (``runs/signoff_top_4.rst``), from the

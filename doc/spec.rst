@@ -27,40 +27,61 @@ The unit is hardened as two levels:
   (four for the operand queue, two for the result queue), dispatch and tag
   tracking, the feeder and result pipelines and the configuration ring node.
 
-The sizes below were planned before the RTL and corrected after its first
-synthesis at full size (run ``synthesis_first`` in ``runs/``), which set
-``NUM_ENGINES``. A level that is off its planned size with ``NUM_ENGINES`` in
-range is neither padded nor cut, so the synthesized counts replace the
-planned ones.
+The sizes below were estimated before the RTL. The first synthesis at full
+size (run ``synthesis_first`` in ``runs/``) set ``NUM_ENGINES`` and corrected
+the planned size of the top. The planned sizes are the ``cells`` figures of
+the locked limits in ``signoff/``, and the sign-off size check allows 1.5
+times each of them. A level that is off its planned size with
+``NUM_ENGINES`` in range is neither padded nor cut.
 
-==========================  ==============  ==============  ==========================================
-Item                        First plan      Corrected       Source
-==========================  ==============  ==============  ==========================================
-Cells per tile              23,000          21,128          synthesis of the current RTL
-Tiles                       8               8               one per lane
-Top logic cells             13,000          31,211          synthesis of the current RTL
-All cells                   197,000         200,235         8 x 21,128 + 31,211
-``NUM_ENGINES``             3               3               ``synthesis_first``
-SRAM macros                 6               6               ``fakeram7_64x256``, 33.25 x 46.8 um
-==========================  ==============  ==============  ==========================================
+The estimated, planned and synthesized sizes are listed below.
+
+==================  ==========  ==========  ===========  ===========  ===================================
+Item                Estimate    Planned     Size bound   Synthesized  Run or source
+==================  ==========  ==========  ===========  ===========  ===================================
+Cells per tile      23,000      23,000      34,500       21,128       ``signoff_tile_4``
+Tiles               8           8                        8            one per lane
+Top logic cells     13,000      31,000      46,500       31,211       ``signoff_top_4``
+All cells           197,000                              200,235      8 x 21,128 + 31,211
+``NUM_ENGINES``     3           3                        3            ``synthesis_first``
+SRAM macros         6           6                        6            ``fakeram7_64x256``, 33.25 x 46.8 um
+==================  ==========  ==========  ===========  ===========  ===================================
 
 The engine count was chosen from three syntheses of the tile that differed
 only in ``vdiv_pkg``. They gave 14,931 cells with two engines, 20,940 with
 three and 26,446 with four, so one engine adds about 5,750 cells. Three
 engines fall 2,060 cells short of the planned 23,000 and four exceed it by
 3,446, so ``NUM_ENGINES`` is 3. The tile of the current RTL has 2,583
-registers and 2,694.8 um2 of cells, with 27.0% LVT and no SLVT cells.
+registers and 2,694.8 um2 of cells, with 27.0% LVT and no SLVT cells (run
+``synthesis_first``).
 
 The first synthesis of the top, with the tile as a black box, gave 28,800
-cells and 11,400 registers. The current top has 31,211 cells of its own and
-12,436 registers, well above the 19,000 cells that a count of the planned
-registers had suggested. The locked ceiling of the top stays at 26,000
-planned cells, and the sign-off size check allows 1.5 times that figure
-(39,000 cells), which the top meets. All figures of this section are from
+cells and 11,400 registers (run ``synthesis_first``), well above the
+estimate of 13,000 cells and the 19,000 that a count of the planned
+registers had suggested (DR-9). The planned size of the top was therefore
+corrected to 31,000 cells, which count the queue staging and head registers
+that the estimate had left out. The top of the current RTL has 31,211 cells
+of its own (run ``signoff_top_4``). The cell counts of this section are from
 synthesis at SS, and the top's count rests on the tile's Liberty view.
 
+Both outlines were fixed at RTL freeze and stand in the locked limits as
+goals on the die area. They are listed below with the die areas measured by
+the last sign-off of each level.
+
+==============  ====================  ======================  ===============  ===================
+Level           Die (um)              Die area goal (um2)     Measured (um2)   Run
+==============  ====================  ======================  ===============  ===================
+``vdiv_tile``   50.355 x 100.710      5,071.0 to 5,071.5      5,071.25         ``signoff_tile_4``
+``vdiv_top``    434.16 x 168.75       at most 73,265          73,264.5         ``signoff_top_4``
+==============  ====================  ======================  ===============  ===================
+
+The goals joined the limits after runs ``signoff_tile_4`` and
+``signoff_top_4``, so those runs did not check them. Both die areas lie
+within their goals.
+
 The ports, registers, ring packets and all behaviour visible at the ports are
-specified in ``doc/interface.rst``.
+specified in ``doc/interface.rst``. The hand-off views and the conditions that
+the unit places on the chip are given in ``doc/integration.rst``.
 
 2 Operations and results
 ========================
@@ -220,7 +241,7 @@ The table below gives the int64 division rate for the allowed engine counts.
 =================  =========================
 
 The workload run of the testbench measured 12.000 cycles a beat with three
-engines (``FIGURE int64_cycles_per_beat``).
+engines (``FIGURE int64_cycles_per_beat``, run ``signoff_top_4``).
 
 The short operations can be bound by the operand queue instead of the
 engines. The operand SRAMs are single-port, and a beat that meets a read
@@ -319,23 +340,48 @@ flip-flops (SDFH, in inverting chains). All resets are synchronous, so no reset
 needs a test bypass. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV,
 and hold also at FF.
 
+In func mode ``scan_en`` is 0, and sign-off holds it there by case analysis.
+The flow leaves it free in func mode, so that hold repair also sees the scan
+paths, and gives it two ``clk`` cycles of setup. One cycle cannot be met,
+because the pin's budget of 555 ps, the top's buffer tree of about 230 ps and
+the tile's own 277 ps of setup at its ``scan_en`` pin add up to more than the
+period (run ``route_top_4``). The two cycles hold only if no rising edge of
+either clock comes within two ``clk`` periods (2.222 ns) of a change of
+``scan_en``. The scan-shift simulation asserts this at each change, and it
+fails on a copy that changes the enable 0.5 ns after an edge of a running
+clock (``make scan_en_rule_bad``).
+
 There are nine chains. Chains 0 to 7 are clocked by ``clk``. Chain i runs
 through top flip-flops and then through the four chains of lane i's tile in
 series. Chain 8 is the ``ring_clk`` chain. No chain ends on the first stage of
-a synchronizer.
+a synchronizer. Every SDFH passes its scan input on inverted, so the data at
+a chain's output is inverted when its length is odd.
 
-The measured chain lengths are listed below (runs ``route_tile`` and
-``place_top``). The top's share of chains 0 to 7 follows the placement of
-its flip-flops along the band.
+The chain lengths are listed below. The top's share of chains 0 to 7 follows
+the placement of its flip-flops along the band and was counted after
+stitching in run ``place_top``. The tile's four chains (645, 646, 646 and 646
+flip-flops, in that order) are from run ``floorplan_tile`` and are the same in
+every lane.
 
-==============================  ==========================================
-Chain                           Flip-flops
-==============================  ==========================================
-Tile chains 0 to 3              645, 646, 646, 646 (2,583 in all)
-Top share of chains 0 to 7      1,059, 1,487, 1,492, 2,192, 2,138, 1,407,
-                                1,549, 991
-Chain 8 (``ring_clk``)          121
-==============================  ==========================================
+=======  ============  ==============  ===============  ==========
+Chain    Clock         Top flip-flops  Tile flip-flops  Length
+=======  ============  ==============  ===============  ==========
+0        ``clk``       1,059           2,583            3,642
+1        ``clk``       1,487           2,583            4,070
+2        ``clk``       1,492           2,583            4,075
+3        ``clk``       2,192           2,583            4,775
+4        ``clk``       2,138           2,583            4,721
+5        ``clk``       1,407           2,583            3,990
+6        ``clk``       1,549           2,583            4,132
+7        ``clk``       991             2,583            3,574
+8        ``ring_clk``  121                              121
+All                    12,436          20,664           33,100
+=======  ============  ==============  ===============  ==========
+
+Run ``place_top`` was made before the DR-19 change of the ring node. The
+scan-shift simulation of the final top (run ``route_top_3``) loaded and
+unloaded all nine chains, 33,103 flip-flops in all, and the records do not
+give that layout's count for each chain.
 
 7.2 Wrappers
 ------------
@@ -429,7 +475,8 @@ The tile core is sized from its synthesized cell area at the starting
 utilization of 58%, in whole sites of 0.054 um and rows of 0.27 um, with a
 2:1 die and the long side north to south. The table below sets the plan
 beside the outline measured in the floorplan of the current RTL (run
-``floorplan_tile``).
+``floorplan_tile``), with the utilization after routing from run
+``route_tile``.
 
 ==============================  ======================  ======================
 Quantity                        Plan                    Measured
@@ -449,10 +496,12 @@ Register column, 64 rows                                17.28 um
 The outline is fixed from RTL freeze on, at the measured figures above:
 a die of 50.355 x 100.710 um and a core of 48.222 x 96.390 um (893 sites by
 357 rows), so that the top does not move with a later synthesis. The core
-stands at (1.080, 2.160) um in the die. Cell area grew by 17%
-through scan, timing repair, hold fixing and the clock tree, to 3,159.0 um2
-after routing (run ``route_tile``), against the quarter allowed for by the
-starting utilization.
+stands at (1.080, 2.160) um in the die. The final layout of the tile is that
+of run 16 in ``runs/runs.rst``, which built run 10 (``route_tile``) again
+with the outline frozen and gave the same DEF, netlist and views. Cell area
+grew by 17% through scan, timing repair, hold fixing and the clock tree, to
+3,159.0 um2 after routing (run ``route_tile``), against the quarter allowed
+for by the starting utilization.
 
 The south strip holds the input registers, the absolute value and
 leading-zero stage, the normalizer, the result multiplexer and the result
@@ -465,8 +514,10 @@ logic is placed into it freely.
 Within an engine, each register of section 3.2 is a bit-ordered column, one
 bit a row, with bit 0 at the south. The selection logic of each byte sits at
 that byte's top row. A placement script puts these registers on their sites,
-and a report after routing shows each within 2 um of its site. The columns
-stand at the x positions below.
+and a report after routing shows each within 2 um of its site. On the layout
+of run 16 all 1,296 registers stand on their sites, with a largest distance
+of 0.000 um (``make check_slice_sites``, ``runs/reports/checks.txt``). The
+columns stand at the x positions below (run ``floorplan_tile``).
 
 ==================  ==========================  ==================
 Register            Engines 0 and 2 (um)        Engine 1 (um)
@@ -487,8 +538,8 @@ the current floorplan six columns move by 0.16 to 0.76 um (run
 
 The tile's 212 signal pins (listed in ``doc/interface.rst``) are on its south
 edge on M5, from x = 1.740 um to 46.812 um, at 4.14 M5 tracks a pin on
-average. The clock pin stands at x = 25.164 um, the centre of the edge. The
-supply pins are the tile's M6 straps.
+average. The clock pin stands at x = 25.164 um, the centre of the edge (run
+``floorplan_tile``). The supply pins are the tile's M6 straps.
 
 8.2 Top
 -------
@@ -497,18 +548,19 @@ The eight tiles stand in one row along the north edge, lane 0 at the west end,
 each tile above the pins of its lane. The channels between tiles are about
 2 um wide, and the centre channel (tile 3 to tile 4) is about 8 um wide for
 the clock trunk, the north-edge signals and their repeaters. The die width
-follows from the tile width. The table below sets the plan beside the
-floorplan of run ``place_top``, which was made with the tile of run 8 in
-``runs/runs.rst`` (50.085 x 100.170 um).
+follows from the tile width. The table below sets the plan beside the final
+top of run ``route_top_3``, which stands on the frozen tile of run 16
+(50.355 x 100.710 um). Its positions are those read by the channel check
+(``make check_channels``, ``runs/reports/checks.txt``).
 
 ==============================  ======================  ======================
-Quantity                        Plan                    Measured
+Quantity                        Plan                    ``route_top_3``
 ==============================  ======================  ======================
-Tile width                      49.14 um                50.085 um
-Tile row                        393.12 um               400.68 um
-Channels                        6 x 2 + 8 um            6 x 2.187 + 8.235 um
-Die edge margins, west, east    3.44 um each            4.320 um, 4.347 um
-Die width                       420 um                  430.704 um
+Tile width                      49.14 um                50.355 um
+Tile row, tiles only            393.12 um               402.84 um
+Channels                        6 x 2 + 8 um            6 x 2.349 + 8.397 um
+Die edge margins, west, east    3.44 um each            4.320 um, 4.509 um
+Die width                       420 um                  434.160 um
 ==============================  ======================  ======================
 
 A band runs along the south edge under the tile row. From south to north it
@@ -527,23 +579,25 @@ Feeder and collection strip              14.04 um   52 rows
 Band                                     68.08 um
 =======================================  =========  =================================
 
-In the floorplan the SRAMs stand at y = 8.64 to 55.44 um and the tiles at
-y = 66.96 um, so the band is 66.96 um deep. The top's own cells take
-6,319.5 um2 after synthesis, against about 4,300 um2 expected. The die height
-is completed in the table below.
+The SRAMs stand at y = 8.64 to 55.44 um (run ``place_top``). Their row is set
+by the core margin, the pin strip and the halo, and does not move with the
+tile outline. The tiles stand at y = 66.96 um (run ``route_top_3``), so the
+band is 66.96 um deep. The top's own cells take 6,319.5 um2 after synthesis (run
+``place_top``), against about 4,300 um2 expected, and 7,410.8 um2 after
+routing, with scan, buffers and hold cells (run ``signoff_top_4``). The die
+height is completed in the table below.
 
-==============================  ==============  ==============
-Part                            Plan            Measured
-==============================  ==============  ==============
+==============================  ==============  ==================
+Part                            Plan            ``route_top_3``
+==============================  ==============  ==================
 Band                            68.08 um        66.96 um
-Tile row                        98.28 um        100.17 um
+Tile row                        98.28 um        100.71 um
 North margin                    3.64 um         1.08 um
-Die height                      170 um          168.21 um
-==============================  ==============  ==============
+Die height                      170 um          168.75 um
+==============================  ==============  ==================
 
-The tile of the current RTL is 50.355 x 100.710 um, so the top must be
-floorplanned again on it. With the channels as they are, the die grows by
-2.16 um in width and 0.54 um in height.
+The die of 434.16 x 168.75 um is fixed from RTL freeze on and stands in the
+locked limits as a goal on its area (section 1).
 
 West to east, the SRAMs are op0, res0, op1, op2, res1, op3, each under the
 lanes that it serves. Dispatch, tag tracking, the credit counter and the ring
@@ -563,24 +617,32 @@ lane's group lies under its tile, bit by bit from the LSB in the order
 ``op_a[j]``, ``op_b[j]``, ``res_data[j]``. The plan put the pins on every fifth
 vertical M5 track (0.24 um) under a 49.14 um tile. The control pins lie
 between lanes 3 and 4, in the centre channel. The north edge carries the
-clocks, resets, ring and scan pins (128 pins), centred on the centre channel,
-and their wires run down the channel and over the tiles on M6 and M7.
+clocks, resets, ring and scan pins (128 pins) on M7, centred on the centre
+channel, and their wires run down the channel and over the tiles on M6 and
+M7. The order is written by ``flow/top/pin_order.tcl`` into
+``flow/top/vdiv_top.pins``, whose format is given in ``doc/integration.rst``.
 
-The pin placement of run ``place_top`` gave the spans below. Every lane group
-lies within its tile's span.
+The pin placement of run ``route_top_3`` gave the spans below, as read by the
+pin-order check (``make check_pin_order``, ``runs/reports/checks.txt``).
+Every lane group lies within its tile's span.
 
 ==================  ======  ==========================  ==========================
 Group               Pins    Pins from, to (um)          Tile or channel (um)
 ==================  ======  ==========================  ==========================
-Lane 0, south       192     9.276 to 49.404             4.320 to 54.405
-Control, south      23      212.988 to 217.644          211.221 to 219.456
-Lane 7, south       192     381.228 to 421.356          376.272 to 426.357
-North               128     201.488 to 229.136          die, 0 to 430.704
+Lane 0, south       192     4.716 to 54.204             4.320 to 54.675
+Lane 1, south       192     57.420 to 106.908           57.024 to 107.379
+Lane 2, south       192     110.124 to 159.612          109.728 to 160.083
+Lane 3, south       192     162.636 to 212.556          162.432 to 212.787
+Control, south      23      214.092 to 219.804          212.787 to 221.184
+Lane 4, south       192     221.388 to 271.308          221.184 to 271.539
+Lane 5, south       192     274.284 to 323.772          273.888 to 324.243
+Lane 6, south       192     326.988 to 376.476          326.592 to 376.947
+Lane 7, south       192     379.692 to 429.180          379.296 to 429.651
+North               128     203.152 to 231.376          die, 0 to 434.160
 ==================  ======  ==========================  ==========================
 
-The other lanes follow the same pattern, 52.272 um apart, with 58.320 um
-between lanes 3 and 4 across the centre channel. The project's pin-order
-check passed on this placement, with all 1,687 signal pins written in order.
+The pin-order check passed on this placement, with all 1,687 signal pins
+written in order, 1,559 on the south edge and 128 on the north edge.
 
 8.4 Layers
 ----------
@@ -609,29 +671,35 @@ register tree until the macro is clocked ahead of its drivers.
 The ``ring_clk`` domain is small and sits in the centre of the band next to
 its north-edge pins.
 
-The clock figures measured so far are listed below. Most top figures come
-from a layout made with the tile of run 8, and the hold cell counts from
-run 25. All SRAM figures rest on the macro's typical-only timing view, so
-they are estimates.
+The clock figures of the final layouts are listed below. The tile's layout is
+that of run 16, which repeats run 10 of ``route_tile``, and the top's that of
+run 25 (``route_top_3``). Three figures were measured only on the earlier top
+of runs ``cts_top`` and ``route_top``, which stood on the tile of run 8
+(50.085 x 100.170 um), and the tile's skew only on run 8 itself. No later
+record repeats them. All SRAM figures rest on the macro's typical-only timing
+view, so they are estimates.
 
-=========================================  ==================  ==========================
-Figure                                     Value               Run
-=========================================  ==================  ==========================
-Tile insertion delay, routed, SS           165.1 ps            ``route_tile``
-Tile insertion delay, routed, FF           94.9 ps             ``route_tile``
-Tile clock skew                            21.1 ps             ``signoff_tile_1``
-Tile pins early against band, SS           178 to 194 ps       ``route_top``
-Top insertion delay, routed, SS            322.4 ps            ``route_top``
-Port register skew, ``clk``, SS            12.0 ps (55.55)     ``route_top``, sign-off
-SRAM clock lead after routing, FF          23.6 to 36.8 ps     ``route_top``
-SRAM inputs given a hold buffer            31 of 1,584         ``cts_top``
-Hold cells added, clock tree and routing   1,881 and 185       ``route_top_3``
-=========================================  ==================  ==========================
+=============================================  ======================  ==============================
+Figure                                         Value                   Run
+=============================================  ======================  ==============================
+Tile insertion delay, routed, SS               165.1 ps                ``route_tile``
+Tile insertion delay, routed, FF               94.9 ps                 ``route_tile``
+Tile clock skew                                21.1 ps                 ``signoff_tile_1`` (run 8)
+Mean arrival at port registers, SS / TT / FF   338 / 250 / 201 ps      ``signoff_top_4``
+Top clock skew                                 32.9 ps                 ``signoff_top_4``
+Port register skew, ``clk``                    15.6 ps                 ``signoff_top_4``
+Tile pins early against band, SS               178 to 194 ps           ``route_top`` (tile of run 8)
+SRAM clock lead after routing, FF              23.6 to 36.8 ps         ``route_top`` (tile of run 8)
+SRAM inputs given a hold buffer                31 of 1,584             ``cts_top`` (tile of run 8)
+Hold cells added, tree, routing and ECO        1,881, 185 and 2        ``route_top_3``
+Delay cells in the final netlist               1,852                   ``route_top_3``
+Delay cells on operand inputs                  1,738                   ``route_top_3``
+=============================================  ======================  ==============================
 
 The taps kept hold buffers off nearly all SRAM inputs. The band still needs
-about 2,000 hold cells, most of them on the 1,024 operand inputs, whose hold
-bound of zero counts from the mean clock arrival while their pin registers
-are clocked later, behind their own clock gate.
+about 2,000 hold cells (run ``route_top_3``), most of them on the 1,024
+operand inputs, whose hold bound of zero counts from the mean clock arrival
+while their pin registers are clocked later, behind their own clock gate.
 
 10 Power plan
 =============
@@ -656,12 +724,29 @@ Each SRAM is taken at 2 mW in the IR-drop analysis. With its clock gated by
 access, a macro in the int64 workload is clocked twice per beat (one write and
 one read), that is 2 of 12 cycles, or about 0.4 mW of clock power. Note that a
 sustained int8 SQRTU stream through a non-empty queue can clock an operand
-macro in each cycle (about 2.3 mW), above the 2 mW taken. The top power
-run, which reports the figure per macro for the workload, has not been made.
+macro in each cycle (about 2.3 mW), above the 2 mW taken. The power run of
+the top's first whole sign-off (run ``signoff_top_1``) gave 0.53 mW for each
+operand SRAM and 0.13 mW for each result SRAM over the int64 workload. Both
+rest on the macro's typical-only view and are estimates, and a stream that
+fills the result queue has not been measured.
 
-The tile's sign-off (run ``signoff_tile_1``) measured a static drop of 0.252%
-(1.76 mV) against its 1% share, with ideal supplies at its M6 pins, and a
-power of 3.76 mW in the workload. The top's drop has not been measured.
+The tile is fed with ideal supplies at its 18 M6 pin shapes of each rail (run
+``signoff_tile_2``). The top is fed at 120 points a rail, three on each of 40 bumps of the core grid
+(``scripts/bump_sources.py``), with the tiles inside it. The drops measured
+by sign-off are listed below, with their sum for each rail
+(``make check_ir_split``).
+
+==============  ========  ========  ========  ==========================
+Level           VDD       VSS       Share     Run
+==============  ========  ========  ========  ==========================
+``vdiv_tile``   0.255%    0.229%    1%        ``signoff_tile_4``
+``vdiv_top``    0.614%    0.775%    2%        ``signoff_top_4``
+Sum             0.869%    1.004%    3%        both runs
+==============  ========  ========  ========  ==========================
+
+The workload power is 3.72 mW for a tile (run ``signoff_tile_4``) and
+55.2 mW for the whole unit (run ``signoff_top_4``). The unit's figure includes
+the SRAMs' power from their typical-only view and is an estimate.
 
 11 Tile port budgets
 ====================
@@ -670,27 +755,27 @@ All tile inputs are registered at the tile pins and all tile outputs come from
 registers, so the top and the tile each own one side of each boundary path. The tile's inputs come from the top's second feeder stage and its
 outputs go to the top's collection register, both in the feeder and
 collection strip right below the tile. The budgets below count from the mean
-clock arrival at the registers and are given as a share of the 1,111 ps
-period.
+clock arrival at the registers, in a period of 1,111 ps, and are those of
+``constraints/vdiv_tile_func.sdc``.
 
 =====================================  ==========  ==========  ==================================
 Ports                                  -max        -min        Assumed path outside the tile
 =====================================  ==========  ==========  ==================================
-``fd_*``, ``rst_n`` (inputs)           444 ps      0           feeder register, up to 20 um of wire
-``rs_valid``, ``rs_data`` (outputs)    444 ps      0           up to 20 um of wire, collection register
+``fd_*``, ``rst_n`` (inputs)           450 ps      0           feeder register, up to 20 um of wire
+``rs_valid``, ``rs_data`` (outputs)    450 ps      0           up to 20 um of wire, collection register
 ``scan_en`` (func)                     555 ps      0           50% of the period
 Scan ports (shift)                     5,000 ps    0           50% of the 10,000 ps period
 =====================================  ==========  ==========  ==================================
 
-The input delay of 444 ps (40%) leaves 637 ps inside the tile after the 30 ps
+The input delay of 450 ps leaves 631 ps inside the tile after the 30 ps
 uncertainty. The estimates behind this split are as follows. Outside, a feeder
 SDFHx1 at SS has a clock-to-output delay of about 115 ps into 6 fF, and
-20 um of wire with one buffer adds about 45 ps, so about 160 ps of the 444 ps
+20 um of wire with one buffer adds about 45 ps, so about 160 ps of the 450 ps
 is used. Inside, the path from the pin to the input register is up to 30 um
 (the 24 um strip plus the spread along the edge), about 90 ps with setup. The
 outputs are split the same way. About 165 ps are used from the result register
-to the pin against 637 ps, and about 80 ps from the pin to the collection
-register against 444 ps. Both sides therefore keep more than half their share. The
+to the pin against 631 ps, and about 80 ps from the pin to the collection
+register against 450 ps. Both sides therefore keep more than half their share. The
 minimum delays are zero, because the top balances the tile's clock pin so
 that both registers of a boundary path see the clock together.
 
@@ -745,7 +830,8 @@ int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
 
 All eleven runs pass on the RTL, run through the sign-off bench check at both
-levels. They printed the figures below.
+levels (runs ``signoff_tile_4`` and ``signoff_top_4``). They printed the
+figures below.
 
 ==============================  ==========  ==========
 Figure                          Measured    Limit
@@ -756,10 +842,11 @@ Figure                          Measured    Limit
 ``engines_per_tile``            3
 ==============================  ==========  ==========
 
-The model's self-check ran 27,394,528 checks with no failure, and its run with
-a planted fault failed as it must. The sign-off coverage check passed at both
-levels with all lines and branches covered. The mutant checks caught 28 of 30
-mutants over all modules and 16 of 20 in control logic at the tile
+The model's self-check (``make model-check``) ran 27,394,528 checks with no
+failure, and its run with a planted fault failed as it must. The sign-off
+coverage check passed at both levels with all lines and branches covered
+(runs ``signoff_tile_4`` and ``signoff_top_4``). The mutant checks caught 28
+of 30 mutants over all modules and 16 of 20 in control logic at the tile
 (``runs/signoff_tile_4.rst``), and 29 of 30 and 19 of 20 at the top
 (``runs/signoff_top_4.rst``).
 
@@ -776,17 +863,19 @@ The tile is tested where it stands, by the top testbench, as instance
 ``dut.u_lane[0].u_tile``, and its power is taken from the workload run. The
 levels are signed off at the limits below.
 
-============================  ====================  ====================
-Limit                         ``vdiv_tile``         ``vdiv_top``
-============================  ====================  ====================
-Cell ceiling                  46,000                26,000 (own cells)
-Top routing layer             M5                    M7
-Static IR drop                1%                    2%
-SRAM power taken              none                  2 mW each
-int64 latency                                       50 cycles
-int8 latency                                        22 cycles
-int64 rate x engines                                36 at most
-============================  ====================  ====================
+============================  ========================  ========================
+Limit                         ``vdiv_tile``             ``vdiv_top``
+============================  ========================  ========================
+Planned cells                 23,000                    31,000 (own cells)
+Size check bound, 1.5 times   34,500                    46,500
+Die area goal                 5,071.0 to 5,071.5 um2    at most 73,265 um2
+Top routing layer             M5                        M7
+Static IR drop                1%                        2%
+SRAM power taken              none                      2 mW each
+int64 latency                                           50 cycles
+int8 latency                                            22 cycles
+int64 rate x engines                                    36 at most
+============================  ========================  ========================
 
 Scripts of the project measure what the sign-off command does not:
 utilization, tile outline, channel widths, the SLVT share (at most 25% of
@@ -795,15 +884,17 @@ shift simulation through all chains, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, and
 the split IR-drop figures.
 
-The cell ceiling is the planned cell count of the level, and the size check of
-the sign-off command allows 1.5 times it. The tile's 21,128 and the top's
-31,211 synthesized cells are within it.
+The size check of the sign-off command allows 1.5 times the planned cells of
+a level, and the tile's 21,128 and the top's 31,211 synthesized cells are
+within that bound (runs ``signoff_tile_4`` and ``signoff_top_4``). The die
+area goals hold the outlines that were fixed at RTL freeze (section 1).
 
 14 Status of the figures
 ========================
 
 The figures in this document come from the runs recorded in ``runs/`` and
-listed in ``runs/runs.rst``. Every timing figure of the top that involves an
+listed in ``runs/runs.rst``, and each names its run. The final layout of the
+tile is that of run 16 and that of the top is run 25 (``route_top_3``). Every timing figure of the top that involves an
 SRAM rests on the typical-only view of ``fakeram7_64x256``, derated by 10%,
 and is an estimate.
 

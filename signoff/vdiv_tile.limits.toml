@@ -2,8 +2,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 23,000 cells; twice that as the ceiling
-cells = 46000
+# planned size; the size check allows 1.5 times this
+cells = 23000
 
 [limits]
 # the tile's share of the 3% rail limit; the top has the other 2%
@@ -24,3 +24,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: die 50.355 x 100.710 um, 2:1, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 5071.0
+max    = 5071.5

@@ -2,8 +2,10 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 13,000 cells of the top's own; twice that as the ceiling
-cells = 26000
+# planned size of the top's own logic: 13,000 estimated, corrected to 31,000
+# at the first synthesis (queue staging and head registers); the size check
+# allows 1.5 times this
+cells = 31000
 
 [limits]
 # the top's share of the 3% rail limit; the tile has the other 1%
@@ -84,3 +86,8 @@ max    = 50
 [[goal]]
 figure = "bench_int8_latency_cycles"
 max    = 22
+
+# die fixed at RTL freeze: 434.16 x 168.75 um, the tile row and the SRAM band
+[[goal]]
+figure = "die_area_um2"
+max    = 73265

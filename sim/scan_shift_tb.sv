@@ -18,11 +18,63 @@ module scan_shift_tb;
   // Clock and scan ports
   // ===========================================================================
   logic              clk = 1'b0;
-  logic              scan_en = 1'b1;
+  logic              clock_run = 1'b1;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  always #5 clk = ~clk;
+  // The clock stops low while scan_en changes.
+  always begin
+    #5;
+    if (clock_run || clk)
+      clk = ~clk;
+  end
+
+  // ===========================================================================
+  // scan_en rule
+  // ===========================================================================
+  // The flow gives scan_en two clk cycles of setup, so no rising edge of
+  // either clock may come within two functional clk periods of a change.
+  localparam realtime CLK_PERIOD = 1.111;
+
+  realtime last_rise   = -1.0e9;
+  realtime last_change = -1.0e9;
+  int      enable_changes;
+  int      enable_errors;
+
+  always @(posedge clk) begin
+    if ($realtime - last_change < 2.0 * CLK_PERIOD) begin
+      enable_errors++;
+      $display("FAIL scan_en: clock edge at %.3f ns, %.3f ns after the change", $realtime, $realtime - last_change);
+    end
+    last_rise = $realtime;
+  end
+
+  always @(scan_en) begin
+    enable_changes++;
+    if ($realtime - last_rise < 2.0 * CLK_PERIOD) begin
+      enable_errors++;
+      $display("FAIL scan_en: change at %.3f ns, %.3f ns after a clock edge", $realtime, $realtime - last_rise);
+    end
+    last_change = $realtime;
+  end
+
+  task automatic set_scan_en(logic value);
+`ifdef SCAN_EN_AT_SPEED
+    // Broken on purpose: the enable changes just after an edge of a
+    // running clock.
+    @(posedge clk);
+    #0.5;
+    scan_en = value;
+`else
+    @(negedge clk);
+    clock_run = 1'b0;
+    #(2.0 * CLK_PERIOD);
+    scan_en = value;
+    #(2.0 * CLK_PERIOD);
+    clock_run = 1'b1;
+`endif
+  endtask
 
   // ===========================================================================
   // Netlist
@@ -141,6 +193,10 @@ module scan_shift_tb;
       pattern[bit_index] = generator_state[CHAINS-1:0];
     end
 
+    // Four functional cycles, then shift
+    repeat (4) @(negedge clk);
+    set_scan_en(1'b1);
+
     @(negedge clk);
     scan_in = pattern[0];
     for (int bit_index = 0; bit_index < cycles; bit_index++) begin
@@ -150,8 +206,18 @@ module scan_shift_tb;
         scan_in = pattern[bit_index + 1];
     end
 
+    set_scan_en(1'b0);
+    repeat (2) @(negedge clk);
+
     failures = 0;
     stitched = 0;
+    if (enable_errors || enable_changes < 2) begin
+      failures++;
+      $display("FAIL scan_en: %0d of %0d changes too near a clock edge", enable_errors, enable_changes);
+    end
+    else
+      $display("PASS scan_en: %0d changes, no clock edge within %.3f ns", enable_changes, 2.0 * CLK_PERIOD);
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
       int parity;

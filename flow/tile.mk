@@ -71,7 +71,6 @@ VT_TAGS       := $(patsubst %VT,%,$(VT_LIST))
 KIT_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 KIT_GDS       := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-KIT_LAYERS    := $(PLATFORM)/KLayout/asap7.lyp
 
 tile_gds:     $(TILE_FINAL)/vdiv_tile.gds
 tile_picture: $(TILE_FINAL)/vdiv_tile.png
@@ -81,30 +80,35 @@ $(TILE_FINAL)/vdiv_tile.gds: $(TILE_OUT)/9_eco.odb $(call hashed,flow/common/gds
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd top=vdiv_tile -rd out=$@ > $(TILE_OUT)/logs/10_gds.log 2>&1
 
-$(TILE_FINAL)/vdiv_tile.png: $(TILE_FINAL)/vdiv_tile.gds $(call hashed,flow/common/picture.py)
-	$(KLAYOUT) -r flow/common/picture.py -rd gds=$< -rd layers=$(KIT_LAYERS) \
-	  -rd size=800 -rd out=$@ > $(TILE_OUT)/logs/10_picture.log 2>&1
+$(TILE_FINAL)/vdiv_tile.png: $(TILE_OUT)/9_eco.odb $(call hashed,flow/common/picture.py)
+	$(KLAYOUT) -r flow/common/picture.py -rd def_file=$(TILE_FINAL)/vdiv_tile.def -rd lefs="$(KIT_LEFS)" \
+	  -rd size=1000 -rd out=$@ > $(TILE_OUT)/logs/10_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Each corner's timing view and SPEF come from a session of its own.
-TILE_VIEWS    := $(TILE_OUT)/views
-TILE_VIEW_ENV := $(TILE_ENV) FLOW_VIEWS=$(TILE_VIEWS)
+# The same session writes each mode's SDC for its corner, with the clock
+# arrivals that the port budgets count from given as numbers.
+TILE_VIEWS     := $(TILE_OUT)/views
+TILE_VIEW_SDCS := constraints/vdiv_tile_func.sdc constraints/vdiv_tile_shift.sdc
+TILE_VIEW_ENV  := $(TILE_ENV) FLOW_VIEWS=$(TILE_VIEWS) FLOW_VIEW_SDCS="$(TILE_VIEW_SDCS)"
+TILE_CORNERS   := SS TT FF
 
-tile_views: $(TILE_VIEWS)/vdiv_tile.lef $(TILE_VIEWS)/vdiv_tile_SS.lib $(TILE_VIEWS)/vdiv_tile_TT.lib \
-            $(TILE_VIEWS)/vdiv_tile_FF.lib \
-            $(TILE_VIEWS)/vdiv_tile_func.sdc $(TILE_VIEWS)/vdiv_tile_shift.sdc
+tile_views: $(TILE_VIEWS)/vdiv_tile.lef $(TILE_VIEWS)/vdiv_tile.v \
+            $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/vdiv_tile_$(corner).lib \
+              $(TILE_VIEWS)/vdiv_tile_func_$(corner).sdc $(TILE_VIEWS)/vdiv_tile_shift_$(corner).sdc)
 
 $(TILE_VIEWS)/vdiv_tile.lef: $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/abstract.tcl)
 	$(call pnr_stage,flow/tile/abstract.tcl,$(TILE_OUT)/logs/10_abstract.log,$(TILE_VIEW_ENV))
 
-$(TILE_VIEWS)/vdiv_tile_%.lib: $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/views.tcl $(TILE_SDC))
+$(TILE_VIEWS)/vdiv_tile_%.lib $(TILE_VIEWS)/vdiv_tile_func_%.sdc $(TILE_VIEWS)/vdiv_tile_shift_%.sdc: \
+    $(TILE_OUT)/9_eco.odb $(call hashed,flow/tile/views.tcl flow/common/handoff_sdc.tcl $(TILE_VIEW_SDCS))
 	$(call pnr_stage,flow/tile/views.tcl,$(TILE_OUT)/logs/10_views_$*.log,$(TILE_VIEW_ENV) FLOW_CORNER=$*)
 
-$(TILE_VIEWS)/vdiv_tile_%.sdc: $(call hashed,constraints/vdiv_tile_%.sdc)
+$(TILE_VIEWS)/vdiv_tile.v: $(TILE_OUT)/9_eco.odb
 	mkdir -p $(TILE_VIEWS)
-	cp constraints/vdiv_tile_$*.sdc $@
+	cp $(TILE_FINAL)/vdiv_tile.v $@
 
 tile_final: tile_gds tile_picture tile_views
 

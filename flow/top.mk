@@ -109,29 +109,31 @@ $(TOP_FINAL)/vdiv_top.gds: $(TOP_OUT)/6_eco.odb $(TOP_TILE_GDS) $(call hashed,fl
 	  -rd lefs="$(KIT_LEFS) $(SRAM_LEF) $(abspath $(TOP_TILE_LEF))" -rd cells="$(KIT_GDS) $(TOP_TILE_GDS)" \
 	  -rd empty=fakeram7_64x256 -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd top=vdiv_top -rd out=$@ > $(TOP_OUT)/logs/7_gds.log 2>&1
 
-$(TOP_FINAL)/vdiv_top.png: $(TOP_FINAL)/vdiv_top.gds $(call hashed,flow/common/picture.py)
-	$(KLAYOUT) -r flow/common/picture.py -rd gds=$< -rd layers=$(KIT_LAYERS) \
-	  -rd size=800 -rd out=$@ > $(TOP_OUT)/logs/7_picture.log 2>&1
+$(TOP_FINAL)/vdiv_top.png: $(TOP_OUT)/6_eco.odb $(TOP_TILE_LEF) $(call hashed,flow/common/picture.py)
+	$(KLAYOUT) -r flow/common/picture.py -rd def_file=$(TOP_FINAL)/vdiv_top.def \
+	  -rd lefs="$(KIT_LEFS) $(SRAM_LEF) $(TOP_TILE_LEF)" -rd size=1000 -rd out=$@ > $(TOP_OUT)/logs/7_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Each corner's timing view and SPEF come from a session of its own.
-TOP_VIEWS    := $(TOP_OUT)/views
-TOP_VIEW_ENV := $(TOP_ENV) FLOW_VIEWS=$(TOP_VIEWS)
+# The same session writes each mode's SDC for its corner, with the clock
+# arrivals that the port budgets count from given as numbers.
+TOP_VIEWS     := $(TOP_OUT)/views
+TOP_VIEW_SDCS := constraints/vdiv_top_func.sdc constraints/vdiv_top_shift.sdc
+TOP_VIEW_ENV  := $(TOP_ENV) FLOW_VIEWS=$(TOP_VIEWS) FLOW_VIEW_SDCS="$(TOP_VIEW_SDCS)"
+TOP_CORNERS   := SS FF
 
-top_views: $(TOP_VIEWS)/vdiv_top.lef $(TOP_VIEWS)/vdiv_top_SS.lib $(TOP_VIEWS)/vdiv_top_FF.lib \
-           $(TOP_VIEWS)/vdiv_top_func.sdc $(TOP_VIEWS)/vdiv_top_shift.sdc $(TOP_VIEWS)/vdiv_top.v
+top_views: $(TOP_VIEWS)/vdiv_top.lef $(TOP_VIEWS)/vdiv_top.v \
+           $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/vdiv_top_$(corner).lib \
+             $(TOP_VIEWS)/vdiv_top_func_$(corner).sdc $(TOP_VIEWS)/vdiv_top_shift_$(corner).sdc)
 
 $(TOP_VIEWS)/vdiv_top.lef: $(TOP_OUT)/6_eco.odb $(call hashed,flow/top/abstract.tcl)
 	$(call pnr_stage,flow/top/abstract.tcl,$(TOP_OUT)/logs/7_abstract.log,$(TOP_VIEW_ENV))
 
-$(TOP_VIEWS)/vdiv_top_%.lib: $(TOP_OUT)/6_eco.odb $(call hashed,flow/top/views.tcl $(TOP_SDC) $(TOP_SCRIPTS))
+$(TOP_VIEWS)/vdiv_top_%.lib $(TOP_VIEWS)/vdiv_top_func_%.sdc $(TOP_VIEWS)/vdiv_top_shift_%.sdc: \
+    $(TOP_OUT)/6_eco.odb $(call hashed,flow/top/views.tcl $(TOP_VIEW_SDCS) $(TOP_SCRIPTS))
 	$(call pnr_stage,flow/top/views.tcl,$(TOP_OUT)/logs/7_views_$*.log,$(TOP_VIEW_ENV) FLOW_CORNER=$*)
-
-$(TOP_VIEWS)/vdiv_top_%.sdc: constraints/vdiv_top_%.sdc
-	mkdir -p $(TOP_VIEWS)
-	cp $< $@
 
 $(TOP_VIEWS)/vdiv_top.v: $(TOP_OUT)/6_eco.odb
 	mkdir -p $(TOP_VIEWS)

@@ -174,3 +174,44 @@ PORT_PATH_BUSES := op_a op_b op_valid op_opcode op_width op_tag res_credit rst_n
 port_paths:
 	$(call run_check,port_paths,$(PYTHON) scripts/port_paths.py $(CHECK_TOP)/final/vdiv_top.v --module vdiv_top \
 	  --ports $(PORT_PATH_BUSES))
+
+# -----------------------------------------------------------------------------
+# Hand-off timing
+# -----------------------------------------------------------------------------
+# Each level's views alone in a fresh timer, with the kit's Liberty: setup at
+# SS and hold at FF. Shift mode (HANDOFF_MODE=shift) fails there, because the
+# kit's clock gate loses its rising arc with scan_en held high.
+HANDOFF_MODE       ?= func
+HANDOFF_TILE_VIEWS ?= $(CHECK_TILE)/views
+HANDOFF_TOP_VIEWS  ?= $(CHECK_TOP)/views
+HANDOFF_BAD_VIEWS   = $(CHECKS_BAD)/handoff_views
+
+# $(call handoff_env,LEVEL,CORNER,VIEWS,MACRO_LIBS)
+handoff_env = CHECK_LEVEL=$(1) CHECK_MODE=$(HANDOFF_MODE) CHECK_CORNER=$(2) CHECK_VIEWS=$(3) \
+	CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST)" CHECK_MACRO_LIBS="$(4)"
+handoff_top_libs = $(LIB_DIR)/fakeram7_64x256.lib $(HANDOFF_TILE_VIEWS)/vdiv_tile_$(1).lib
+
+.PHONY: handoff_timing handoff_timing_bad handoff_timing_tile_SS handoff_timing_tile_FF \
+        handoff_timing_top_SS handoff_timing_top_FF
+
+handoff_timing: handoff_timing_tile_SS handoff_timing_tile_FF handoff_timing_top_SS handoff_timing_top_FF
+
+handoff_timing_tile_SS handoff_timing_tile_FF: handoff_timing_tile_%:
+	$(call run_check,handoff_tile_$(HANDOFF_MODE)_$*,$(call handoff_env,vdiv_tile,$*,$(HANDOFF_TILE_VIEWS),) \
+	  $(STA) -no_init scripts/handoff_timing.tcl)
+
+handoff_timing_top_SS handoff_timing_top_FF: handoff_timing_top_%:
+	$(call run_check,handoff_top_$(HANDOFF_MODE)_$*,$(call handoff_env,vdiv_top,$*,$(HANDOFF_TOP_VIEWS),$(call handoff_top_libs,$*)) \
+	  $(STA) -no_init scripts/handoff_timing.tcl)
+
+# The tile's views without their SPEF, and then with the committed SDC, which
+# still sources sign-off's sdc.tcl
+handoff_timing_bad:
+	rm -rf $(HANDOFF_BAD_VIEWS) && mkdir -p $(HANDOFF_BAD_VIEWS)
+	cp $(HANDOFF_TILE_VIEWS)/vdiv_tile.v $(HANDOFF_TILE_VIEWS)/vdiv_tile_func_SS.sdc $(HANDOFF_BAD_VIEWS)
+	$(call expect_fail,handoff_spef,$(call handoff_env,vdiv_tile,SS,$(HANDOFF_BAD_VIEWS),) \
+	  $(STA) -no_init scripts/handoff_timing.tcl,vdiv_tile_SS.spef is missing)
+	ln -s $(abspath $(HANDOFF_TILE_VIEWS))/vdiv_tile_SS.spef $(HANDOFF_BAD_VIEWS)
+	cp constraints/vdiv_tile_func.sdc $(HANDOFF_BAD_VIEWS)/vdiv_tile_func_SS.sdc
+	$(call expect_fail,handoff_sdc,$(call handoff_env,vdiv_tile,SS,$(HANDOFF_BAD_VIEWS),) \
+	  $(STA) -no_init scripts/handoff_timing.tcl,does not stand alone)

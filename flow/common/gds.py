@@ -3,7 +3,6 @@
 # =============================================================================
 # Run as klayout -zz -r flow/common/gds.py with -rd def_file=, lefs=,
 # cells=, tech_file=, top= and out=. Lists are separated by spaces.
-import sys
 
 import pya
 
@@ -20,7 +19,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit("gds: no cell %s in %s" % (top, def_file))
+    raise RuntimeError("gds: no cell %s in %s" % (top, def_file))
 
 # -----------------------------------------------------------------------------
 # Cell layouts
@@ -37,7 +36,7 @@ for cell_file in cells.split():
 
 empty = sorted(name for name in placed if layout.cell(name).bbox().empty())
 if empty:
-    sys.exit("gds: no layout for %s" % ", ".join(empty))
+    raise RuntimeError("gds: no layout for %s" % ", ".join(empty))
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():

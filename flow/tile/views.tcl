@@ -33,3 +33,9 @@ puts $report [format "%-24s %10.1f" clock_insertion_ps [mean_clock_arrival clk]]
 puts $report [format "%-24s %10.3f" setup_slack_ns [expr {[worst_slack -max] / 1000.0}]]
 puts $report [format "%-24s %10.3f" hold_slack_ns [expr {[worst_slack -min] / 1000.0}]]
 close $report
+
+# =============================================================================
+# Stand-alone constraints
+# =============================================================================
+source flow/common/handoff_sdc.tcl
+write_handoff_sdcs $tile_level tile_views $views $corner

@@ -4,7 +4,6 @@
 # Run as klayout -zz -r flow/top/gds.py with -rd def_file=, lefs=, cells=,
 # empty=, tech_file=, top= and out=. Lists are separated by spaces.
 import fnmatch
-import sys
 
 import pya
 
@@ -21,7 +20,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit("gds: no cell %s in %s" % (top, def_file))
+    raise RuntimeError("gds: no cell %s in %s" % (top, def_file))
 
 # -----------------------------------------------------------------------------
 # Cell layouts
@@ -45,7 +44,7 @@ missing = sorted(name for name in placed
                  if layout.cell(name).bbox().empty()
                  and not any(fnmatch.fnmatch(name, pattern) for pattern in allowed))
 if missing:
-    sys.exit("gds: no layout for %s" % ", ".join(missing))
+    raise RuntimeError("gds: no layout for %s" % ", ".join(missing))
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():

@@ -387,8 +387,10 @@ give that layout's count for each chain.
 ------------
 
 Clock gates are ICG cells behind the wrapper ``vdiv_clock_gate``, with their
-test enable on ``scan_en``. Each engine's registers are gated by that engine's
-busy state. The tile's input and normalizer stages, the feeder and collection
+test enable on ``scan_en``. Each engine has two gated clocks. Its datapath
+clock runs at the edge that loads an operation and at every edge while the
+engine is busy, and its configuration clock runs only at the load edge. Both
+gated clocks of an idle engine stay low while ``scan_en`` is 0. The tile's input and normalizer stages, the feeder and collection
 registers and the staging buffers are gated by their valid bits. Synchronizers
 are two flip-flops behind ``vdiv_sync``, each reset by the reset of its own
 domain. The SRAMs stand behind ``vdiv_sram_64x256``, whose macro instance is

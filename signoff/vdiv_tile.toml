@@ -43,3 +43,10 @@ output_pct = [0, 50]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# the tile alone, because the top leaves its rs_valid unconnected
+[[extra_bench]]
+top       = "vdiv_tile_tb"
+files     = ["tb/vdiv_ref_pkg.sv", "tb/vdiv_tile_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"

@@ -50,11 +50,16 @@ BENCH_CHECKS  := lock,design,bench,mutants
 
 bench: bench-tile bench-top
 
+# The top's mutants take the longest, so it gets the larger share of the
+# cores that the flow lane leaves.
+BENCH_JOBS_TILE := 4
+BENCH_JOBS_TOP  := 9
+
 bench-tile:
-	signoff run signoff/vdiv_tile.toml -j 5 --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_tile
+	signoff run signoff/vdiv_tile.toml -j $(BENCH_JOBS_TILE) --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_tile
 
 bench-top:
-	signoff run signoff/vdiv_top.toml -j 5 --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_top
+	signoff run signoff/vdiv_top.toml -j $(BENCH_JOBS_TOP) --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_top
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
@@ -63,7 +68,7 @@ bench-top:
 # and then of the top (which needs the tile's pass on the same GDS), and the
 # project's own checks. Every part runs; the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
-SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit
+SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing
 
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_FLAGS  :=

@@ -92,3 +92,45 @@ equiv_level = rm -rf $(2) && mkdir -p $(2)/in && \
 	  echo "log_file: equiv.log" ) > $(2)/job.yaml && \
 	cd $$(realpath $(2)) && $(EQUIV) job.yaml > equiv.out 2>&1; \
 	status=$$?; tail -5 equiv.out; exit $$status
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+# Each patch in tests/cases/mutants is a sign-off mutant written into the
+# RTL, proved equal to the unpatched RTL after reset. An engine is compared
+# through vdiv_engine_view, which shows its result only in its done cycle as
+# the tile reads it. The fill mutants are compared instead by a bounded run
+# of sby over one operation from a load (vdiv_engine_pair), one task per
+# width and opcode family. A task that ends without an answer fails. The
+# _bad target passes only when the proof finds the difference that its
+# patch makes.
+MUTANT_OUT    := $(BUILD)/mutants
+MUTANT_CASES  := tests/cases/mutants
+MUTANT_TILE   := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.sv \
+                 rtl/vdiv_digit_select.sv rtl/vdiv_engine.sv rtl/vdiv_tile.sv
+MUTANT_ENGINE := $(filter-out rtl/vdiv_tile.sv,$(MUTANT_TILE)) $(MUTANT_CASES)/vdiv_engine_view.sv
+MUTANT_PAIR   := $(filter-out rtl/vdiv_tile.sv,$(MUTANT_TILE)) $(MUTANT_CASES)/icg_open_model.sv \
+                 $(MUTANT_CASES)/vdiv_engine_pair.sv
+MUTANT_FILLS  := tile_29_fill_constant tile_90_fill_select tile_92_fill_select tile_102_fill_select
+MUTANT_WALL_S := 60
+
+# $(call mutant_proof,PATCH_NAME,TOP,MODE,EXPECT,SOURCES)
+mutant_proof = PROOF_THREADS=$(THREADS) PROOF_WALL_S=$(MUTANT_WALL_S) \
+	tclsh tools/mutant_proof.tcl $(MUTANT_OUT)/$(1) $(MUTANT_CASES)/$(1).patch $(2) $(3) $(4) $(5)
+
+.PHONY: mutant_proofs mutant_proofs_bad mutant_proof_mask mutant_proof_fill $(addprefix mutant_proof_,$(MUTANT_FILLS))
+
+mutant_proofs: mutant_proof_mask mutant_proof_fill
+
+mutant_proof_mask:
+	$(call mutant_proof,top_29_mask_compare,vdiv_tile,reset,equal,$(MUTANT_TILE))
+
+mutant_proof_fill: $(addprefix mutant_proof_,$(MUTANT_FILLS))
+
+$(addprefix mutant_proof_,$(MUTANT_FILLS)): mutant_proof_%:
+	$(call mutant_proof,$*,vdiv_engine_pair,load_bound,equal,$(MUTANT_PAIR))
+
+mutant_proofs_bad:
+	$(call mutant_proof,mask_compare_bad,vdiv_tile,reset,differ,$(MUTANT_TILE))
+	$(call mutant_proof,fill_top_bit_bad,vdiv_engine_view,reset,differ,$(MUTANT_ENGINE))
+	PROOF_TASKS=w8_divide $(call mutant_proof,fill_top_bit_bad,vdiv_engine_pair,load_bound,differ,$(MUTANT_PAIR))

@@ -14,7 +14,7 @@ SIM_LIBERTY      := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SE
                       $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_2*.lib*)))
 SIM_OPTIONS      := --seed 1 --threads $(THREADS)
 
-.PHONY: scan_shift_tile scan_shift_top scan_shift_tile_bad scan_shift_top_bad \
+.PHONY: scan_shift_tile scan_shift_top scan_shift_tile_bad scan_shift_top_bad scan_en_rule_bad \
         reset_x_tile reset_x_top reset_x_tile_bad reset_x_top_bad \
         crossing_unit crossing_unit_bad
 
@@ -73,6 +73,14 @@ scan_shift_top_bad: $(SIM_OUT)/top/cells.sv
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_OUT)/top_bad/vdiv_top.v sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top_bad/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/top_bad/scan_shift.log,chain)
+
+# The enable changed next to an edge of a running clock
+scan_en_rule_bad: $(SIM_OUT)/tile/cells.sv
+	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	mkdir -p $(SIM_OUT)/enable_bad
+	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) -DSCAN_EN_AT_SPEED $(SIM_TILE_NETLIST) sim/scan_shift_tb.sv \
+	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/enable_bad/scan_shift.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/enable_bad/scan_shift.log,scan_en)
 
 # -----------------------------------------------------------------------------
 # Reset from unknown state
@@ -139,3 +147,54 @@ crossing_unit_bad:
 	  $(patsubst rtl/vdiv_ring_crossing.sv,$(SIM_OUT)/crossing_bad/vdiv_ring_crossing.sv,$(SIM_CROSSING_RTL)) \
 	  sim/crossing_tb.sv > $(SIM_OUT)/crossing_bad/crossing.log 2>&1; \
 	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/crossing_bad/crossing.log,stale copy)
+
+# -----------------------------------------------------------------------------
+# Engine clock gates
+# -----------------------------------------------------------------------------
+# One engine alone, with idle gaps between operations. The broken copy is
+# tile mutant 4, whose datapath clock gate is held open by its test enable.
+SIM_ENGINE_RTL   := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.sv \
+                    rtl/vdiv_digit_select.sv rtl/vdiv_engine.sv
+SIM_ENGINE_PATCH := tests/cases/mutants/tile_4_gate_open.patch
+
+.PHONY: engine_gate engine_gate_bad
+
+engine_gate: $(SIM_OUT)/rtl/cells.sv
+	mkdir -p $(SIM_OUT)/engine_gate
+	$(SIM) $(SIM_OPTIONS) --top engine_gate_tb $(SIM_OUT)/rtl/cells.sv $(SIM_ENGINE_RTL) sim/engine_gate_tb.sv \
+	  > $(SIM_OUT)/engine_gate/engine_gate.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/engine_gate/engine_gate.log,engine gate)
+
+engine_gate_bad: $(SIM_OUT)/rtl/cells.sv
+	rm -rf $(SIM_OUT)/engine_gate_bad && mkdir -p $(SIM_OUT)/engine_gate_bad/rtl
+	cp rtl/vdiv_engine.sv $(SIM_OUT)/engine_gate_bad/rtl/
+	patch -s -p1 -d $(SIM_OUT)/engine_gate_bad -i $(CURDIR)/$(SIM_ENGINE_PATCH)
+	$(SIM) $(SIM_OPTIONS) --top engine_gate_tb $(SIM_OUT)/rtl/cells.sv \
+	  $(patsubst rtl/vdiv_engine.sv,$(SIM_OUT)/engine_gate_bad/rtl/vdiv_engine.sv,$(SIM_ENGINE_RTL)) \
+	  sim/engine_gate_tb.sv > $(SIM_OUT)/engine_gate_bad/engine_gate.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/engine_gate_bad/engine_gate.log,engine gate)
+
+# -----------------------------------------------------------------------------
+# Operand queue state
+# -----------------------------------------------------------------------------
+# The queue and dispatch alone, under back-to-back short operations. The
+# broken copy has four engines, with which the state is reached.
+SIM_QUEUE_RTL   := rtl/vdiv_pkg.sv rtl/vdiv_operand_queue.sv rtl/vdiv_dispatch.sv
+SIM_QUEUE_PATCH := tests/cases/mutants/queue_four_engines.patch
+
+.PHONY: operand_queue operand_queue_bad
+
+operand_queue:
+	mkdir -p $(SIM_OUT)/operand_queue
+	$(SIM) $(SIM_OPTIONS) --top operand_queue_tb $(SIM_QUEUE_RTL) sim/operand_queue_tb.sv \
+	  > $(SIM_OUT)/operand_queue/operand_queue.log 2>&1; \
+	status=$$?; $(call sim_expect,$(SIM_OUT)/operand_queue/operand_queue.log,pin behind)
+
+operand_queue_bad:
+	rm -rf $(SIM_OUT)/operand_queue_bad && mkdir -p $(SIM_OUT)/operand_queue_bad/rtl
+	cp rtl/vdiv_pkg.sv $(SIM_OUT)/operand_queue_bad/rtl/
+	patch -s -p1 -d $(SIM_OUT)/operand_queue_bad -i $(CURDIR)/$(SIM_QUEUE_PATCH)
+	$(SIM) $(SIM_OPTIONS) --top operand_queue_tb \
+	  $(patsubst rtl/vdiv_pkg.sv,$(SIM_OUT)/operand_queue_bad/rtl/vdiv_pkg.sv,$(SIM_QUEUE_RTL)) \
+	  sim/operand_queue_tb.sv > $(SIM_OUT)/operand_queue_bad/operand_queue.log 2>&1; \
+	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/operand_queue_bad/operand_queue.log,pin behind)

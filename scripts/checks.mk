@@ -215,3 +215,43 @@ handoff_timing_bad:
 	cp constraints/vdiv_tile_func.sdc $(HANDOFF_BAD_VIEWS)/vdiv_tile_func_SS.sdc
 	$(call expect_fail,handoff_sdc,$(call handoff_env,vdiv_tile,SS,$(HANDOFF_BAD_VIEWS),) \
 	  $(STA) -no_init scripts/handoff_timing.tcl,does not stand alone)
+
+# -----------------------------------------------------------------------------
+# Closing notes
+# -----------------------------------------------------------------------------
+# One page of closing figures for each level, from a whole sign-off run and
+# the reports of the checks above. RUN names that run and COMMIT its sources.
+CLOSING_SIGNOFF := build/signoff
+CLOSING_DOC     := doc
+CLOSING_BAD      = $(CHECKS_BAD)/closing
+
+closing_note = $(PYTHON) scripts/closing_note.py --run "$(RUN)" --commit "$(COMMIT)"
+
+.PHONY: closing_notes closing_notes_bad
+
+closing_notes:
+	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then \
+	  echo "closing_notes: give RUN=<sign-off run> and COMMIT=<its commit>"; exit 1; fi
+	$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile/report.json \
+	  --checks $(CHECKS_OUT) --out $(CLOSING_DOC)/closing_vdiv_tile.rst
+	$(closing_note) --level vdiv_top --report $(CLOSING_SIGNOFF)/vdiv_top/report.json \
+	  --tile-report $(CLOSING_SIGNOFF)/vdiv_tile/report.json --checks $(CHECKS_OUT) \
+	  --out $(CLOSING_DOC)/closing_vdiv_top.rst
+
+# The tile's report without its workload power, and then the SLVT report
+# with one row cut short. Neither may give a note.
+closing_notes_bad: RUN = bad_input
+closing_notes_bad: COMMIT = 0000000
+closing_notes_bad:
+	rm -rf $(CLOSING_BAD) && mkdir -p $(CLOSING_BAD)/checks
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["checks"]["power"]["figures"]["power_mw"]; report["figures"].pop("power_mw", None); \
+	  json.dump(report, open(sys.argv[2], "w"))' \
+	  $(CLOSING_SIGNOFF)/vdiv_tile/report.json $(CLOSING_BAD)/vdiv_tile_report.json
+	$(call expect_fail,closing_power,$(closing_note) --level vdiv_tile --report $(CLOSING_BAD)/vdiv_tile_report.json \
+	  --checks $(CHECKS_OUT) --out $(CLOSING_BAD)/closing_vdiv_tile.rst,no figure power_mw)
+	cp $(addprefix $(CHECKS_OUT)/,slvt_share.rpt flat_timing_SS.rpt flat_timing_FF.rpt slice_sites.rpt) $(CLOSING_BAD)/checks
+	sed -i -E 's/^(vdiv_tile +[0-9]+ +[0-9]+).*/\1/' $(CLOSING_BAD)/checks/slvt_share.rpt
+	$(call expect_fail,closing_slvt,$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile/report.json \
+	  --checks $(CLOSING_BAD)/checks --out $(CLOSING_BAD)/closing_vdiv_tile.rst,slvt_share.rpt:[0-9]*: cannot read)
+	test ! -e $(CLOSING_BAD)/closing_vdiv_tile.rst

@@ -146,7 +146,7 @@ Tile row with channels                      413 of the planned 420 um
 ==========================================  ==========================================
 
 Because the tile row takes nearly the whole die width, the die width follows
-the final tile outline. The final top (``runs/route_top_3.rst``) is
+the final tile outline. The final top (``runs/route_top_4.rst``) is
 434.160 um wide, against the planned 420 um, because the frozen tile is
 50.355 um wide and the channels are 2.349 and 8.397 um. Its die of
 434.16 x 168.75 um stands in the locked limits as a goal on its area.
@@ -289,38 +289,45 @@ DR-19   medium    The ring master holds more reads for  Fixed in ``rtl/vdiv_ring
                   answer never meets an empty slot,     request that meets an access still    (back-to-back requests under
                   and the ring hangs.                   in progress is answered busy as       the new rule)
                                                         before.
-DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/route_top_2.rst`` (port  passed
-                  registers about 200 ps after the      budgets count from the mean clock     hold before repair, hold cells
-                  ``clk`` pin. An input bound of zero   arrival at the port registers at      on port paths),
-                  counted from the pin would need over  each corner (the input delays name    ``runs/signoff_top_4.rst``
+DR-20   low       The clock reaches the operand pin     None needed in the design. The port   ``runs/route_top_4.rst`` (port  passed
+                  registers about 200 ps after the      budgets count from the mean clock     hold before repair, pin gate
+                  ``clk`` pin. An input bound of zero   arrival at the port registers at      taps, hold cells on port
+                  counted from the pin would need over  each corner (the input delays name    paths), ``signoff_top_5``
                   200 ps of added delay on each of      a port register's clock pin as        (hold at FF)
                   about 1,038 inputs, some 7,300        reference after the tree), so the
                   cells, and put the top over its       insertion delay does not enter the
-                  size.                                 hold bound. What remains is the
-                                                        spread between port registers under
-                                                        the 5% clock derates, about 39 ps at
-                                                        FF before repair. The arrival is
-                                                        given in section 12 of the
-                                                        interface as a condition on the
-                                                        driving partition, and in
-                                                        ``doc/integration.rst``.
+                  size.                                 hold bound. The pin registers are
+                                                        clocked at that mean on average,
+                                                        and their clock gates are tapped
+                                                        10 ps ahead of it at FF. The worst
+                                                        miss before repair, 30.9 ps at FF,
+                                                        comes from the zero minimum input
+                                                        delay, the 5% clock derates, the
+                                                        8 ps uncertainty and the 6 ps hold
+                                                        time. The arrival is given in
+                                                        section 12 of the interface as a
+                                                        condition on the driving partition,
+                                                        and in ``doc/integration.rst``.
 ======  ========  ====================================  ====================================  ==============================  ==========
 
 The runs behind these rows are listed below.
 
 * ``test=reset_edges`` and ``test=ring_full`` pass on the RTL, through the
   sign-off bench check at both levels (``runs/signoff_tile_3.rst``,
-  ``runs/signoff_top_3.rst``, and again in ``runs/signoff_tile_4.rst`` and
-  ``runs/signoff_top_4.rst``). ``ring_full`` fails on the ring node from
-  before the fix, and ``reset_edges`` fails on two scratch copies of the RTL,
-  one whose credit pulse register is cleared by the reset copy and one whose
-  ``op_ready`` ignores the reset copy.
-* Before hold repair the worst operand input missed hold at FF by 38.9 ps.
-  Repair left every port path met, and the operand buses carry 1,738 of the
-  top's 1,852 delay cells, about 1.7 an input bit, and the whole sign-off
-  met hold at FF with 2.4 ps to spare (``runs/signoff_top_4.rst``). The top
-  synthesizes to 31,211 cells, within the sign-off size bound of 1.5 times
-  its planned 31,000, and the routed top has 49,893 cells as the flow counts
-  them (``runs/route_top_3.rst``). CI now builds the top's clock tree and
-  prints the port hold before repair, so the cost shows before a whole
-  build.
+  ``runs/signoff_top_3.rst``, and again in the final sign-offs
+  ``signoff_tile_5`` and ``signoff_top_5``). ``ring_full`` fails on the ring
+  node from before the fix, and ``reset_edges`` fails on two scratch copies of
+  the RTL, one whose credit pulse register is cleared by the reset copy and
+  one whose ``op_ready`` ignores the reset copy.
+* The operand pin registers are clocked at the mean arrival on average, and
+  the flow taps their clock gates 10 ps ahead of it at FF. Before hold repair
+  the worst operand input then missed hold at FF by 30.9 ps, against 38.9 ps
+  in run 25 before the taps. Repair added 1,424 hold cells at the clock tree,
+  56 at routing and none at the ECO stage, and left every port path met. The
+  operand buses carry 1,279 of the top's 1,474 delay cells, about 1.25 an
+  input bit, and the routed top has 49,501 cells as the flow counts them
+  (``runs/route_top_4.rst``). The whole sign-off met hold at FF with 1.0 ps to
+  spare (run ``signoff_top_5``). The top synthesizes to 31,211 cells, within
+  the sign-off size bound of 1.5 times its planned 31,000. CI builds the top's
+  clock tree and prints the port hold before repair, so the cost shows before
+  a whole build.

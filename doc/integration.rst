@@ -14,10 +14,10 @@ copies of the hardened lane tile ``vdiv_tile``, six ``fakeram7_64x256`` macros
 and the top logic. It is placed beside the vector register file partition,
 with its operand, result and credit pins facing that partition on its south
 edge. Its behaviour at the ports is specified in ``doc/interface.rst`` and
-its plan in ``doc/spec.rst``. The whole sign-off of the tile (run
-``signoff_tile_4``) and of the top (run ``signoff_top_4``) ends in SIGNOFF
-PASS. Every figure below names the run that measured it, as listed in
-``runs/runs.rst``.
+its plan in ``doc/spec.rst``. The final whole sign-offs of the tile (run
+``signoff_tile_5``) and of the top (run ``signoff_top_5``) both ended in
+SIGNOFF PASS. Every figure below names the run that measured it, as listed
+in ``runs/runs.rst``.
 
 1.1 Views
 ---------
@@ -75,7 +75,7 @@ on the die area. They are listed below.
 Level          Die (um)            Routing       Signal pins                     Run
 =============  ==================  ============  ==============================  ===================
 ``vdiv_tile``  50.355 x 100.710    M1 to M5      212, south edge, M5             ``floorplan_tile``
-``vdiv_top``   434.16 x 168.75     M1 to M7      1,559 south on M5,              ``route_top_3``
+``vdiv_top``   434.16 x 168.75     M1 to M7      1,559 south on M5,              ``route_top_4``
                                                  128 north on M7
 =============  ==================  ============  ==============================  ===================
 
@@ -85,7 +85,7 @@ every third M7 track (0.192 um apart). Each lane's 192 pins lie under its own
 tile, and the 23 control pins lie under the centre channel between lanes 3
 and 4. The north group is centred on the centre channel. The span of every
 group on the final top is given in ``doc/spec.rst``, section 8.3 (run
-``route_top_3``). The tile's pins run from x = 1.740 um to 46.812 um, with
+``route_top_4``). The tile's pins run from x = 1.740 um to 46.812 um, with
 its clock pin at x = 25.164 um (run ``floorplan_tile``).
 
 The die pin order of the top is written by ``flow/top/pin_order.tcl`` into
@@ -133,15 +133,17 @@ given in ``doc/interface.rst``, section 10. ``rst_n`` has an input budget of
 
 The port budgets count from the mean clock arrival at the unit's port
 registers, measured from the ``clk`` pin on the routed top. It is listed
-below for each corner (run ``signoff_top_4``). The port registers lie within
-15.6 ps of it (port register skew, run ``signoff_top_4``).
+below for each corner (run ``signoff_top_5``). The port registers lie within
+19.4 ps of it (port register skew, run ``signoff_top_5``). The farthest are
+operand pin registers, whose clock gates are tapped ahead of the mean arrival
+to save hold cells on the operand inputs (``doc/spec.rst``, section 9).
 
 ========  ============
 Corner    Mean arrival
 ========  ============
-SS        338 ps
-TT        250 ps
-FF        201 ps
+SS        329.4 ps
+TT        242.2 ps
+FF        193.6 ps
 ========  ============
 
 This arrival is a condition on the partitions that drive the operand and
@@ -174,8 +176,9 @@ They rest on the assumptions below:
   hold uncertainty, and hold also at FF.
 
 The top's sign-off met every port budget, with worst slacks over the whole top
-of +118.8 ps for setup at SS and +2.4 ps for hold at FF (run
-``signoff_top_4``).
+of +118.9 ps for setup at SS and +1.0 ps for hold at FF (run
+``signoff_top_5``). The worst hold end lies inside the operand queue and not
+on a port path.
 
 5 Scan
 ======
@@ -189,27 +192,24 @@ holds top flip-flops only. No chain mixes the two clocks. Both clocks shift at
 SDFH passes its scan input on inverted, so the data at a chain's output is
 inverted when its length is odd.
 
-The chain lengths are listed below. The top's share was counted after
-stitching in run ``place_top`` and the tile's chains in run
-``floorplan_tile``.
+The chain lengths are listed below, as measured by the scan-shift simulation
+of the final sign-off build (run ``signoff_top_5``), which loaded and
+unloaded all nine chains, 33,103 flip-flops in all. The top's share of each
+``clk`` chain is cut from the band at equal counts (run ``route_top_4``).
 
 =======  ============  ==============  ===============  ==========
 Chain    Clock         Top flip-flops  Tile flip-flops  Length
 =======  ============  ==============  ===============  ==========
-0        ``clk``       1,059           2,583            3,642
-1        ``clk``       1,487           2,583            4,070
-2        ``clk``       1,492           2,583            4,075
-3        ``clk``       2,192           2,583            4,775
-4        ``clk``       2,138           2,583            4,721
-5        ``clk``       1,407           2,583            3,990
-6        ``clk``       1,549           2,583            4,132
-7        ``clk``       991             2,583            3,574
+0        ``clk``       1,540           2,583            4,123
+1        ``clk``       1,540           2,583            4,123
+2        ``clk``       1,540           2,583            4,123
+3        ``clk``       1,539           2,583            4,122
+4        ``clk``       1,540           2,583            4,123
+5        ``clk``       1,540           2,583            4,123
+6        ``clk``       1,540           2,583            4,123
+7        ``clk``       1,539           2,583            4,122
 8        ``ring_clk``  121                              121
 =======  ============  ==============  ===============  ==========
-
-Run ``place_top`` came before the DR-19 change of the ring node. The
-scan-shift simulation of the final top (run ``route_top_3``) loaded and
-unloaded all nine chains, 33,103 flip-flops in all.
 
 ``scan_en`` must be 0 in func mode. It is the test enable of every clock gate,
 so every gate passes the clock while it is high. A change must reach the pin
@@ -260,15 +260,15 @@ SRAM is taken at 2 mW in the top's analysis.
 ==============  ==============  ========  ========  ==========================
 Level           Share           VDD       VSS       Run
 ==============  ==============  ========  ========  ==========================
-``vdiv_tile``   1% (6.3 mV)     0.255%    0.229%    ``signoff_tile_4``
-``vdiv_top``    2% (12.6 mV)    0.614%    0.775%    ``signoff_top_4``
-Sum             3% (18.9 mV)    0.869%    1.004%    ``make check_ir_split``
+``vdiv_tile``   1% (6.3 mV)     0.255%    0.229%    ``signoff_tile_5``
+``vdiv_top``    2% (12.6 mV)    0.672%    0.766%    ``signoff_top_5``
+Sum             3% (18.9 mV)    0.928%    0.995%    ``make check_ir_split``
 ==============  ==============  ========  ========  ==========================
 
 The tile's figure is taken with ideal supplies at its 18 M6 pin shapes a rail
-(run ``signoff_tile_2``).
+(run ``signoff_tile_5``).
 
-The power run of ``signoff_top_1`` gave 0.53 mW for each operand SRAM and
+The power run of ``signoff_top_5`` gave 0.52 mW for each operand SRAM and
 0.13 mW for each result SRAM over the int64 workload, within the 2 mW taken. A
 sustained int8 SQRTU stream through a non-empty queue can clock an operand
 SRAM in every cycle, about 2.3 mW (``doc/spec.rst``, section 10).
@@ -284,11 +284,11 @@ estimates:
 * every timing figure of the top on a path that touches an SRAM,
 * the SRAM clock lead and the SRAM input hold (runs ``cts_top`` and
   ``route_top``),
-* the SRAM power of section 7 (run ``signoff_top_1``) and the workload power
-  of the unit, 55.2 mW (run ``signoff_top_4``).
+* the SRAM power of section 7 (run ``signoff_top_5``) and the workload power
+  of the unit, 54.8 mW (run ``signoff_top_5``).
 
 The IR-drop figures take the assumed 2 mW for each SRAM and not its model.
 The sign-off DRC runs the kit's deck on a sample of windows, 36 of the tile's
-66 (run ``signoff_tile_2``) and 150 of the top's 748 (run ``signoff_top_4``).
+66 (run ``signoff_tile_5``) and 150 of the top's 748 (run ``signoff_top_5``).
 ASAP7 has no antenna rules and no LVS deck beyond the metal trace that
 sign-off makes. Neither check is therefore a full-die result.

@@ -39,9 +39,9 @@ The estimated, planned and synthesized sizes are listed below.
 ==================  ==========  ==========  ===========  ===========  ===================================
 Item                Estimate    Planned     Size bound   Synthesized  Run or source
 ==================  ==========  ==========  ===========  ===========  ===================================
-Cells per tile      23,000      23,000      34,500       21,128       ``signoff_tile_4``
+Cells per tile      23,000      23,000      34,500       21,128       ``signoff_tile_5``
 Tiles               8           8                        8            one per lane
-Top logic cells     13,000      31,000      46,500       31,211       ``signoff_top_4``
+Top logic cells     13,000      31,000      46,500       31,211       ``signoff_top_5``
 All cells           197,000                              200,235      8 x 21,128 + 31,211
 ``NUM_ENGINES``     3           3                        3            ``synthesis_first``
 SRAM macros         6           6                        6            ``fakeram7_64x256``, 33.25 x 46.8 um
@@ -61,7 +61,7 @@ estimate of 13,000 cells and the 19,000 that a count of the planned
 registers had suggested (DR-9). The planned size of the top was therefore
 corrected to 31,000 cells, which count the queue staging and head registers
 that the estimate had left out. The top of the current RTL has 31,211 cells
-of its own (run ``signoff_top_4``). The cell counts of this section are from
+of its own (run ``signoff_top_5``). The cell counts of this section are from
 synthesis at SS, and the top's count rests on the tile's Liberty view.
 
 Both outlines were fixed at RTL freeze and stand in the locked limits as
@@ -71,13 +71,12 @@ the last sign-off of each level.
 ==============  ====================  ======================  ===============  ===================
 Level           Die (um)              Die area goal (um2)     Measured (um2)   Run
 ==============  ====================  ======================  ===============  ===================
-``vdiv_tile``   50.355 x 100.710      5,071.0 to 5,071.5      5,071.25         ``signoff_tile_4``
-``vdiv_top``    434.16 x 168.75       at most 73,265          73,264.5         ``signoff_top_4``
+``vdiv_tile``   50.355 x 100.710      5,071.0 to 5,071.5      5,071.25         ``signoff_tile_5``
+``vdiv_top``    434.16 x 168.75       at most 73,265          73,264.5         ``signoff_top_5``
 ==============  ====================  ======================  ===============  ===================
 
-The goals joined the limits after runs ``signoff_tile_4`` and
-``signoff_top_4``, so those runs did not check them. Both die areas lie
-within their goals.
+The goals check of runs ``signoff_tile_5`` and ``signoff_top_5`` passed at
+both levels, so both die areas lie within their goals.
 
 The ports, registers, ring packets and all behaviour visible at the ports are
 specified in ``doc/interface.rst``. The hand-off views and the conditions that
@@ -241,7 +240,7 @@ The table below gives the int64 division rate for the allowed engine counts.
 =================  =========================
 
 The workload run of the testbench measured 12.000 cycles a beat with three
-engines (``FIGURE int64_cycles_per_beat``, run ``signoff_top_4``).
+engines (``FIGURE int64_cycles_per_beat``, run ``signoff_top_5``).
 
 The short operations can be bound by the operand queue instead of the
 engines. The operand SRAMs are single-port, and a beat that meets a read
@@ -357,31 +356,29 @@ series. Chain 8 is the ``ring_clk`` chain. No chain ends on the first stage of
 a synchronizer. Every SDFH passes its scan input on inverted, so the data at
 a chain's output is inverted when its length is odd.
 
-The chain lengths are listed below. The top's share of chains 0 to 7 follows
-the placement of its flip-flops along the band and was counted after
-stitching in run ``place_top``. The tile's four chains (645, 646, 646 and 646
-flip-flops, in that order) are from run ``floorplan_tile`` and are the same in
-every lane.
+The chain lengths are listed below. The flow cuts the top's flip-flops of
+chains 0 to 7 from the band in x order at equal counts, with the second stage
+of a synchronizer kept beside its first (run ``route_top_4``). The tile's four
+chains hold 645, 646, 646 and 646 flip-flops, in that order, in every lane.
+The lengths are those measured by the scan-shift simulation of the final
+sign-off build (``make scan_shift_tile`` and ``make scan_shift_top`` in run
+``signoff_top_5``), which loaded and unloaded all nine chains of the top,
+33,103 flip-flops in all and every flip-flop of the netlist.
 
 =======  ============  ==============  ===============  ==========
 Chain    Clock         Top flip-flops  Tile flip-flops  Length
 =======  ============  ==============  ===============  ==========
-0        ``clk``       1,059           2,583            3,642
-1        ``clk``       1,487           2,583            4,070
-2        ``clk``       1,492           2,583            4,075
-3        ``clk``       2,192           2,583            4,775
-4        ``clk``       2,138           2,583            4,721
-5        ``clk``       1,407           2,583            3,990
-6        ``clk``       1,549           2,583            4,132
-7        ``clk``       991             2,583            3,574
+0        ``clk``       1,540           2,583            4,123
+1        ``clk``       1,540           2,583            4,123
+2        ``clk``       1,540           2,583            4,123
+3        ``clk``       1,539           2,583            4,122
+4        ``clk``       1,540           2,583            4,123
+5        ``clk``       1,540           2,583            4,123
+6        ``clk``       1,540           2,583            4,123
+7        ``clk``       1,539           2,583            4,122
 8        ``ring_clk``  121                              121
-All                    12,436          20,664           33,100
+All                    12,439          20,664           33,103
 =======  ============  ==============  ===============  ==========
-
-Run ``place_top`` was made before the DR-19 change of the ring node. The
-scan-shift simulation of the final top (run ``route_top_3``) loaded and
-unloaded all nine chains, 33,103 flip-flops in all, and the records do not
-give that layout's count for each chain.
 
 7.2 Wrappers
 ------------
@@ -518,7 +515,7 @@ bit a row, with bit 0 at the south. The selection logic of each byte sits at
 that byte's top row. A placement script puts these registers on their sites,
 and a report after routing shows each within 2 um of its site. On the layout
 of run 16 all 1,296 registers stand on their sites, with a largest distance
-of 0.000 um (``make check_slice_sites``, ``runs/reports/checks.txt``). The
+of 0.000 um (``make check_slice_sites`` in run ``signoff_tile_5``). The
 columns stand at the x positions below (run ``floorplan_tile``).
 
 ==================  ==========================  ==================
@@ -551,12 +548,12 @@ each tile above the pins of its lane. The channels between tiles are about
 2 um wide, and the centre channel (tile 3 to tile 4) is about 8 um wide for
 the clock trunk, the north-edge signals and their repeaters. The die width
 follows from the tile width. The table below sets the plan beside the final
-top of run ``route_top_3``, which stands on the frozen tile of run 16
-(50.355 x 100.710 um). Its positions are those read by the channel check
-(``make check_channels``, ``runs/reports/checks.txt``).
+top of run ``route_top_4``, which stands on the frozen tile of run 16
+(50.355 x 100.710 um). Its positions are those read by the channel check on
+the final build (``make check_channels`` in run ``signoff_top_5``).
 
 ==============================  ======================  ======================
-Quantity                        Plan                    ``route_top_3``
+Quantity                        Plan                    ``route_top_4``
 ==============================  ======================  ======================
 Tile width                      49.14 um                50.355 um
 Tile row, tiles only            393.12 um               402.84 um
@@ -583,14 +580,14 @@ Band                                     68.08 um
 
 The SRAMs stand at y = 8.64 to 55.44 um (run ``place_top``). Their row is set
 by the core margin, the pin strip and the halo, and does not move with the
-tile outline. The tiles stand at y = 66.96 um (run ``route_top_3``), so the
+tile outline. The tiles stand at y = 66.96 um (run ``route_top_4``), so the
 band is 66.96 um deep. The top's own cells take 6,319.5 um2 after synthesis (run
-``place_top``), against about 4,300 um2 expected, and 7,410.8 um2 after
-routing, with scan, buffers and hold cells (run ``signoff_top_4``). The die
+``place_top``), against about 4,300 um2 expected, and 7,363.2 um2 after
+routing, with scan, buffers and hold cells (run ``signoff_top_5``). The die
 height is completed in the table below.
 
 ==============================  ==============  ==================
-Part                            Plan            ``route_top_3``
+Part                            Plan            ``route_top_4``
 ==============================  ==============  ==================
 Band                            68.08 um        66.96 um
 Tile row                        98.28 um        100.71 um
@@ -624,9 +621,9 @@ channel, and their wires run down the channel and over the tiles on M6 and
 M7. The order is written by ``flow/top/pin_order.tcl`` into
 ``flow/top/vdiv_top.pins``, whose format is given in ``doc/integration.rst``.
 
-The pin placement of run ``route_top_3`` gave the spans below, as read by the
-pin-order check (``make check_pin_order``, ``runs/reports/checks.txt``).
-Every lane group lies within its tile's span.
+The pin placement of run ``route_top_4`` gave the spans below, as read by the
+pin-order check on the final build (``make check_pin_order`` in run
+``signoff_top_5``). Every lane group lies within its tile's span.
 
 ==================  ======  ==========================  ==========================
 Group               Pins    Pins from, to (um)          Tile or channel (um)
@@ -670,38 +667,54 @@ early clock costs nothing there, and it takes the place of a hold buffer on
 each of the 1,584 inputs (6 x 264). Each SRAM's clock gate is moved up the
 register tree until the macro is clocked ahead of its drivers.
 
+The clock gates of the operand pin registers are tapped in the same way, at
+the tree net that clocks their registers 10 ps ahead of the mean arrival at
+FF (about 16 ps at SS). The lead gains about 12 ps of hold at the ports. A
+larger lead is not taken, because the staging registers load the pin
+registers with no logic between and would lose that hold margin (run
+``route_top_4``).
+
 The ``ring_clk`` domain is small and sits in the centre of the band next to
 its north-edge pins.
 
 The clock figures of the final layouts are listed below. The tile's layout is
 that of run 16, which repeats run 10 of ``route_tile``, and the top's that of
-run 25 (``route_top_3``). Three figures were measured only on the earlier top
+run 30 (``route_top_4``). Three figures were measured only on the earlier top
 of runs ``cts_top`` and ``route_top``, which stood on the tile of run 8
-(50.085 x 100.170 um), and the tile's skew only on run 8 itself. No later
-record repeats them. All SRAM figures rest on the macro's typical-only timing
-view, so they are estimates.
+(50.085 x 100.170 um), and no later record repeats them. All SRAM figures
+rest on the macro's typical-only timing view, so they are estimates.
 
 =============================================  ======================  ==============================
 Figure                                         Value                   Run
 =============================================  ======================  ==============================
 Tile insertion delay, routed, SS               165.1 ps                ``route_tile``
 Tile insertion delay, routed, FF               94.9 ps                 ``route_tile``
-Tile clock skew                                21.1 ps                 ``signoff_tile_1`` (run 8)
-Mean arrival at port registers, SS / TT / FF   338 / 250 / 201 ps      ``signoff_top_4``
-Top clock skew                                 32.9 ps                 ``signoff_top_4``
-Port register skew, ``clk``                    15.6 ps                 ``signoff_top_4``
+Tile clock skew                                19.3 ps                 ``signoff_tile_5``
+Mean arrival at port registers, SS             329.4 ps                ``signoff_top_5``
+Mean arrival at port registers, TT             242.2 ps                ``signoff_top_5``
+Mean arrival at port registers, FF             193.6 ps                ``signoff_top_5``
+Top clock skew                                 41.5 ps                 ``signoff_top_5``
+Port register skew, ``clk``                    19.4 ps                 ``signoff_top_5``
+Pin gate lead over the mean arrival, FF        10 ps                   ``route_top_4``
+Worst port hold before repair, FF              -30.9 ps                ``route_top_4``
 Tile pins early against band, SS               178 to 194 ps           ``route_top`` (tile of run 8)
 SRAM clock lead after routing, FF              23.6 to 36.8 ps         ``route_top`` (tile of run 8)
 SRAM inputs given a hold buffer                31 of 1,584             ``cts_top`` (tile of run 8)
-Hold cells added, tree, routing and ECO        1,881, 185 and 2        ``route_top_3``
-Delay cells in the final netlist               1,852                   ``route_top_3``
-Delay cells on operand inputs                  1,738                   ``route_top_3``
+Hold cells added, tree, routing and ECO        1,424, 56 and 0         ``route_top_4``
+Delay cells in the final netlist               1,474                   ``route_top_4``
+Delay cells on operand inputs                  1,279                   ``route_top_4``
 =============================================  ======================  ==============================
 
-The taps kept hold buffers off nearly all SRAM inputs. The band still needs
-about 2,000 hold cells (run ``route_top_3``), most of them on the 1,024
-operand inputs, whose hold bound of zero counts from the mean clock arrival
-while their pin registers are clocked later, behind their own clock gate.
+The taps kept hold buffers off nearly all SRAM inputs. The operand pin
+registers are clocked at the mean arrival on average, as a session on the
+tree of run 25 showed before their gates were tapped (run ``route_top_4``).
+The band still needs about 1,500 hold cells, most of them on the 1,024
+operand inputs. They come from the minimum input delay of zero with no logic
+on the path, the 5% derates on both sides of a tree of about 230 ps, the
+8 ps hold uncertainty and the flip-flop's hold time of 6 ps. The tapped pin
+registers are also the port registers farthest from the mean, and one of
+them sets the port register skew of 19.4 ps at SS against the bound of
+55.5 ps (run ``signoff_top_5``).
 
 10 Power plan
 =============
@@ -727,13 +740,13 @@ access, a macro in the int64 workload is clocked twice per beat (one write and
 one read), that is 2 of 12 cycles, or about 0.4 mW of clock power. Note that a
 sustained int8 SQRTU stream through a non-empty queue can clock an operand
 macro in each cycle (about 2.3 mW), above the 2 mW taken. The power run of
-the top's first whole sign-off (run ``signoff_top_1``) gave 0.53 mW for each
+the top's last whole sign-off (run ``signoff_top_5``) gave 0.52 mW for each
 operand SRAM and 0.13 mW for each result SRAM over the int64 workload. Both
 rest on the macro's typical-only view and are estimates, and a stream that
 fills the result queue has not been measured.
 
 The tile is fed with ideal supplies at its 18 M6 pin shapes of each rail (run
-``signoff_tile_2``). The top is fed at 120 points a rail, three on each of 40 bumps of the core grid
+``signoff_tile_5``). The top is fed at 120 points a rail, three on each of 40 bumps of the core grid
 (``scripts/bump_sources.py``), with the tiles inside it. The drops measured
 by sign-off are listed below, with their sum for each rail
 (``make check_ir_split``).
@@ -741,13 +754,13 @@ by sign-off are listed below, with their sum for each rail
 ==============  ========  ========  ========  ==========================
 Level           VDD       VSS       Share     Run
 ==============  ========  ========  ========  ==========================
-``vdiv_tile``   0.255%    0.229%    1%        ``signoff_tile_4``
-``vdiv_top``    0.614%    0.775%    2%        ``signoff_top_4``
-Sum             0.869%    1.004%    3%        both runs
+``vdiv_tile``   0.255%    0.229%    1%        ``signoff_tile_5``
+``vdiv_top``    0.672%    0.766%    2%        ``signoff_top_5``
+Sum             0.928%    0.995%    3%        both runs
 ==============  ========  ========  ========  ==========================
 
-The workload power is 3.72 mW for a tile (run ``signoff_tile_4``) and
-55.2 mW for the whole unit (run ``signoff_top_4``). The unit's figure includes
+The workload power is 3.72 mW for a tile (run ``signoff_tile_5``) and
+54.8 mW for the whole unit (run ``signoff_top_5``). The unit's figure includes
 the SRAMs' power from their typical-only view and is an estimate.
 
 11 Tile port budgets
@@ -832,7 +845,7 @@ int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
 
 All eleven runs pass on the RTL, run through the sign-off bench check at both
-levels (runs ``signoff_tile_4`` and ``signoff_top_4``). They printed the
+levels (runs ``signoff_tile_5`` and ``signoff_top_5``). They printed the
 figures below.
 
 ==============================  ==========  ==========
@@ -847,10 +860,20 @@ Figure                          Measured    Limit
 The model's self-check (``make model-check``) ran 27,394,528 checks with no
 failure, and its run with a planted fault failed as it must. The sign-off
 coverage check passed at both levels with all lines and branches covered
-(runs ``signoff_tile_4`` and ``signoff_top_4``). The mutant checks caught 28
-of 30 mutants over all modules and 16 of 20 in control logic at the tile
-(``runs/signoff_tile_4.rst``), and 29 of 30 and 19 of 20 at the top
-(``runs/signoff_top_4.rst``).
+(runs ``signoff_tile_5`` and ``signoff_top_5``). The mutant checks of the
+final sign-offs gave the scores below. At the tile, the testbench of the
+tile alone (``tb/vdiv_tile_tb.sv``) catches one control mutant more than the
+top testbench, and only the top testbench's score counts at a release.
+
+=============  ======================  ============  ============  ==================
+Level          Testbenches             All modules   Control       Run
+=============  ======================  ============  ============  ==================
+``vdiv_tile``  top and tile alone      28 of 30      17 of 20      ``signoff_tile_5``
+``vdiv_tile``  top only                28 of 30      16 of 20      ``signoff_tile_5``
+``vdiv_top``   top                     29 of 30      19 of 20      ``signoff_top_5``
+=============  ======================  ============  ============  ==================
+
+The survivors and what covers them are given in ``runs/mutants_survivors.rst``.
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.
@@ -883,12 +906,28 @@ Scripts of the project measure what the sign-off command does not:
 utilization, tile outline, channel widths, the SLVT share (at most 25% of
 cells), pin order and sides, register sites (within 2 um), scan chains by a
 shift simulation through all chains, a four-state simulation in which no
-control output is unknown after reset, flat timing across the hierarchy, and
-the split IR-drop figures.
+control output is unknown after reset, flat timing across the hierarchy, the
+timing of each level's hand-off views alone, and the split IR-drop figures.
+
+These checks ran on the final sign-off build (run ``signoff_top_5``) and all
+passed. The channels, pins and register sites are given in section 8, the
+scan chains in section 7.1 and the summed IR drop in section 10. The other
+figures are listed below. Flat timing and the hand-off views are timed in
+func mode, with setup at SS and hold at FF.
+
+==================================  ==============================  ==============
+Check                               Result                          Limit
+==================================  ==============================  ==============
+Flat timing of the whole unit       setup +47.2 ps, hold +2.4 ps    0 ps
+SLVT share, 8 tiles and top         0 of 233,136 cells              25% of cells
+Tile outline, off 2:1               0 rows, 0 sites                 exactly 2:1
+Hand-off views of the tile          setup +47.2 ps, hold +10.0 ps   0 ps
+Hand-off views of the top           setup +129.5 ps, hold +2.4 ps   0 ps
+==================================  ==============================  ==============
 
 The size check of the sign-off command allows 1.5 times the planned cells of
 a level, and the tile's 21,128 and the top's 31,211 synthesized cells are
-within that bound (runs ``signoff_tile_4`` and ``signoff_top_4``). The die
+within that bound (runs ``signoff_tile_5`` and ``signoff_top_5``). The die
 area goals hold the outlines that were fixed at RTL freeze (section 1).
 
 14 Status of the figures
@@ -896,13 +935,14 @@ area goals hold the outlines that were fixed at RTL freeze (section 1).
 
 The figures in this document come from the runs recorded in ``runs/`` and
 listed in ``runs/runs.rst``, and each names its run. The final layout of the
-tile is that of run 16 and that of the top is run 25 (``route_top_3``). Every timing figure of the top that involves an
-SRAM rests on the typical-only view of ``fakeram7_64x256``, derated by 10%,
-and is an estimate.
+tile is that of run 16 and that of the top is run 30 (``route_top_4``). Every
+timing figure of the top that involves an SRAM rests on the typical-only view
+of ``fakeram7_64x256``, derated by 10%, and is an estimate.
 
 Both levels are built from the RTL to GDS and views by ``make signoff``. The
-whole sign-off of the tile (``runs/signoff_tile_4.rst``) and of the top
-(``runs/signoff_top_4.rst``) ends in SIGNOFF PASS, and the project's checks of
-section 13 pass on the same layouts. The sign-off DRC runs the kit's deck on
-a sample of windows, and ASAP7 has no antenna rules, so neither is a
-full-die result.
+final whole sign-offs ran from a clean checkout, which built the layouts of
+runs 16 and 30 again. The sign-off of the tile (run
+``signoff_tile_5``) and of the top (run ``signoff_top_5``) both ended in
+SIGNOFF PASS, and the project's checks of section 13 passed on the same
+layouts. The sign-off DRC runs the kit's deck on a sample of windows, and
+ASAP7 has no antenna rules, so neither is a full-die result.

@@ -111,3 +111,19 @@ The taps take 483 delay cells off the operand inputs, a quarter of them, and
 450 off the whole top. The rest stays, because the staging paths leave no
 room for a larger lead and the derates and hold time of a zero-delay input
 remain. Hold at the top keeps about 2 ps in hand, as before.
+
+Build B was then timed by ``signoff run --only slack,clocks,electrical``,
+which passed with setup +118.9 ps at SS and hold +1.0 ps at FF. The worst
+hold ends are inside the operand queue (dispatch word to head entry), not at
+the ports. Port-register skew was 13.5 ps at FF and 19.4 ps at SS, against
+the bound of 55.5 ps, and the pin registers were the farthest from the mean.
+
+5 Hold margin trial
+===================
+
+A third build raised the top's hold margin from 1 to 3 ps. Since the repair
+keeps to the ends that miss, ends that already met by less than 3 ps were
+left as they were, and the flow's final hold slack stayed at +2 ps. The
+build took 33 more delay cells (1,507), and sign-off's slack check read hold
++1.8 ps and setup +149.1 ps. The gain of 0.8 ps did not justify a changed
+setting, so the margin stays at 1 ps.

@@ -18,38 +18,45 @@ over the adjusted capacity, and DRC is the count of detailed-routing
 violations, or of judged sign-off markers for a sign-off run. A dash means
 that the run does not produce the figure.
 
-=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
-No.    Run                           Stage       WNS          TNS   Hold    Overflow  DRC   Area                             Record
-=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
-1      tile, 3 engines, first RTL    synthesis   not kept     --    --      --        --    20,940 cells, 2,698.3 um2        ``synthesis_first.rst``
-2      tile, 2 engines               synthesis   -37          --    --      --        --    14,931 cells, 1,943.8 um2        ``synthesis_first.rst``
-3      tile, 4 engines               synthesis   -40          --    --      --        --    26,446 cells, 3,417.0 um2        ``synthesis_first.rst``
-4      top, tile as black box        synthesis   not kept     --    --      --        --    28,800 cells, 13,948 um2         ``synthesis_first.rst``
-5      tile floorplan                floorplan   --           --    --      --        --    58.05% of 48.222 x 96.390 um     ``floorplan_tile.rst``
-6      tile placement                placement   0 (+48)      0     --      --        --    66% utilization                  ``place_tile.rst``
-7      tile, first detailed route    routing     --           --    --      --        47    --                               ``route_tile.rst``
-8      tile, columns off the straps  ECO, GDS    0 (+33)      0     +10     not kept  0     24,188 cells, 3,102.5 um2        ``route_tile.rst``
-9      tile sign-off 1 (of run 8)    sign-off    0 (+47)      0     +7.9    --        0     23,300 cells, 3,076.6 um2        ``signoff_tile_1.rst``
-10     tile, after both fixes        ECO, GDS    0 (+46)      0     +9      638       0     24,579 cells, 3,159.0 um2        ``signoff_tile_1.rst``
-11     top placement, first pass     placement   0 (+55.5)    0     -8      --        --    --                               ``place_top.rst``
-12     top, first full pass          views       0 (+118)     0     +6      58        0     52,961 cells, 57,206.2 um2       ``route_top.rst``
-13     top, second full pass         ECO, GDS    0 (+121)     0     +7      43        0     53,155 cells, 57,264.1 um2       ``route_top.rst``
-14     top sign-off subset (run 12)  sign-off    0 (+124)     0     +5.0    --        --    --                               ``route_top.rst``
-15     tile sign-off 2 (of run 10)   sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
-16     tile, outline frozen          sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
-17     top on the frozen tile        ECO, GDS    0 (+103)     0     +7      36        0     51,426 cells                     ``signoff_top_1.rst``
-18     top sign-off 1 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_1.rst``
-19     top sign-off 2 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
-20     top sign-off 3 (of run 17)    sign-off    0 (+110.9)   0     +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
-21     top after DR-19               ECO, GDS    0 (+111)     0     +7      45        0     51,752 cells, 57,604.7 um2       ``route_top_2.rst``
-22     top, delay-cell port buffers  ECO         0 (+136)     0     +6      61        0     52,665 cells, not kept           ``route_top_2.rst``
-23     tile sign-off 3 (of run 16)   sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_3.rst``
-24     top sign-off 4 (of run 21)    sign-off    0 (+117.5)   0     +7.2    --        0     7,527.8 um2 of top cells         ``signoff_top_3.rst``
-25     top, hold on failing ends     ECO, GDS    0 (+114)     0     +3      42        0     49,893 cells, 57,487.6 um2       ``route_top_3.rst``
-26     top slack subset (run 25)     sign-off    0 (+118.8)   0     +2.4    --        --    --                               ``route_top_3.rst``
-27     tile sign-off 4 (of run 16)   sign-off    0 (+56.0)    0     +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_4.rst``
-28     top sign-off 5 (of run 25)    sign-off    0 (+118.8)   0     +2.4    --        0     7,410.8 um2 of top cells         ``signoff_top_4.rst``
-=====  ============================  ==========  ===========  ====  ======  ========  ====  ===============================  ===========================
+=====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
+No.    Run                           Stage       WNS          TNS     Hold    Overflow  DRC   Area                             Record
+=====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
+1      tile, 3 engines, first RTL    synthesis   not kept     --      --      --        --    20,940 cells, 2,698.3 um2        ``synthesis_first.rst``
+2      tile, 2 engines               synthesis   -37          --      --      --        --    14,931 cells, 1,943.8 um2        ``synthesis_first.rst``
+3      tile, 4 engines               synthesis   -40          --      --      --        --    26,446 cells, 3,417.0 um2        ``synthesis_first.rst``
+4      top, tile as black box        synthesis   not kept     --      --      --        --    28,800 cells, 13,948 um2         ``synthesis_first.rst``
+5      tile floorplan                floorplan   --           --      --      --        --    58.05% of 48.222 x 96.390 um     ``floorplan_tile.rst``
+6      tile placement                placement   0 (+48)      0       --      --        --    66% utilization                  ``place_tile.rst``
+7      tile, first detailed route    routing     --           --      --      --        47    --                               ``route_tile.rst``
+8      tile, columns off the straps  ECO, GDS    0 (+33)      0       +10     not kept  0     24,188 cells, 3,102.5 um2        ``route_tile.rst``
+9      tile sign-off 1 (of run 8)    sign-off    0 (+47)      0       +7.9    --        0     23,300 cells, 3,076.6 um2        ``signoff_tile_1.rst``
+10     tile, after both fixes        ECO, GDS    0 (+46)      0       +9      638       0     24,579 cells, 3,159.0 um2        ``signoff_tile_1.rst``
+11     top placement, first pass     placement   0 (+55.5)    0       -8      --        --    --                               ``place_top.rst``
+12     top, first full pass          views       0 (+118)     0       +6      58        0     52,961 cells, 57,206.2 um2       ``route_top.rst``
+13     top, second full pass         ECO, GDS    0 (+121)     0       +7      43        0     53,155 cells, 57,264.1 um2       ``route_top.rst``
+14     top sign-off subset (run 12)  sign-off    0 (+124)     0       +5.0    --        --    --                               ``route_top.rst``
+15     tile sign-off 2 (of run 10)   sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
+16     tile, outline frozen          sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_2.rst``
+17     top on the frozen tile        ECO, GDS    0 (+103)     0       +7      36        0     51,426 cells                     ``signoff_top_1.rst``
+18     top sign-off 1 (of run 17)    sign-off    0 (+110.9)   0       +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_1.rst``
+19     top sign-off 2 (of run 17)    sign-off    0 (+110.9)   0       +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
+20     top sign-off 3 (of run 17)    sign-off    0 (+110.9)   0       +7.2    --        0     7,484.8 um2 of top cells         ``signoff_top_2.rst``
+21     top after DR-19               ECO, GDS    0 (+111)     0       +7      45        0     51,752 cells, 57,604.7 um2       ``route_top_2.rst``
+22     top, delay-cell port buffers  ECO         0 (+136)     0       +6      61        0     52,665 cells, not kept           ``route_top_2.rst``
+23     tile sign-off 3 (of run 16)   sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_3.rst``
+24     top sign-off 4 (of run 21)    sign-off    0 (+117.5)   0       +7.2    --        0     7,527.8 um2 of top cells         ``signoff_top_3.rst``
+25     top, hold on failing ends     ECO, GDS    0 (+114)     0       +3      42        0     49,893 cells, 57,487.6 um2       ``route_top_3.rst``
+26     top slack subset (run 25)     sign-off    0 (+118.8)   0       +2.4    --        --    --                               ``route_top_3.rst``
+27     tile sign-off 4 (of run 16)   sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_4.rst``
+28     top sign-off 5 (of run 25)    sign-off    0 (+118.8)   0       +2.4    --        0     7,410.8 um2 of top cells         ``signoff_top_4.rst``
+29     top, balanced chains          ECO, GDS    0 (+88)      0       +2      35        0     49,833 cells, 57,482.2 um2       ``route_top_4.rst``
+30     top, pin gate taps            ECO, GDS    0 (+129)     0       +2      61        0     49,501 cells, 57,440.1 um2       ``route_top_4.rst``
+31     top slack subset (run 30)     sign-off    0 (+118.9)   0       +1.0    --        --    --                               ``route_top_4.rst``
+32     top, scan_en in one cycle     clock tree  -225         -2,358  --      --        --    not kept                         ``route_top_4.rst``
+33     top, hold margin 3 ps         ECO, GDS    0 (+142)     0       +2      52        0     49,557 cells, not kept           ``route_top_4.rst``
+34     tile sign-off 5 (of run 16)   sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_5.rst``
+35     top sign-off 6 (of run 30)    sign-off    0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``signoff_top_5.rst``
+=====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
 wires or clock tree. By its own estimate of the layout, synthesis met the clock
@@ -77,3 +84,7 @@ are kept as a record only. Runs 17 to 28 stand on the frozen tile of run 16.
 Runs 21 to 28 are on the ring node of DR-19, and run 22 was a trial that was
 not kept. Runs 25 to 28 keep the top's hold repair to the ends that
 miss its margin, and runs 27 and 28 use the testbench of commit 8be8d86.
+Runs 29 to 33 were built in scratch checkouts on the frozen tile, and run 30
+is the top's final layout. Run 34 and the top's last sign-off ran from a
+clean checkout of commit 1fcb008 with ``make signoff``, and their layouts are
+those of runs 16 and 30 again.

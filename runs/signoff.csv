@@ -19,17 +19,17 @@ vdiv_top,bench_engines_per_tile,3
 vdiv_top,bench_int64_cycles_per_beat,12
 vdiv_top,bench_int64_latency_cycles,46
 vdiv_top,bench_int8_latency_cycles,18
-vdiv_top,cell_area_um2,7410.77
+vdiv_top,cell_area_um2,7363.19
 vdiv_top,core_area_um2,71966.9
 vdiv_top,die_area_um2,73264.5
 vdiv_top,excepted_endpoints,328
 vdiv_top,exceptions,10
-vdiv_top,hold_slack_ns,0.002447
+vdiv_top,hold_slack_ns,0.000976
 vdiv_top,int64_rate_engine_cycles,36
 vdiv_top,max_delays_ns,11.111
 vdiv_top,period_ns,1.111
-vdiv_top,power_mw,55.1972
-vdiv_top,setup_slack_ns,0.118774
+vdiv_top,power_mw,54.8367
+vdiv_top,setup_slack_ns,0.118924
 vdiv_top,synth_cells,31211
 vdiv_top,timed_endpoints,56430
-vdiv_top,wire_length_um,456636
+vdiv_top,wire_length_um,461210

@@ -15,96 +15,100 @@ queues, with dispatch, tag tracking and a configuration ring node.
 ## Targets and results
 
 The targets of the specification are set against the measured figures
-below. Sign-off figures come from the whole runs `signoff_tile_4` (tile,
-layout of commit 8903513, testbench of commit 8be8d86) and `signoff_top_4`
-(top, layout of run 25 of `runs/runs.rst`, sources of commit 64090ce, hold
-repair of commit 5c8b9ca and testbench of commit 8be8d86); both ended in
-SIGNOFF PASS. The other figures
-name their check, run on the same layouts. Figures on
-SRAM paths rest on the macro's typical-only view and are estimates.
+below. Sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` on a
+fresh clone of commit 1fcb008 with an empty build folder: the whole runs
+`signoff_tile_5` and `signoff_top_5` both ended in SIGNOFF PASS against the
+locked limits, and every own check of the target passed on the same layouts
+(`runs/signoff_tile_5.rst`, `runs/signoff_top_5.rst`, excerpts in
+`runs/reports/`). Figures on SRAM paths rest on the macro's typical-only view
+and are estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +118.8 ps | sign-off slack |
-| Hold at FF (8 ps) | slack >= 0 | +9.6 ps | +2.4 ps | sign-off slack |
-| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +3.1 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +56.0 ps | +118.9 ps | sign-off slack |
+| Hold at FF (8 ps) | slack >= 0 | +9.6 ps | +1.0 ps | sign-off slack |
+| Flat timing across the hierarchy | slack >= 0 | | setup +47.2 ps at SS, hold +2.4 ps at FF (whole chip, eight tile copies) | `make check_flat_timing` |
 | Ring clock 200 MHz, scan shift 100 MHz | met | | met in both modes | sign-off slack |
+| Port-register skew | 5% of the period (55.5 ps) | 11.9 ps | 19.4 ps | sign-off clocks |
 | int64 latency, acceptance to result | <= 50 cycles | | 46 | bench `test=latency` |
 | int8 latency | <= 22 cycles | | 18 | bench `test=latency` |
 | int64 rate | 36 / engines = 12 cycles a beat | | 12.000 with 3 engines | bench `test=workload` |
 | SLVT share | <= 25% of cells | 0% | 0% (0% of the whole) | `make check_slvt` |
 | Starting utilization, tile | 58% | 57.98% | | `make check_tile_outline` |
-| Tile outline | 2:1 | 50.355 x 100.710 um | | `make check_tile_outline` |
+| Tile outline | 2:1, die 5,071.0 to 5,071.5 um2 | 50.355 x 100.710 um | | `make check_tile_outline`, sign-off goals |
+| Top die | at most 73,265 um2 | | 434.16 x 168.75 um (73,264.5 um2) | sign-off goals |
 | Channels between tiles | <= 10 um | | 2.349 and 8.397 um | `make check_channels` |
-| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.78% (1.00% with the tile's) | sign-off ir, `make check_ir_split` |
+| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.26% | 0.77% (1.00% with the tile's) | sign-off ir, `make check_ir_split` |
 | Bit-slice registers from their sites | <= 2 um | 0.000 um, 1,296 registers | | `make check_slice_sites` |
 | Pins: south edge in the written order, ring and clock north | as written | 212 on the south edge | 1,559 south, 128 north | `make check_pin_order` |
 | Cells, planned (the size check allows 1.5 times) | tile 23,000, top 31,000 | 21,128 synthesized | 31,211 synthesized | sign-off size |
+| Scan chains, clk | balanced within about 10% | 4 of 645 or 646 | 8 of 4,122 or 4,123 (tile chains included), ring chain 121 | `make scan_shift_top` |
 | Layers | tile M1-M5, top M1-M7 | M2-M5 signals | M2-M7 signals | sign-off routing |
+| Workload power | | 3.72 mW | 54.8 mW, whole unit | sign-off power |
 
 ## Status
 
 Closed:
 
-- `vdiv_tile` and `vdiv_top` are signed off: the whole sign-off of each
-  ends in SIGNOFF PASS (`runs/signoff_tile_4.rst`, `runs/signoff_top_4.rst`,
-  summaries in `runs/reports/`).
-- The second review of the plan (DR-17 to DR-20 in `doc/design_review.rst`)
-  is closed. Its ring case was a fault: with every ring slot holding a
-  retried request for the node, a finished answer never left. The ring node
-  now sends a ready answer in the slot of such a request (DR-19), and the
-  new `ring_full` run covers it. The reset and credit cases held and are
-  covered by the new `reset_edges` run. The port hold case holds because the
-  port budgets count from the port registers' clock arrival, which the
-  interface now gives for the driving partition.
-- Flat timing of the whole chip, with each tile copy's parasitics, meets
-  setup at SS and hold at FF, and the IR drops of the two levels add to
-  0.87% on VDD and 1.00% on VSS against 3% (`make check_ir_split`).
-- RTL freeze is declared at commit bda1338 (the DR-15 fix of the ring
-  crossing); the DR-19 fix of the ring node (commit 64090ce) is the one
-  change since, inside the top only. The tile outline is fixed at a die of
-  50.355 x 100.710 um and a core of 48.222 x 96.390 um (57.98% starting
-  utilization), and the top's die at 434.16 x 168.75 um. Later RTL changes need a reason from a report, a
-  review or a failing test.
-- Both levels reach GDS, with LEF, Liberty at SS, TT and FF, SPEF, netlist and
-  SDC built by `make`.
-- The testbench passes at both levels with 100% of lines and branches
-  covered and the mutant bars met; the scan-shift simulation loads and
-  unloads every chain of both final netlists; the four-state reset
-  simulation leaves no control output unknown; the project's own layout
-  checks pass.
+- `vdiv_tile` and `vdiv_top` are signed off from a clean checkout against
+  the restated limits (planned cells and die goals), with the figures
+  recorded in `runs/signoff.csv`.
+- The operand pin registers' clock gates are tapped 10 ps ahead of the mean
+  clock arrival at the fast corner. The top's delay cells fell from 1,924
+  to 1,474, and those on the operand inputs from 1,760 to 1,279
+  (`runs/route_top_4.rst`, runs 29 and 30). The pin registers were at the
+  mean on average. What remains comes from the zero minimum input delay,
+  the 5% derates on both sides of the tree, the 8 ps uncertainty and the
+  6 ps hold time, and a larger lead would move the misses onto the staging
+  registers, which load the pin registers with no logic between.
+- The top's scan strips are cut at equal flop counts, so each clk chain
+  holds 4,122 or 4,123 flip-flops with its tile's, where they ran from 3,574
+  to 4,775.
+- `scan_en` keeps its two-cycle setup in the top's flow, because one cycle
+  misses by 224.6 ps through the tile's own 277 ps of setup at its pin
+  (run 32). The scan-shift simulation stops both clocks around every change
+  of `scan_en` and asserts that no edge comes within 2.222 ns, and
+  `make scan_en_rule_bad` shows it failing on an enable changed next to an
+  edge. The integration notes state the rule.
+- The hand-off views stand alone: each level's SDC is written for each mode
+  and corner with the clock arrivals as numbers, and `make handoff_timing`
+  times the views alone in a fresh timer with the kit's Liberty
+  (`runs/handoff_sdc.rst`). The integration notes are `doc/integration.rst`.
+- The pictures show the floorplan: tiles, SRAMs, pins and cells coloured by
+  unit (`runs/pictures/`).
+- Mutant survivors: the tile's `remaining_q` reset is caught by a testbench
+  of the tile alone, the top's int32 mask compare is proved equal
+  (`make mutant_proof_mask`), the held-open engine clock gate is caught by
+  `make engine_gate`, and the operand queue state behind the empty-flag
+  mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
+- CI: a dry run of the CI set took 17.8 minutes on 15 cores, against 22
+  before, with the top's mutant run given 9 jobs. It ran from a copy of the
+  working tree of commit 1fcb008 without its git history, so the one step
+  that reads an older commit (`crossing_unit_bad`) failed there.
 
 Open:
 
-- The top synthesizes to 31,211 cells, against the first estimate of 13,000
-  (DR-9); its planned size is corrected to 31,000 in the locked limits, and
-  the sign-off size check allows 1.5 times that.
-- The top still needs about 2,000 hold cells (`runs/route_top_3.rst`),
-  1,738 of them on the operand inputs, 1.7 a bit: their minimum input delay
-  of zero counts from the mean clock arrival, and the pin registers sit on a
-  later gated branch, with 5% clock derates on both sides. The router's hold
-  repair had padded ends that already met, which took the count to 3,945;
-  it now keeps to failing ends, and the top's hold slack is +2.4 ps at
-  sign-off and +3.1 ps in flat timing, where it was +7.2 and +7.3 ps. The
-  tile keeps its padded repair, because the same change left it at +4 ps,
-  under the 6 ps it keeps for flat timing.
-- Eight mutants survive without a test that catches them, and none can
-  change what the top's ports show (`runs/signoff_tile_4.rst`,
-  `runs/signoff_top_4.rst`): at the tile, an engine clock gate held open
-  (power only), four fill terms of the dividend shift that the correction
-  overwrites, and a `remaining_q` reset seen only on the tile's unused
-  `rs_valid`; at the top, one equivalent compare of the int32 mask and the
-  reset of the operand queue's empty flag, which three engines cannot
-  reach. A bench of the tile alone would be needed for the `rs_valid` case.
-- The top's flow keeps `scan_en` free, with a two-cycle multicycle from the
-  port; sign-off holds it low in func mode and times it in shift mode. The
-  integration notes must give `scan_en` two clk cycles to settle.
+- The bounded proof of the tile's four dividend-shift fill mutants (29, 90,
+  92 and 102) leaves 5 of 16 tasks of mutant 29 undecided, and 90, 92 and
+  102 have not been run, so `make mutant_proof_fill` fails. It stands in
+  `signoff/pending`. The sign-off's mutant bars are met with them alive.
+- The sign-off mutant check still counts the held-open engine gate (tile
+  mutant 4) and the two top mutants as survivors, because its own proofs did
+  not decide them and its benches cannot look inside the design.
+  `make operand_queue` reached the state of top mutant 101 in only 2 of its
+  200,000 cycles, which is thin evidence, and no proof decided it.
+- The top's hold keeps 1.0 ps in hand at sign-off and 2.4 ps in flat timing.
+  Its worst ends are inside the operand queue. A 3 ps hold margin gave only
+  0.8 ps more (run 33) and was not kept.
+- The tile keeps its padded hold repair, because the same change as the
+  top's left it at +4 ps, under the 6 ps it keeps for flat timing.
+- The hand-off views' SPEF comes from the router's extraction, so their
+  timing differs from sign-off's by up to 10.6 ps in setup at the top; shift
+  mode is not timed from the views, because the kit's clock gate model loses
+  its rising arc with `scan_en` high.
 - The DRC check runs the kit's deck on a sample of windows (36 of 66 in the
   tile, 150 of 748 at the top), and ASAP7 has no antenna rules or LVS deck
   beyond the metal trace that sign-off makes.
-- A dry run of CI from a fresh clone of commit 168b316 took 22 minutes on
-  15 cores, over its 20-minute aim, because the mutant runs of both levels
-  take most of it.
 
 ## Building and testing
 
@@ -115,7 +119,17 @@ scan check and the equivalence of the placed netlist with the RTL, the
 early sign-off of both levels, and the top's flow through the clock tree with
 its worst port hold before repair. `make signoff` builds both levels from the RTL
 to GDS with their views and runs the whole sign-off and the project's own
-checks. Other targets are listed by `make help`.
+checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off
+command. Other targets are listed by `make help`.
+
+The hand-off views are built by `make tile_final top_final` (or
+`make tile_views top_views` once the layouts exist) into
+`build/vdiv_tile/views/` and `build/vdiv_top/views/`: the LEF abstract, the
+netlist, Liberty and SPEF for each corner (SS, TT and FF for the tile, SS and
+FF for the top), and a stand-alone SDC for each mode and corner. The GDS of
+each level is in `build/<level>/final/`. `doc/integration.rst` describes
+them, and `make closing_notes RUN=... COMMIT=...` writes the one-page closing
+notes of both levels from a whole sign-off run.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS from it counts as signed off. Synthesis, the router, the simulator and
@@ -128,13 +142,13 @@ ASAP7 platform are used where they are installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM macro's behavioral model in `rtl/macros/` |
-| `tb/` | the self-checking top testbench |
+| `tb/` | the self-checking top testbench and a testbench of the tile alone |
 | `model/` | C reference model, vector generator and its self-check |
-| `tests/cases/` | vector files written by the model |
+| `tests/cases/` | vector files written by the model, and the mutant patches and harnesses of the proofs |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | stage scripts of both levels, the written pin order and shared procedures |
 | `tools/` | tool command lines, synthesis script and tool notes |
 | `scripts/`, `sim/` | the project's own layout, timing, scan-shift and reset checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table and records of runs, report summaries and layout pictures |

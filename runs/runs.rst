@@ -56,6 +56,8 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 33     top, hold margin 3 ps         ECO, GDS    0 (+142)     0       +2      52        0     49,557 cells, not kept           ``route_top_4.rst``
 34     tile sign-off 5 (of run 16)   sign-off    0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``signoff_tile_5.rst``
 35     top sign-off 6 (of run 30)    sign-off    0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``signoff_top_5.rst``
+36     tile release (of run 16)      release     0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``release_1_0.rst``
+37     top release (of run 30)       release     0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``release_1_0.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -85,6 +87,7 @@ Runs 21 to 28 are on the ring node of DR-19, and run 22 was a trial that was
 not kept. Runs 25 to 28 keep the top's hold repair to the ends that
 miss its margin, and runs 27 and 28 use the testbench of commit 8be8d86.
 Runs 29 to 33 were built in scratch checkouts on the frozen tile, and run 30
-is the top's final layout. Run 34 and the top's last sign-off ran from a
-clean checkout of commit 1fcb008 with ``make signoff``, and their layouts are
-those of runs 16 and 30 again.
+is the top's final layout. Runs 34 and 35 ran from a clean checkout of
+commit 1fcb008 with ``make signoff``, and runs 36 and 37 from a clean
+checkout of the release commit c9799ab with the release bars. Their layouts
+are those of runs 16 and 30 again.

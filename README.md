@@ -12,6 +12,17 @@ queues, with dispatch, tag tracking and a configuration ring node.
 
 ![vdiv_top layout](runs/pictures/vdiv_top.png)
 
+## Release 1.0
+
+Release 1.0 is commit c9799ab. `make signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of it, with an empty build folder, built both levels from the
+RTL to GDS and views and ended in SIGNOFF PASS at both levels under the
+release bars with nothing open, and every own check passed
+(`runs/release_1_0.rst`). The closing notes of that run are
+`doc/closing_vdiv_tile.rst` and `doc/closing_vdiv_top.rst`, and the
+integration notes are `doc/integration.rst`. The commits after c9799ab add
+only these notes, the run records and this file.
+
 ## Targets and results
 
 The targets of the specification are set against the measured figures
@@ -20,7 +31,8 @@ fresh clone of commit 1fcb008 with an empty build folder: the whole runs
 `signoff_tile_5` and `signoff_top_5` both ended in SIGNOFF PASS against the
 locked limits, and every own check of the target passed on the same layouts
 (`runs/signoff_tile_5.rst`, `runs/signoff_top_5.rst`, excerpts in
-`runs/reports/`). Figures on SRAM paths rest on the macro's typical-only view
+`runs/reports/`). The release run of commit c9799ab gave the same figures on
+the same layouts. Figures on SRAM paths rest on the macro's typical-only view
 and are estimates.
 
 | Target | Limit | Tile | Top | Source |

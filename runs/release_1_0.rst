@@ -48,3 +48,8 @@ Power, workload                 3.72 mW             54.8 mW
 Mutants, all                    28 of 30            29 of 30
 Mutants, control                16 of 20            19 of 20
 ==============================  ==================  ==================
+
+A dry run of CI (``bash .ci/run`` with an empty HOME) from a fresh clone of
+c9799ab then passed all 14 steps in 993 seconds, 16.6 minutes, on the same
+15 cores. The worst port hold before repair that it prints is -30.85 ps, as
+in run 30.

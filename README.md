@@ -93,10 +93,9 @@ Closed:
   (`make mutant_proof_mask`), the held-open engine clock gate is caught by
   `make engine_gate`, and the operand queue state behind the empty-flag
   mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
-- CI: a dry run of the CI set took 17.8 minutes on 15 cores, against 22
-  before, with the top's mutant run given 9 jobs. It ran from a copy of the
-  working tree of commit 1fcb008 without its git history, so the one step
-  that reads an older commit (`crossing_unit_bad`) failed there.
+- CI: a dry run of `bash .ci/run` from a fresh clone of c9799ab, with an
+  empty HOME, passed all 14 steps in 16.6 minutes on 15 cores, against 22
+  before, with the top's mutant run given 9 jobs.
 
 Open:
 

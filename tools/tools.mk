@@ -33,7 +33,7 @@ synth_level = mkdir -p $(2) && \
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_RTL_DIRS="$(4)" \
 	SYNTH_SDC=$(5) SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_VT="$(VT_LIST)" SYNTH_LIB_DIR=$(LIB_DIR) \
-	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC_DIR=/opt/signoff VDIV_CLK_PERIOD_PS=$(SYNTH_CLK_PERIOD_PS) \
 	$(SYNTH) --run-record $(2)/synth_record.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1
 
 # -----------------------------------------------------------------------------

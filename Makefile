@@ -16,6 +16,7 @@ help:
 	@echo "make bench         testbench on RTL through sign-off at both levels"
 	@echo "make ci            the continuous-integration set"
 	@echo "make signoff       every level to GDS and the whole sign-off"
+	@echo "GRADE=1ghz         any of these for the 1.0 GHz speed grade (build/1ghz)"
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -35,6 +36,7 @@ FORCE:
 
 .PRECIOUS: $(HASH_DIR)/%.md5
 
+include flow/grade.mk
 include tools/tools.mk
 include model/model.mk
 include sim/sim.mk
@@ -67,17 +69,18 @@ bench-top:
 # Both levels from the RTL to GDS and views, the whole sign-off of the tile
 # and then of the top (which needs the tile's pass on the same GDS), and the
 # project's own checks. Every part runs; the target fails if any part did.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. GRADE
+# picks the speed grade's layouts and sign-off configurations.
 SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing
 
-SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_FAILED := $(GRADE_BUILD)/signoff_failed.txt
 SIGNOFF_FLAGS  :=
 
 signoff:
-	rm -f $(SIGNOFF_FAILED)
+	mkdir -p $(GRADE_BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory tile_final top_final || echo layout >> $(SIGNOFF_FAILED)
-	signoff run signoff/vdiv_tile.toml -j 6 $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
-	signoff run signoff/vdiv_top.toml -j 6 $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
+	signoff run $(TILE_SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
+	signoff run $(TOP_SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
@@ -87,10 +90,10 @@ signoff:
 early: early-tile early-top
 
 early-tile: $(TILE_OUT)/6_placed.odb
-	signoff run signoff/vdiv_tile.toml --early $(TILE_OUT)/6_placed.def --out $(CI_OUT)/early_tile
+	signoff run $(TILE_SIGNOFF) --early $(TILE_OUT)/6_placed.def --out $(CI_OUT)/early_tile$(GRADE_SUFFIX)
 
 early-top: $(TOP_OUT)/3_place.odb tile_views
-	signoff run signoff/vdiv_top.toml --early $(TOP_OUT)/3_place.def --out $(CI_OUT)/early_top
+	signoff run $(TOP_SIGNOFF) --early $(TOP_OUT)/3_place.def --out $(CI_OUT)/early_top$(GRADE_SUFFIX)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

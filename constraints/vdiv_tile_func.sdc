@@ -6,7 +6,13 @@ set_units -time ps -capacitance fF
 # =============================================================================
 # Clock clk
 # =============================================================================
-create_clock -name clk -period 1111 [get_ports clk]
+# The core period is the speed grade's, in ps: 1111 at 900 MHz, 1000 at
+# 1.0 GHz. The build (flow/grade.mk) and the sign-off configurations set it.
+if {![info exists ::env(VDIV_CLK_PERIOD_PS)]} {
+    error "vdiv_tile_func.sdc: VDIV_CLK_PERIOD_PS is not set; give the grade's core period in ps"
+}
+set clk_period $::env(VDIV_CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -40,8 +46,8 @@ set_load 5 [all_outputs]
 # collection registers, both in the band under the tile. Outside, a path is a
 # clock-to-output, about 70 um of wire with one repeater and the skew between
 # the two trees, some 200 ps at SS. Inside, every port has a register at the
-# pin. The top is given 450 ps and the tile keeps 631 ps after uncertainty,
-# so both sides have room.
+# pin. The top is given 450 ps in both grades, and the tile keeps 631 ps
+# after uncertainty at 900 MHz and 520 ps at 1.0 GHz, so both sides have room.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -54,8 +60,10 @@ set_output_delay {*}$outside -min 0   $data_outputs
 # Scan ports
 # -----------------------------------------------------------------------------
 # scan_en stays free here, so capture and the enable's own paths are timed at
-# speed. Scan ports take half the period, as at the top's scan pins.
-set_input_delay  {*}$outside -max 555 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 555 $scan_outputs
-set_output_delay {*}$outside -min 0   $scan_outputs
+# speed. Scan ports take half the period (555 ps at 900 MHz), as at the top's
+# scan pins.
+set scan_half [expr {$clk_period / 2}]
+set_input_delay  {*}$outside -max $scan_half $scan_inputs
+set_input_delay  {*}$outside -min 0          $scan_inputs
+set_output_delay {*}$outside -max $scan_half $scan_outputs
+set_output_delay {*}$outside -min 0          $scan_outputs

@@ -5,7 +5,12 @@
 # =============================================================================
 # Clocks
 # =============================================================================
-set clk_period      1111
+# The core period is the speed grade's, in ps: 1111 at 900 MHz, 1000 at
+# 1.0 GHz. The build (flow/grade.mk) and the sign-off configurations set it.
+if {![info exists ::env(VDIV_CLK_PERIOD_PS)]} {
+    error "vdiv_top_func.sdc: VDIV_CLK_PERIOD_PS is not set; give the grade's core period in ps"
+}
+set clk_period      $::env(VDIV_CLK_PERIOD_PS)
 set ring_period     5000
 
 create_clock -name clk      -period $clk_period  [get_ports clk]

@@ -3,19 +3,25 @@
 # =============================================================================
 # Included by the Makefile after tools/tools.mk.
 
-TILE_OUT      := build/vdiv_tile
+TILE_OUT      := $(GRADE_BUILD)/vdiv_tile
 TILE_RTL      := rtl/vdiv_pkg.sv rtl/vdiv_tile.sv
 TILE_SOURCES  := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.sv rtl/vdiv_digit_select.sv \
                  rtl/vdiv_engine.sv rtl/vdiv_tile.sv
 TILE_SDC      := constraints/vdiv_tile_func.sdc
 TILE_NETLIST  := $(TILE_OUT)/synth/vdiv_tile.v
-TILE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/tile/settings.tcl
+TILE_SCRIPTS  := $(filter-out flow/common/vt_swap.tcl,$(wildcard flow/common/*.tcl)) flow/tile/settings.tcl
 
-TILE_ENV      := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(THREADS) \
-                 FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_NETLIST) FLOW_SDC=$(TILE_SDC)
+# A grade with threshold voltages to swap to takes the database with its
+# clock tree through the swap stage before routing.
+TILE_CLOCKED  := $(if $(SWAP_VT),7_vt,7_cts)
+
+TILE_ENV      := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_VT_SWAP="$(SWAP_VT)" FLOW_ROUTE_MARGIN=$(ROUTE_MARGIN_PS) FLOW_THREADS=$(THREADS) \
+                 FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_NETLIST) FLOW_SDC=$(TILE_SDC) \
+                 FLOW_CLOCKED=$(TILE_CLOCKED)
+
 
 .PHONY: tile_synth tile_floorplan tile_slices tile_place tile_stitch tile_placed \
-        tile_cts tile_route tile_eco tile_gds tile_views tile_picture tile_final \
+        tile_vt tile_cts tile_route tile_eco tile_gds tile_views tile_picture tile_final \
         tile_equiv tile_equiv_synth tile_check tile_check_bad tile_early
 
 # -----------------------------------------------------------------------------
@@ -23,7 +29,7 @@ TILE_ENV      := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(T
 # -----------------------------------------------------------------------------
 tile_synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(call hashed,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT))
+$(TILE_NETLIST): $(GRADE_STAMP) $(call hashed,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT))
 	$(call synth_level,vdiv_tile,$(TILE_OUT)/synth,$(TILE_RTL),rtl,$(TILE_SDC),,)
 
 # -----------------------------------------------------------------------------
@@ -35,6 +41,7 @@ tile_place:     $(TILE_OUT)/4_place.odb
 tile_stitch:    $(TILE_OUT)/5_stitch.odb
 tile_placed:    $(TILE_OUT)/6_placed.odb
 tile_cts:       $(TILE_OUT)/7_cts.odb
+tile_vt:        $(TILE_OUT)/7_vt.odb
 tile_route:     $(TILE_OUT)/8_route.odb
 tile_eco:       $(TILE_OUT)/9_eco.odb
 
@@ -56,7 +63,13 @@ $(TILE_OUT)/6_placed.odb: $(TILE_OUT)/5_stitch.odb $(call hashed,flow/tile/repai
 $(TILE_OUT)/7_cts.odb: $(TILE_OUT)/6_placed.odb $(call hashed,flow/tile/cts.tcl)
 	$(call pnr_stage,flow/tile/cts.tcl,$(TILE_OUT)/logs/7_cts.log,$(TILE_ENV))
 
-$(TILE_OUT)/8_route.odb: $(TILE_OUT)/7_cts.odb $(call hashed,flow/tile/route.tcl)
+# Cells on the paths that the grade's clock makes critical move to the
+# faster threshold voltage, within the share that the specification allows.
+# The stage times the design with its clock tree built.
+$(TILE_OUT)/7_vt.odb: $(TILE_OUT)/7_cts.odb $(call hashed,flow/tile/vt.tcl flow/common/vt_swap.tcl)
+	$(call pnr_stage,flow/tile/vt.tcl,$(TILE_OUT)/logs/7_vt.log,$(TILE_ENV))
+
+$(TILE_OUT)/8_route.odb: $(TILE_OUT)/$(TILE_CLOCKED).odb $(call hashed,flow/tile/route.tcl)
 	$(call pnr_stage,flow/tile/route.tcl,$(TILE_OUT)/logs/8_route.log,$(TILE_ENV))
 
 # The ECO stage writes the final database, DEF and netlist.
@@ -67,7 +80,7 @@ $(TILE_OUT)/9_eco.odb: $(TILE_OUT)/8_route.odb $(call hashed,flow/tile/eco.tcl)
 # GDS and picture
 # -----------------------------------------------------------------------------
 TILE_FINAL    := $(TILE_OUT)/final
-VT_TAGS       := $(patsubst %VT,%,$(VT_LIST))
+VT_TAGS       := $(patsubst %VT,%,$(VT_LIST) $(SWAP_VT))
 KIT_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 KIT_GDS       := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -120,7 +133,7 @@ tile_final: tile_gds tile_picture tile_views
 TILE_EQUIV     := $(TILE_OUT)/equiv
 TILE_TREE      := rtl/vdiv_pkg.sv rtl/vdiv_tile.sv rtl/vdiv_engine.sv rtl/vdiv_digit_select.sv \
                   rtl/vdiv_segment_adder.sv rtl/vdiv_clock_gate.sv
-TILE_SS_LIBS   := $(foreach vt,$(VT_LIST),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+TILE_SS_LIBS   := $(foreach vt,$(VT_LIST) $(SWAP_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 tile_equiv: $(TILE_OUT)/6_placed.odb
@@ -136,7 +149,7 @@ tile_equiv_synth: $(TILE_NETLIST)
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-TILE_CHECK_ENV := CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST)" \
+TILE_CHECK_ENV := CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST) $(SWAP_VT)" \
                   CHECK_SETTINGS=flow/tile/settings.tcl \
                   CHECK_FLOORPLAN=$(TILE_OUT)/2_floorplan.def
 
@@ -145,7 +158,7 @@ tile_check: $(TILE_OUT)/6_placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The placed DEF with its die squared must fail the check.
-TILE_BAD := build/flowtile/check_bad
+TILE_BAD := $(GRADE_BUILD)/flowtile/check_bad
 tile_check_bad: $(TILE_OUT)/6_placed.odb
 	mkdir -p $(TILE_BAD)
 	awk '/^DIEAREA/ { $$8 = $$7 } { print }' $(TILE_OUT)/6_placed.def > $(TILE_BAD)/square.def
@@ -155,4 +168,4 @@ tile_check_bad: $(TILE_OUT)/6_placed.odb
 	grep -q "FAIL.*outline" $(TILE_BAD)/check.log
 
 tile_early: $(TILE_OUT)/6_placed.odb
-	signoff run signoff/vdiv_tile.toml --early $(TILE_OUT)/6_placed.def --out build/flowtile/early
+	signoff run $(TILE_SIGNOFF) --early $(TILE_OUT)/6_placed.def --out $(GRADE_BUILD)/flowtile/early

@@ -3,13 +3,13 @@
 # =============================================================================
 # Included by the Makefile after tools/tools.mk and flow/tile.mk.
 
-TOP_OUT        := build/vdiv_top
+TOP_OUT        := $(GRADE_BUILD)/vdiv_top
 TOP_RTL        := rtl/vdiv_pkg.sv rtl/vdiv_top.sv
 TOP_SOURCES    := $(wildcard rtl/*.sv)
 TOP_SDC        := constraints/vdiv_top_func.sdc
 TOP_NETLIST    := $(TOP_OUT)/synth/vdiv_top.v
 TOP_PIN_ORDER  := flow/top/vdiv_top.pins
-TOP_SCRIPTS    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl
+TOP_SCRIPTS    := $(filter-out flow/common/vt_swap.tcl,$(wildcard flow/common/*.tcl)) flow/top/settings.tcl
 TOP_PROCS      := $(TOP_SCRIPTS) flow/top/corners.tcl flow/top/clock_taps.tcl flow/top/stitch.tcl $(PNR_HOOKS)
 TOP_BLACKBOXES := vdiv_tile fakeram7_64x256
 SRAM_LIB       := $(LIB_DIR)/fakeram7_64x256.lib
@@ -18,23 +18,28 @@ SRAM_LIB       := $(LIB_DIR)/fakeram7_64x256.lib
 # corners. For an early start the top can take the abstract of the tile's
 # floorplan instead (TOP_TILE_LEF=$(TOP_TILE_PLAN_LEF) TOP_TILE_LIB=
 # TOP_TILE_FAST_LIB=), with the tile's pins left untimed.
-TOP_TILE_VIEWS    := build/vdiv_tile/views
+TOP_TILE_VIEWS    := $(TILE_OUT)/views
 TOP_TILE_LEF      := $(TOP_TILE_VIEWS)/vdiv_tile.lef
 TOP_TILE_LIB      := $(TOP_TILE_VIEWS)/vdiv_tile_SS.lib
 TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/vdiv_tile_FF.lib
-TOP_TILE_GDS      := build/vdiv_tile/final/vdiv_tile.gds
-TOP_TILE_PLAN     := build/vdiv_tile/2_floorplan
-TOP_TILE_PLAN_LEF := build/vdiv_tile/vdiv_tile_floorplan.lef
+TOP_TILE_GDS      := $(TILE_OUT)/final/vdiv_tile.gds
+TOP_TILE_PLAN     := $(TILE_OUT)/2_floorplan
+TOP_TILE_PLAN_LEF := $(TILE_OUT)/vdiv_tile_floorplan.lef
 TOP_MACRO_LIBS    := $(SRAM_LIB) $(TOP_TILE_LIB)
 TOP_FAST_LIBS     := $(SRAM_LIB) $(TOP_TILE_FAST_LIB)
 
-TOP_ENV        := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_THREADS=$(THREADS) \
+# A grade with threshold voltages to swap to takes the database with its
+# clock trees through the swap stage before routing.
+TOP_CLOCKED    := $(if $(SWAP_VT),4_vt,4_cts)
+
+TOP_ENV        := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_VT_SWAP="$(SWAP_VT)" FLOW_ROUTE_MARGIN=$(ROUTE_MARGIN_PS) FLOW_THREADS=$(THREADS) \
+                  FLOW_CLOCKED=$(TOP_CLOCKED) \
                   FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
                   FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_TILE_LEF=$(TOP_TILE_LEF) \
                   FLOW_PIN_ORDER=$(TOP_PIN_ORDER) \
                   FLOW_MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" FLOW_MACRO_LIBS_FF="$(TOP_FAST_LIBS)"
 
-.PHONY: top_synth top_abstract top_floorplan top_place top_cts top_route top_eco top_gds top_picture top_views \
+.PHONY: top_synth top_abstract top_floorplan top_place top_vt top_cts top_route top_eco top_gds top_picture top_views \
         top_final top_pin_order top_pin_order_check top_early top_signoff top_cts_summary
 
 # -----------------------------------------------------------------------------
@@ -46,16 +51,16 @@ top_pin_order:
 	tclsh flow/top/pin_order.tcl $(TOP_PIN_ORDER)
 
 top_pin_order_check:
-	mkdir -p build/vdiv_top
-	tclsh flow/top/pin_order.tcl build/vdiv_top/vdiv_top.pins
-	diff -q $(TOP_PIN_ORDER) build/vdiv_top/vdiv_top.pins
+	mkdir -p $(TOP_OUT)
+	tclsh flow/top/pin_order.tcl $(TOP_OUT)/vdiv_top.pins
+	diff -q $(TOP_PIN_ORDER) $(TOP_OUT)/vdiv_top.pins
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 top_synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_MACRO_LIBS) $(call hashed,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT))
+$(TOP_NETLIST): $(GRADE_STAMP) $(TOP_MACRO_LIBS) $(call hashed,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT))
 	$(call synth_level,vdiv_top,$(TOP_OUT)/synth,$(TOP_RTL),rtl,$(TOP_SDC),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
 
 # -----------------------------------------------------------------------------
@@ -73,6 +78,7 @@ $(TOP_TILE_PLAN_LEF): $(TOP_TILE_PLAN).odb $(call hashed,flow/top/tile_abstract.
 top_floorplan: $(TOP_OUT)/2_floorplan.odb
 top_place:     $(TOP_OUT)/3_place.odb
 top_cts:       $(TOP_OUT)/4_cts.odb
+top_vt:        $(TOP_OUT)/4_vt.odb
 top_route:     $(TOP_OUT)/5_route.odb
 top_eco:       $(TOP_OUT)/6_eco.odb
 
@@ -86,7 +92,13 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb $(call hashed,flow/top/place.
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(call hashed,flow/top/cts.tcl $(TOP_PROCS))
 	$(call pnr_stage,flow/top/cts.tcl,$(TOP_OUT)/logs/4_cts.log,$(TOP_ENV))
 
-$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(call hashed,flow/top/route.tcl $(TOP_PROCS))
+# Cells on the paths that the grade's clock makes critical move to the
+# faster threshold voltage, within the share that the specification allows.
+# The stage times the design with its clock trees built.
+$(TOP_OUT)/4_vt.odb: $(TOP_OUT)/4_cts.odb $(call hashed,flow/top/vt.tcl flow/common/vt_swap.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/vt.tcl,$(TOP_OUT)/logs/4_vt.log,$(TOP_ENV))
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/$(TOP_CLOCKED).odb $(call hashed,flow/top/route.tcl $(TOP_PROCS))
 	$(call pnr_stage,flow/top/route.tcl,$(TOP_OUT)/logs/5_route.log,$(TOP_ENV))
 
 # The ECO stage writes the final database, DEF and netlist.
@@ -145,11 +157,11 @@ top_final: top_gds top_picture top_views
 # Checks
 # -----------------------------------------------------------------------------
 top_early: $(TOP_OUT)/3_place.odb
-	signoff run signoff/vdiv_top.toml -j $(THREADS) --early $(TOP_OUT)/3_place.def --out $(TOP_OUT)/early
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) --early $(TOP_OUT)/3_place.def --out $(TOP_OUT)/early
 
 # Timing, electrical and constraint checks of the final layout
 top_signoff: top_final
-	signoff run signoff/vdiv_top.toml -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	  --out $(TOP_OUT)/signoff
 
 # Clock-tree figures, with the worst port hold before repair, for CI

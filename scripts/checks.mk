@@ -2,13 +2,13 @@
 # checks.mk : layout and timing checks beyond sign-off
 # =============================================================================
 
-CHECKS_OUT     := build/checks
+CHECKS_OUT     := $(GRADE_BUILD)/checks
 CHECKS_BAD     := $(CHECKS_OUT)/bad
 PYTHON         := python3 -B
 STA            := sta -no_splash -threads $(THREADS) -exit
 
-CHECK_TILE     := build/vdiv_tile
-CHECK_TOP      := build/vdiv_top
+CHECK_TILE     := $(GRADE_BUILD)/vdiv_tile
+CHECK_TOP      := $(GRADE_BUILD)/vdiv_top
 CHECK_TILE_DEF := $(CHECK_TILE)/final/vdiv_tile.def
 CHECK_TOP_DEF  := $(CHECK_TOP)/final/vdiv_top.def
 CHECK_TILE_LEF := $(CHECK_TILE)/views/vdiv_tile.lef
@@ -53,7 +53,7 @@ expect_fail = if $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
 # Flat timing
 # -----------------------------------------------------------------------------
 # Setup at SS and hold at FF, one session a corner.
-flat_env = CHECK_CORNER=$(1) CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST)" \
+flat_env = CHECK_CORNER=$(1) CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST) $(SWAP_VT)" \
 	CHECK_TOP_NETLIST=$(CHECK_TOP)/final/vdiv_top.v CHECK_TILE_NETLIST=$(CHECK_TILE)/final/vdiv_tile.v \
 	CHECK_TOP_SPEF=$(CHECK_TOP)/views/vdiv_top_$(1).spef CHECK_TILE_SPEF=$(CHECK_TILE)/views/vdiv_tile_$(1).spef \
 	CHECK_TOP_SDC=$(2) CHECK_SRAM_LIB=$(LIB_DIR)/fakeram7_64x256.lib
@@ -148,8 +148,8 @@ check_slice_sites_bad:
 # -----------------------------------------------------------------------------
 # IR drop shares
 # -----------------------------------------------------------------------------
-IR_TILE_REPORT ?= build/signoff/vdiv_tile/report.json
-IR_TOP_REPORT  ?= build/signoff/vdiv_top/report.json
+IR_TILE_REPORT ?= $(SIGNOFF_OUT)/vdiv_tile$(GRADE_SUFFIX)/report.json
+IR_TOP_REPORT  ?= $(SIGNOFF_OUT)/vdiv_top$(GRADE_SUFFIX)/report.json
 
 check_ir_split:
 	$(call run_check,ir_split,$(PYTHON) scripts/ir_split.py --tile-report $(IR_TILE_REPORT) --top-report $(IR_TOP_REPORT))
@@ -188,7 +188,7 @@ HANDOFF_BAD_VIEWS   = $(CHECKS_BAD)/handoff_views
 
 # $(call handoff_env,LEVEL,CORNER,VIEWS,MACRO_LIBS)
 handoff_env = CHECK_LEVEL=$(1) CHECK_MODE=$(HANDOFF_MODE) CHECK_CORNER=$(2) CHECK_VIEWS=$(3) \
-	CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST)" CHECK_MACRO_LIBS="$(4)"
+	CHECK_PLATFORM=$(PLATFORM) CHECK_VT="$(VT_LIST) $(SWAP_VT)" CHECK_MACRO_LIBS="$(4)"
 handoff_top_libs = $(LIB_DIR)/fakeram7_64x256.lib $(HANDOFF_TILE_VIEWS)/vdiv_tile_$(1).lib
 
 .PHONY: handoff_timing handoff_timing_bad handoff_timing_tile_SS handoff_timing_tile_FF \
@@ -221,22 +221,22 @@ handoff_timing_bad:
 # -----------------------------------------------------------------------------
 # One page of closing figures for each level, from a whole sign-off run and
 # the reports of the checks above. RUN names that run and COMMIT its sources.
-CLOSING_SIGNOFF := build/signoff
+CLOSING_SIGNOFF := $(SIGNOFF_OUT)
 CLOSING_DOC     := doc
 CLOSING_BAD      = $(CHECKS_BAD)/closing
 
-closing_note = $(PYTHON) scripts/closing_note.py --run "$(RUN)" --commit "$(COMMIT)"
+closing_note = $(PYTHON) scripts/closing_note.py --run "$(RUN)" --commit "$(COMMIT)" --grade "$(GRADE_SUFFIX)"
 
 .PHONY: closing_notes closing_notes_bad
 
 closing_notes:
 	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then \
 	  echo "closing_notes: give RUN=<sign-off run> and COMMIT=<its commit>"; exit 1; fi
-	$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile/report.json \
-	  --checks $(CHECKS_OUT) --out $(CLOSING_DOC)/closing_vdiv_tile.rst
-	$(closing_note) --level vdiv_top --report $(CLOSING_SIGNOFF)/vdiv_top/report.json \
-	  --tile-report $(CLOSING_SIGNOFF)/vdiv_tile/report.json --checks $(CHECKS_OUT) \
-	  --out $(CLOSING_DOC)/closing_vdiv_top.rst
+	$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json \
+	  --checks $(CHECKS_OUT) --out $(CLOSING_DOC)/closing_vdiv_tile$(GRADE_SUFFIX).rst
+	$(closing_note) --level vdiv_top --report $(CLOSING_SIGNOFF)/vdiv_top$(GRADE_SUFFIX)/report.json \
+	  --tile-report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json --checks $(CHECKS_OUT) \
+	  --out $(CLOSING_DOC)/closing_vdiv_top$(GRADE_SUFFIX).rst
 
 # The tile's report without its workload power, and then the SLVT report
 # with one row cut short. Neither may give a note.
@@ -247,11 +247,11 @@ closing_notes_bad:
 	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  del report["checks"]["power"]["figures"]["power_mw"]; report["figures"].pop("power_mw", None); \
 	  json.dump(report, open(sys.argv[2], "w"))' \
-	  $(CLOSING_SIGNOFF)/vdiv_tile/report.json $(CLOSING_BAD)/vdiv_tile_report.json
+	  $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json $(CLOSING_BAD)/vdiv_tile_report.json
 	$(call expect_fail,closing_power,$(closing_note) --level vdiv_tile --report $(CLOSING_BAD)/vdiv_tile_report.json \
 	  --checks $(CHECKS_OUT) --out $(CLOSING_BAD)/closing_vdiv_tile.rst,no figure power_mw)
 	cp $(addprefix $(CHECKS_OUT)/,slvt_share.rpt flat_timing_SS.rpt flat_timing_FF.rpt slice_sites.rpt) $(CLOSING_BAD)/checks
 	sed -i -E 's/^(vdiv_tile +[0-9]+ +[0-9]+).*/\1/' $(CLOSING_BAD)/checks/slvt_share.rpt
-	$(call expect_fail,closing_slvt,$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile/report.json \
+	$(call expect_fail,closing_slvt,$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json \
 	  --checks $(CLOSING_BAD)/checks --out $(CLOSING_BAD)/closing_vdiv_tile.rst,slvt_share.rpt:[0-9]*: cannot read)
 	test ! -e $(CLOSING_BAD)/closing_vdiv_tile.rst

@@ -5,9 +5,9 @@
 # the ECO stage of each level writes. The _bad targets pass only when their
 # check fails on a copy broken on purpose or taken from before a fix.
 
-SIM_OUT          := build/sim
-SIM_TILE_NETLIST := build/vdiv_tile/final/vdiv_tile.v
-SIM_TOP_NETLIST  := build/vdiv_top/final/vdiv_top.v
+SIM_OUT          := $(GRADE_BUILD)/sim
+SIM_TILE_NETLIST := $(GRADE_BUILD)/vdiv_tile/final/vdiv_tile.v
+SIM_TOP_NETLIST  := $(GRADE_BUILD)/vdiv_top/final/vdiv_top.v
 SIM_SRAM_MODEL   := rtl/macros/fakeram7_64x256.sv
 SIM_RTL          := rtl/vdiv_pkg.sv $(filter-out rtl/vdiv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_LIBERTY      := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -49,26 +49,26 @@ SIM_SCAN_TILE := --top scan_shift_tb $(SIM_OUT)/tile/cells.sv
 SIM_SCAN_TOP  := --top scan_shift_tb -DSCAN_TOP $(SIM_OUT)/top/cells.sv $(SIM_SRAM_MODEL)
 
 scan_shift_tile: $(SIM_OUT)/tile/cells.sv
-	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	tclsh sim/scan_expect.tcl tile $(GRADE_BUILD) > $(SIM_OUT)/tile/expect.f
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) $(SIM_TILE_NETLIST) sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/tile/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect,$(SIM_OUT)/tile/scan_shift.log,scan shift)
 
 scan_shift_top: $(SIM_OUT)/top/cells.sv
-	tclsh sim/scan_expect.tcl top build > $(SIM_OUT)/top/expect.f
+	tclsh sim/scan_expect.tcl top $(GRADE_BUILD) > $(SIM_OUT)/top/expect.f
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect,$(SIM_OUT)/top/scan_shift.log,scan shift)
 
 scan_shift_tile_bad: $(SIM_OUT)/tile/cells.sv
-	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	tclsh sim/scan_expect.tcl tile $(GRADE_BUILD) > $(SIM_OUT)/tile/expect.f
 	tclsh sim/cut_scan_link.tcl $(SIM_TILE_NETLIST) $(SIM_OUT)/tile_bad/vdiv_tile.v
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) $(SIM_OUT)/tile_bad/vdiv_tile.v sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/tile_bad/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/tile_bad/scan_shift.log,chain)
 
 scan_shift_top_bad: $(SIM_OUT)/top/cells.sv
-	tclsh sim/scan_expect.tcl top build > $(SIM_OUT)/top/expect.f
+	tclsh sim/scan_expect.tcl top $(GRADE_BUILD) > $(SIM_OUT)/top/expect.f
 	tclsh sim/cut_scan_link.tcl $(SIM_TOP_NETLIST) $(SIM_OUT)/top_bad/vdiv_top.v
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_OUT)/top_bad/vdiv_top.v sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top_bad/scan_shift.log 2>&1; \
@@ -76,7 +76,7 @@ scan_shift_top_bad: $(SIM_OUT)/top/cells.sv
 
 # The enable changed next to an edge of a running clock
 scan_en_rule_bad: $(SIM_OUT)/tile/cells.sv
-	tclsh sim/scan_expect.tcl tile build > $(SIM_OUT)/tile/expect.f
+	tclsh sim/scan_expect.tcl tile $(GRADE_BUILD) > $(SIM_OUT)/tile/expect.f
 	mkdir -p $(SIM_OUT)/enable_bad
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TILE) -DSCAN_EN_AT_SPEED $(SIM_TILE_NETLIST) sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/enable_bad/scan_shift.log 2>&1; \

@@ -35,8 +35,26 @@ proc write_handoff_sdc {source target views_flag corner arrivals} {
         error "$source measures no port budget from a clock arrival"
     }
 
+    # A setting that the source takes from the environment (the grade's core
+    # period) is written as its value, and the guard that stops a session
+    # without it is left out.
     set body {}
+    set in_guard 0
     foreach line [lrange $lines 3 end] {
+        if {$in_guard} {
+            set in_guard [expr {![regexp {^\}\s*$} $line]}]
+            continue
+        }
+        if {[regexp {^if \{!\[info exists ::env\(\w+\)\]\} \{\s*$} $line]} {
+            set in_guard 1
+            continue
+        }
+        while {[regexp {\$::env\((\w+)\)} $line -> variable]} {
+            if {![info exists ::env($variable)]} {
+                error "$source takes $variable from the environment, which is not set"
+            }
+            set line [string map [list "\$::env($variable)" $::env($variable)] $line]
+        }
         if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl} $line]
             || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} {
             continue
@@ -53,7 +71,7 @@ proc write_handoff_sdc {source target views_flag corner arrivals} {
     }
     set text [join $body \n]
     set names [join [dict keys $clocks] |]
-    if {[regexp {at_mean_arrival|mean_clock_arrival|reference_pin|/signoff/} $text]
+    if {[regexp {at_mean_arrival|mean_clock_arrival|reference_pin|/signoff/|::env\(} $text]
         || [regexp [format {\$(%s)\M} $names] $text]} {
         error "$source still calls sign-off's sdc.tcl in a way that $target cannot carry"
     }

@@ -2,8 +2,11 @@
 # setup.tcl : kit views, dont-use list and checkpoints
 # =============================================================================
 # Every stage script takes its paths from the environment that flow/*.mk
-# exports: FLOW_PLATFORM, FLOW_VT, FLOW_THREADS, FLOW_OUT and the
-# level's own FLOW_* variables.
+# exports: FLOW_PLATFORM, FLOW_VT, FLOW_VT_SWAP, FLOW_THREADS, FLOW_OUT and
+# the level's own FLOW_* variables. FLOW_VT gives the threshold voltages
+# that synthesis and repair choose from; FLOW_VT_SWAP those that only the
+# threshold-voltage stage (vt_swap.tcl) may move cells to. Their views are
+# read in every stage, so that the cells time, and repair is barred from them.
 
 proc flow_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -22,10 +25,15 @@ proc vt_tag {vt} {
     return [dict get {LVT L RVT R SLVT SL} $vt]
 }
 
+# Threshold voltages whose views a stage reads
+proc layout_vts {} {
+    return [concat [flow_env FLOW_VT] [flow_env FLOW_VT_SWAP " "]]
+}
+
 proc read_kit_lef {} {
     set lef_dir [flow_env FLOW_PLATFORM]/lef
     read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach vt [flow_env FLOW_VT] {
+    foreach vt [layout_vts] {
         read_lef $lef_dir/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
     }
     if {"RVT" ni [flow_env FLOW_VT]} {
@@ -40,7 +48,7 @@ proc read_kit_lef {} {
 proc kit_liberty_files {corner} {
     set lib_dir [flow_env FLOW_PLATFORM]/lib/NLDM
     set files {}
-    foreach vt [flow_env FLOW_VT] {
+    foreach vt [layout_vts] {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
         }
@@ -88,6 +96,16 @@ proc set_flow_dont_use {} {
         lappend barred DFF*_ASAP7_75t_[vt_tag $vt]
     }
     set_dont_use $barred
+    bar_swap_vts
+}
+
+# Cells of the swap-only threshold voltages are barred from synthesis-style
+# choice: repair, the clock tree and hold buffering. A stage that widens the
+# choice (unset_dont_use) calls this again.
+proc bar_swap_vts {} {
+    foreach vt [flow_env FLOW_VT_SWAP " "] {
+        set_dont_use [get_lib_cells */*_ASAP7_75t_[vt_tag $vt]]
+    }
 }
 
 # -----------------------------------------------------------------------------

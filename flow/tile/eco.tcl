@@ -54,7 +54,7 @@ if {[llength $before]} {
     set start [cell_states]
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin [flow_env FLOW_ROUTE_MARGIN 0]
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
 

@@ -7,7 +7,7 @@ source flow/tile/settings.tcl
 
 set sdc [flow_env FLOW_SDC]
 set ::clock_tree_built 1
-open_checkpoint 7_cts $sdc $repair_corners
+open_checkpoint [flow_env FLOW_CLOCKED 7_cts] $sdc $repair_corners
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $tile_signal_layers -] -clock [join $tile_clock_layers -]
 set_wire_rc -clock -layer M5
@@ -24,7 +24,7 @@ global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [flow_env FLOW_ROUTE_MARGIN 0]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -79,3 +79,30 @@ set hold_margin         6
 # -----------------------------------------------------------------------------
 set route_adjustment    0.25
 set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each threshold voltage that the swap stage may bring in, since a
+# filler takes the implant of its neighbours.
+# Plain Tcl, since checks outside the flow read this file too.
+if {[info exists ::env(FLOW_VT_SWAP)]} {
+    foreach vt $::env(FLOW_VT_SWAP) {
+        set tag [dict get {LVT L RVT R SLVT SL} $vt]
+        lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage swap (grades with FLOW_VT_SWAP, flow/common/vt_swap.tcl)
+# -----------------------------------------------------------------------------
+# The stage runs once the clock tree is built (flow/tile/vt.tcl). Cells on
+# paths with less than 60 ps in hand at SS take SLVT, so that the 1.0 GHz
+# tile keeps about the 56 ps of setup that the 900 MHz tile signed off with;
+# routing and extraction moved the worst slack by -8 to +30 ps from the
+# tree stage in the runs so far. Each round swaps the cells within 10 ps of
+# the worst slack: taking every cell below the target at once filled the
+# 20% cap in a trial (4,690 cells, 5,831 below a 90 ps target). The cap
+# stays 5 points under the specification's 25%, and a cell keeps its
+# voltage when its output has less than 10 ps of hold slack at FF.
+set vt_swap_slack_ps    60.0
+set vt_swap_window_ps   10.0
+set vt_swap_cap_pct     20.0
+set vt_hold_guard_ps    10.0
+set vt_swap_rounds      16

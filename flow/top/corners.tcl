@@ -105,6 +105,7 @@ proc repair_hold {} {
         expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [$inst getName] : [continue]}
     }]
     unset_dont_use [get_lib_cells $top_hold_cells]
+    bar_swap_vts
     set cells_before [count_cells $block]
     set drivers_before [sram_input_drivers $srams]
 

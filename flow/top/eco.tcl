@@ -52,7 +52,7 @@ if {[llength $before]} {
     set start [cell_states]
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin [flow_env FLOW_ROUTE_MARGIN 0]
     lassign [repair_hold] hold_buffers sram_hold_inputs
     detailed_placement
 

@@ -8,7 +8,7 @@ source flow/top/corners.tcl
 source flow/top/clock_taps.tcl
 
 set ::clock_tree_built 1
-open_top_checkpoint 4_cts [flow_env FLOW_SDC]
+open_top_checkpoint [flow_env FLOW_CLOCKED 4_cts] [flow_env FLOW_SDC]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $top_signal_layers -]
 set_wire_rc -clock -layer $top_clock_layer
@@ -26,7 +26,7 @@ global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [flow_env FLOW_ROUTE_MARGIN 0]
 lassign [repair_hold] hold_buffers sram_hold_inputs
 detailed_placement
 global_route -end_incremental

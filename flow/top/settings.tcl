@@ -60,6 +60,19 @@ set top_pin_clock_lead  10.0
 set top_pin_tap_reach   80.0
 
 # =============================================================================
+# Threshold-voltage swap (grades with FLOW_VT_SWAP, flow/common/vt_swap.tcl)
+# =============================================================================
+# As in the tile, once the clock trees are built (flow/top/vt.tcl): cells on
+# paths with less than 60 ps in hand at SS take SLVT, in rounds of the cells
+# within 10 ps of the worst slack, up to 20% of the top's cells, and a cell
+# whose output has less than 10 ps of hold slack at FF keeps its voltage.
+set top_vt_swap_slack_ps 60.0
+set top_vt_swap_window_ps 10.0
+set top_vt_swap_cap_pct  20.0
+set top_vt_hold_guard_ps 10.0
+set top_vt_swap_rounds   16
+
+# =============================================================================
 # Hold repair
 # =============================================================================
 # Each repair keeps 1 ps in hand. It may take the kit's delay cells, and
@@ -73,6 +86,15 @@ set top_hold_cells      */HB*xp67_ASAP7_75t_*
 # =============================================================================
 set top_route_adjust    0.25
 set top_filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each threshold voltage that the swap stage may bring in, since a
+# filler takes the implant of its neighbours.
+# Plain Tcl, since checks outside the flow read this file too.
+if {[info exists ::env(FLOW_VT_SWAP)]} {
+    foreach vt $::env(FLOW_VT_SWAP) {
+        set tag [dict get {LVT L RVT R SLVT SL} $vt]
+        lappend top_filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+    }
+}
 
 # The kit gives M8 and M9 no resistance, which stops drop analysis of the
 # core grid, so they take the extraction rules' values.

@@ -15,6 +15,10 @@ vars = { VDIV_CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc  = ["constraints/vdiv_tile_shift.sdc"]
 
+# the workload runs the bench's clock at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # the grade's clock: the locked func entry bounds the period at 1.111 ns,
 # and this goal holds the grade to 1.000 ns
 [[goal]]

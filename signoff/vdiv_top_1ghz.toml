@@ -21,6 +21,10 @@ lef  = "build/1ghz/vdiv_tile/views/vdiv_tile.lef"
 gds  = "build/1ghz/vdiv_tile/final/vdiv_tile.gds"
 lib  = { slow = "build/1ghz/vdiv_tile/views/vdiv_tile_SS.lib", typical = "build/1ghz/vdiv_tile/views/vdiv_tile_TT.lib", fast = "build/1ghz/vdiv_tile/views/vdiv_tile_FF.lib" }
 
+# the workload runs the bench's clock at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # the grade's clock: the locked func entry bounds the period at 1.111 ns,
 # and this goal holds the grade to 1.000 ns
 [[goal]]

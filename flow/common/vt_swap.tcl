@@ -88,13 +88,30 @@ proc vt_unit {inst} {
         }
         return "level registers and ports"
     }
-    return "no path"
+    return "not traced"
+}
+
+# Whether an instance drives or loads a net of a clock tree. The tree
+# builder marks its nets as clock nets; the timer's is_clock property of a
+# pin is no guide here, since it let 36 of the tile's clock buffers through
+# in an early run.
+proc vt_on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Worst setup and hold slack through the outputs of an instance (ps)
 proc vt_output_slacks {inst} {
     set setup ""
     set hold ""
+    if {[vt_on_clock_net $inst]} {
+        return {}
+    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -165,6 +182,11 @@ proc vt_swap {to_vt slack_ps window_ps cap_pct hold_guard_ps rounds report_path}
     set setup_after [worst_slack -max -corner SS]
     set tns_after [total_negative_slack -max -corner SS]
     set hold_after [worst_slack -min -corner FF]
+    foreach name $swapped {
+        if {[vt_on_clock_net [$block findInst $name]]} {
+            error "vt_swap: $name, on a clock net, was swapped"
+        }
+    }
     set total_fast [vt_cell_count $block $to_tag]
     if {$total_fast > $cap} {
         error "vt_swap: $total_fast $to_vt cells pass the cap of $cap"

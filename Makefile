@@ -71,7 +71,7 @@ bench-top:
 # project's own checks. Every part runs; the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. GRADE
 # picks the speed grade's layouts and sign-off configurations.
-SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing
+SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing port_paths
 
 SIGNOFF_FAILED := $(GRADE_BUILD)/signoff_failed.txt
 SIGNOFF_FLAGS  :=

@@ -292,3 +292,54 @@ The sign-off DRC runs the kit's deck on a sample of windows, 36 of the tile's
 66 (run ``signoff_tile_5``) and 150 of the top's 748 (run ``signoff_top_5``).
 ASAP7 has no antenna rules and no LVS deck beyond the metal trace that
 sign-off makes. Neither check is therefore a full-die result.
+
+9 The 1.0 GHz grade
+===================
+
+The 1.0 GHz grade is the same RTL and the same synthesized netlist as the
+900 MHz release, laid out again for a 1,000 ps core clock with up to 20% of
+each level's cells in SLVT (``doc/spec.rst``, section 15). ``make GRADE=1ghz
+tile_final top_final`` builds it, and its views stand where section 1.1
+gives them with ``build/1ghz/`` in place of ``build/``. The outline, the pins
+and their order, the supply pins, the scan chains and the node number are
+those of the 900 MHz grade; ``make GRADE=1ghz checks`` confirms the outline,
+channels, pin order and register sites on the grade's layouts.
+
+For the chip, the grade differs in the following:
+
+* The port budgets are the same in picoseconds (section 4), except that
+  ``rst_n``, ``scan_en`` and scan chains 0 to 7 take half the 1,000 ps
+  period, 500 ps, in func mode.
+* ``scan_en`` keeps its two cycles of setup inside the unit, now 2.0 ns. The
+  scan-shift simulation of the grade asserts the longer 2.222 ns of section
+  5, so a tester that keeps 2.222 ns serves both grades.
+* The mean ``clk`` arrival at the port registers, from which the port
+  budgets count, is listed below (run ``signoff_top_1ghz_1``). The port
+  registers lie within 21.6 ps of it at SS.
+
+========  ============  ==================
+Corner    Mean arrival  ``ring_clk`` arrival
+========  ============  ==================
+SS        336.6 ps      64.2 ps
+TT        250.7 ps      47.6 ps
+FF        202.3 ps      38.3 ps
+========  ============  ==================
+
+* The tile's view gives its clock pin a latency of 181.9 ps at SS and
+  102.4 ps at FF (run ``signoff_tile_1ghz_1``).
+* Both levels meet every budget at 1,000 ps, with worst slacks of +87.3 ps
+  for setup and +6.4 ps for hold in the tile (run ``signoff_tile_1ghz_1``)
+  and +106.4 ps and +0.9 ps at the top (run ``signoff_top_1ghz_1``). The
+  top's worst setup path runs from a tile's ``scan_out`` pin to the top's
+  ``scan_out`` port in func mode; its worst hold end lies inside the
+  operand queue, between a slice's dispatch word and its feeder, as in the
+  900 MHz grade. Flat timing of the whole unit gives +87.5 ps for setup at
+  SS and +0.9 ps for hold at FF (``make GRADE=1ghz check_flat_timing``).
+* SLVT makes up 10.5% of the tile's cells, 0.6% of the top's and 8.65% of
+  the whole unit's (``make GRADE=1ghz check_slvt``), against 0% in the
+  900 MHz grade, and the leakage rises with it (``runs/grades.rst``).
+* The workload power of the whole unit is 60.7 mW, 4.27 mW a tile. The
+  static IR drop is 0.589% on VDD and 0.709% on VSS at the top and, with the
+  tile's, 0.856% and 0.984% of the 3% (runs ``signoff_tile_1ghz_1`` and
+  ``signoff_top_1ghz_1``, ``runs/signoff_1ghz_1.rst``), with the same bump
+  points as in section 7.

@@ -11,11 +11,12 @@ Lijiang-VDIV interface
 
 Lijiang-VDIV (``vdiv_top``) takes operand beats on a valid/ready link, returns
 result beats on a credit link and is configured over a ring. The operand and
-result links run on ``clk`` (1,111 ps) and the ring on ``ring_clk`` (5,000 ps),
-which is asynchronous to ``clk``. All clk-domain inputs are sampled and all
-clk-domain outputs are driven by flip-flops next to their pins. An edge in this
-document is a rising edge of the clock of the port in question, and a signal
-is "sampled high at edge t" when it is high just before t.
+result links run on ``clk`` (1,111 ps, or 1,000 ps in the 1.0 GHz grade) and
+the ring on ``ring_clk`` (5,000 ps), which is asynchronous to ``clk``. All
+clk-domain inputs are sampled and all clk-domain outputs are driven by
+flip-flops next to their pins. An edge in this document is a rising edge of the
+clock of the port in question, and a signal is "sampled high at edge t" when it
+is high just before t.
 
 Sizes that depend on the engine count use ``vdiv_pkg::NUM_ENGINES``, which is
 3 (2 to 4 allowed). The engine busy count N of an
@@ -564,6 +565,10 @@ Ports                                     Input max   Input min   Output max  Ou
 ``scan_en``, scan chains 0 to 7 (func)    555 ps      0           555 ps      0
 all ports (shift)                         5,000 ps    0           5,000 ps    0
 ========================================  ==========  ==========  ==========  ==========
+
+In the 1.0 GHz grade the budgets are the same, except those of ``rst_n``,
+``scan_en`` and scan chains 0 to 7 in func mode, which are half the 1,000 ps
+period, 500 ps.
 
 ``ring_node_id`` is a static strap and is timed as a ring input. Scan chain 8
 is clocked by ``ring_clk``, so its ports take the ring budget, and

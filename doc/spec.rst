@@ -16,7 +16,8 @@ operands, and returns 512-bit result beats. It divides (signed and unsigned),
 forms remainders and takes unsigned floor square roots of packed int8, int16,
 int32 or int64 elements. Results are bit-exact against the C model in
 ``model/``, including the RISC-V results for division by zero and signed
-overflow. The unit is built on ASAP7 for 900 MHz at the SS corner.
+overflow. The unit is built on ASAP7 for 900 MHz at the SS corner, and
+from the same RTL in a 1.0 GHz speed grade (section 15).
 
 The unit is hardened as two levels:
 
@@ -328,7 +329,7 @@ The clocks are listed below. The constraints name each clock after its port.
 ==============  ===============================  ============  ===================
 Clock           func mode                        shift mode    Uncertainty
 ==============  ===============================  ============  ===================
-``clk``         1,111 ps                         10,000 ps     setup 30, hold 8 ps
+``clk``         1,111 ps (1,000 ps, 1.0 GHz)     10,000 ps     setup 30, hold 8 ps
 ``ring_clk``    5,000 ps, asynchronous to clk    10,000 ps     setup 30, hold 8 ps
 ==============  ===============================  ============  ===================
 
@@ -345,8 +346,10 @@ paths, and gives it two ``clk`` cycles of setup. One cycle cannot be met,
 because the pin's budget of 555 ps, the top's buffer tree of about 230 ps and
 the tile's own 277 ps of setup at its ``scan_en`` pin add up to more than the
 period (run ``route_top_4``). The two cycles hold only if no rising edge of
-either clock comes within two ``clk`` periods (2.222 ns) of a change of
-``scan_en``. The scan-shift simulation asserts this at each change, and it
+either clock comes within two ``clk`` periods (2.222 ns, and 2.0 ns in the
+1.0 GHz grade, whose pin budget is 500 ps) of a change of ``scan_en``. The
+scan-shift simulation asserts the longer bound of 2.222 ns at each change,
+in both grades, and it
 fails on a copy that changes the enable 0.5 ns after an edge of a running
 clock (``make scan_en_rule_bad``).
 
@@ -771,7 +774,8 @@ registers, so the top and the tile each own one side of each boundary path. The 
 outputs go to the top's collection register, both in the feeder and
 collection strip right below the tile. The budgets below count from the mean
 clock arrival at the registers, in a period of 1,111 ps, and are those of
-``constraints/vdiv_tile_func.sdc``.
+``constraints/vdiv_tile_func.sdc``. The 1.0 GHz grade keeps them in
+picoseconds, except ``scan_en``, which takes half its 1,000 ps period.
 
 =====================================  ==========  ==========  ==================================
 Ports                                  -max        -min        Assumed path outside the tile
@@ -881,9 +885,11 @@ with its figures before and after.
 13 Sign-off levels
 ==================
 
-The levels are ``vdiv_tile`` and ``vdiv_top``, configured in
+The levels are ``vdiv_tile`` and ``vdiv_top``, configured at 900 MHz in
 ``signoff/vdiv_tile.toml`` and ``signoff/vdiv_top.toml``, which include the
-locked ``signoff/vdiv_tile.limits.toml`` and ``signoff/vdiv_top.limits.toml``.
+locked ``signoff/vdiv_tile.limits.toml`` and ``signoff/vdiv_top.limits.toml``
+and the settings that both speed grades share (``signoff/*.common.toml``).
+The 1.0 GHz grade has configurations of its own (section 15.4).
 The tile is tested where it stands, by the top testbench, as instance
 ``dut.u_lane[0].u_tile``, and its power is taken from the workload run. The
 levels are signed off at the limits below.
@@ -946,3 +952,121 @@ runs 16 and 30 again. The sign-off of the tile (run
 SIGNOFF PASS, and the project's checks of section 13 passed on the same
 layouts. The sign-off DRC runs the kit's deck on a sample of windows, and
 ASAP7 has no antenna rules, so neither is a full-die result.
+
+15 Speed grades
+===============
+
+15.1 Targets
+------------
+
+The unit is built in two speed grades of the same RTL. The 900 MHz grade is
+release 1.0, and everything above describes it. The 1.0 GHz grade holds
+every target of this specification with the core clock period of func mode
+at 1,000 ps in place of 1,111 ps:
+
+* SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, and hold at
+  FF with 8 ps. ``ring_clk`` stays at 200 MHz, asynchronous, and scan shift
+  at 100 MHz.
+* The port budgets stay in picoseconds: 440 ps for the operand and result
+  links, 500 ps for the credit input, 450 ps at the tile's ports, and 50% of
+  the ring period at the ring ports. Ports whose budget is half the core
+  period (``rst_n``, ``scan_en`` and the ``clk`` scan ports) get 500 ps. The
+  tile keeps 520 ps of its 1,000 ps after the 450 ps budget and the
+  uncertainty.
+* SLVT at most 25% of the cells at each level and of the whole unit, fill,
+  tap and decap cells left out.
+* The frozen tile outline, the top die of at most 73,265 um2, channels of at
+  most 10 um, static IR drop within 3% per rail shared 1% and 2%, register
+  sites within 2 um, and the same pin order and layers.
+* Latency of at most 50 and 22 cycles and an int64 rate of 12 cycles a beat,
+  now at 1,000 ps a cycle: 46 cycles are 46 ns.
+* Flat timing across the hierarchy met at 1,000 ps.
+
+15.2 Same RTL, same netlist
+---------------------------
+
+The grade changes neither function, pipeline depth nor cycle counts. Both
+grades synthesize each level against the 1,111 ps clock, so the 1.0 GHz
+grade lays out the netlist of release 1.0. Synthesized against 1,000 ps,
+the tile took 1.3% more cell area, and its frozen outline would have
+started at 58.76% utilization, off the 58% of section 8.1 by more than the
+half point that ``make check_tile_outline`` allows. The 1,000 ps clock is
+met by the layout stages: placement and its repair, the clock tree, the
+threshold-voltage stage below and the repairs on routes, which in this
+grade aim to keep 50 ps of setup slack. In the first 1.0 GHz runs the
+repair on global routes, which gives slack above its aim away for area,
+moved 2,040 cells from LVT to RVT and took the tile from 61 ps after the
+swap stage to 22 ps.
+
+15.3 Threshold-voltage plan
+---------------------------
+
+Synthesis and repair choose from LVT and RVT only, as in release 1.0. In
+the 1.0 GHz grade a stage of its own, ``flow/common/vt_swap.tcl``, moves
+cells to SLVT once the clock tree is built (after ``7_cts`` in the tile and
+``4_cts`` at the top), with the settings in ``flow/tile/settings.tcl`` and
+``flow/top/settings.tcl``:
+
+* Which cells: logic cells with an SLVT twin of the same footprint, on no
+  clock network, whose output lies on a path with less than 60 ps of setup
+  slack at SS. Flip-flops, clock gates, taps and fill keep their voltage.
+* In which order: rounds of the cells within 10 ps of the worst slack, each
+  round timed again, so that a cell is swapped only while its path is among
+  the worst and below 60 ps. Taking every cell below a 90 ps target at once
+  filled the cap in a trial (4,690 cells, 5,831 below the target).
+* The cap: 20% of the level's cells, 5 points under the specification's
+  25%. Later stages add only LVT and RVT cells, so the share can only fall.
+* The fast corner: a cell whose output has less than 10 ps of hold slack at
+  FF keeps its voltage. The stage runs with the tree built, so the guard
+  reads the tree's real skew, and the routing stage repairs hold as in
+  release 1.0, with SLVT barred.
+* Kept: each swapped cell is marked dont-touch, because repair may not
+  choose SLVT and would resize it back. Without the mark the routing stage's
+  repair did so to 724 of 1,116 swapped cells in an early run.
+* Not on a clock tree: a cell on a net that the tree builder marked as a
+  clock net keeps its voltage, and the stage fails if a swapped cell is on
+  one. The timer's own clock property of a pin let 36 of the tile's clock
+  buffers through in an early run.
+
+The stage was judged with the tree built, before routing. Its setup slack
+at SS with scan flip-flops, clock gates, OCV and uncertainty is listed
+below beside the slack before the swap, from the reports ``vt_swap.rpt`` of
+the grade's final layouts. Each swapped cell is counted with the unit of the
+endpoint of its worst path.
+
+==============  ===========  ==========  ===============  ==================================
+Level           Before swap  After swap  Cells swapped    Units (cells)
+==============  ===========  ==========  ===============  ==================================
+``vdiv_tile``   +15.3 ps     +61.1 ps    2,626 (10.79%)   engines 0, 1 and 2: 752, 724
+                                                          and 870; tile registers and
+                                                          ports 280
+``vdiv_top``    +13.8 ps     +47.6 ps    255 (0.66%)      operand slices 0 to 3: 39, 62,
+                                                          26 and 58; operand queue 12;
+                                                          ring crossing 21; dispatch 9;
+                                                          top registers and ports 28
+==============  ===========  ==========  ===============  ==================================
+
+Both levels needed four rounds. The top's stage ended at
++47.6 ps, under its 60 ps target, because every cell left on its worst
+paths is already SLVT: these run from the tiles' ``scan_out`` pins to the
+top's ``scan_out`` ports in func mode, where the tile's own clock-to-output
+delay of about 367 ps and the 500 ps port budget take most of the period.
+No cell was kept back for hold in either level. The routing stage then
+gave +81 ps in the tile and +74 ps at the top on the router's extraction.
+
+15.4 Building and sign-off
+--------------------------
+
+``GRADE=1ghz`` on any make target builds the grade into ``build/1ghz/``, with
+its own views, checks and simulations; without it make builds release
+1.0's layouts into ``build/``. The constraints are one file per level and
+mode: the func SDCs take the core period from ``VDIV_CLK_PERIOD_PS``, which
+the build exports for the grade and each sign-off configuration sets for its
+modes, and a session without it stops. The grade is signed off by
+``signoff/vdiv_tile_1ghz.toml`` and ``signoff/vdiv_top_1ghz.toml``. They
+include the locked limits of their level and the implementation settings
+that both grades share (``signoff/*.common.toml``), and hold the grade to
+its clock with a goal of at most 1.000 ns on ``period_ns``, because the
+locked func clock entry only bounds the period at 1.111 ns. Their workload
+runs the testbench's clock at 1.0 ns (``+period_ns=1.0``), as sign-off's
+power check requires.

@@ -58,6 +58,16 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 35     top sign-off 6 (of run 30)    sign-off    0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``signoff_top_5.rst``
 36     tile release (of run 16)      release     0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``release_1_0.rst``
 37     top release (of run 30)       release     0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``release_1_0.rst``
+38     both at 1 GHz, LVT and RVT    ECO, GDS    0 (+21)      0       +7      --        0     tile; top +52, not kept          ``route_1ghz.rst``
+39     1 GHz tile, swap at placing   routing     0 (+33)      0       --      --        --    1,137 SLVT, not kept             ``route_1ghz.rst``
+40     1 GHz tile, 90 ps, all        routing     0 (+40)      0       --      --        --    4,690 SLVT, not kept             ``route_1ghz.rst``
+41     1 GHz tile, swap after tree   routing     0 (+22)      0       +11     --        --    1,116 SLVT, not kept             ``route_1ghz.rst``
+42     1 GHz tile, dont-touch        routing     0 (+22)      0       +11     --        --    not kept                         ``route_1ghz.rst``
+43     1 GHz tile, 50 ps aim         routing     0 (+78)      0       +10     --        --    58.76% start, not kept           ``route_1ghz.rst``
+44     1 GHz, 1,111 ps netlist       ECO, GDS    0 (+84)      0       +10     --        0     clock buffers in SLVT, not kept  ``route_1ghz.rst``
+45     1 GHz, clock nets kept        ECO, GDS    0 (+81)      0       +7      --        0     2,626 + 255 SLVT                 ``route_1ghz.rst``
+46     1 GHz tile sign-off 1         sign-off    0 (+87.3)    0       +6.4    --        0     3,251.9 um2                      ``signoff_1ghz_1.rst``
+47     1 GHz top sign-off 1          sign-off    0 (+106.4)   0       +0.9    --        0     7,428.2 um2 of top cells         ``signoff_1ghz_1.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -90,4 +100,6 @@ Runs 29 to 33 were built in scratch checkouts on the frozen tile, and run 30
 is the top's final layout. Runs 34 and 35 ran from a clean checkout of
 commit 1fcb008 with ``make signoff``, and runs 36 and 37 from a clean
 checkout of the release commit c9799ab with the release bars. Their layouts
-are those of runs 16 and 30 again.
+are those of runs 16 and 30 again. Runs 38 to 47 are of the 1.0 GHz grade:
+run 38 in a scratch checkout, runs 39 to 44 in ``build/1ghz`` and not kept,
+and run 45 its layouts, which runs 46 and 47 signed off.

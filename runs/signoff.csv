@@ -15,6 +15,22 @@ vdiv_tile,setup_slack_ns,0.055967
 vdiv_tile,synth_cells,21128
 vdiv_tile,timed_endpoints,13071
 vdiv_tile,wire_length_um,188698
+vdiv_tile_1ghz,bench_engines_per_tile,3
+vdiv_tile_1ghz,bench_int64_cycles_per_beat,12
+vdiv_tile_1ghz,bench_int64_latency_cycles,46
+vdiv_tile_1ghz,bench_int8_latency_cycles,18
+vdiv_tile_1ghz,cell_area_um2,3251.92
+vdiv_tile_1ghz,core_area_um2,4648.12
+vdiv_tile_1ghz,die_area_um2,5071.25
+vdiv_tile_1ghz,excepted_endpoints,0
+vdiv_tile_1ghz,exceptions,1
+vdiv_tile_1ghz,hold_slack_ns,0.00643
+vdiv_tile_1ghz,period_ns,1
+vdiv_tile_1ghz,power_mw,4.27143
+vdiv_tile_1ghz,setup_slack_ns,0.087341
+vdiv_tile_1ghz,synth_cells,21128
+vdiv_tile_1ghz,timed_endpoints,13071
+vdiv_tile_1ghz,wire_length_um,199045
 vdiv_top,bench_engines_per_tile,3
 vdiv_top,bench_int64_cycles_per_beat,12
 vdiv_top,bench_int64_latency_cycles,46
@@ -33,3 +49,21 @@ vdiv_top,setup_slack_ns,0.118924
 vdiv_top,synth_cells,31211
 vdiv_top,timed_endpoints,56430
 vdiv_top,wire_length_um,461210
+vdiv_top_1ghz,bench_engines_per_tile,3
+vdiv_top_1ghz,bench_int64_cycles_per_beat,12
+vdiv_top_1ghz,bench_int64_latency_cycles,46
+vdiv_top_1ghz,bench_int8_latency_cycles,18
+vdiv_top_1ghz,cell_area_um2,7428.2
+vdiv_top_1ghz,core_area_um2,71966.9
+vdiv_top_1ghz,die_area_um2,73264.5
+vdiv_top_1ghz,excepted_endpoints,328
+vdiv_top_1ghz,exceptions,10
+vdiv_top_1ghz,hold_slack_ns,0.000866
+vdiv_top_1ghz,int64_rate_engine_cycles,36
+vdiv_top_1ghz,max_delays_ns,11
+vdiv_top_1ghz,period_ns,1
+vdiv_top_1ghz,power_mw,60.6968
+vdiv_top_1ghz,setup_slack_ns,0.106351
+vdiv_top_1ghz,synth_cells,31193
+vdiv_top_1ghz,timed_endpoints,56430
+vdiv_top_1ghz,wire_length_um,459296

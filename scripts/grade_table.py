@@ -166,7 +166,7 @@ def level_rows(level, grades):
 
 
 # Names under which sign-off's power check gives leakage, in mW
-LEAKAGE = ("leakage_mw", "leakage_power_mw", "power_leakage_mw")
+LEAKAGE = ("leakage_power_mw",)
 
 
 def main():

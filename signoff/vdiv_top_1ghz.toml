@@ -20,6 +20,8 @@ name = "vdiv_tile"
 lef  = "build/1ghz/vdiv_tile/views/vdiv_tile.lef"
 gds  = "build/1ghz/vdiv_tile/final/vdiv_tile.gds"
 lib  = { slow = "build/1ghz/vdiv_tile/views/vdiv_tile_SS.lib", typical = "build/1ghz/vdiv_tile/views/vdiv_tile_TT.lib", fast = "build/1ghz/vdiv_tile/views/vdiv_tile_FF.lib" }
+# the tile's own sign-off of this grade, which the levels check reads
+report = "build/signoff/vdiv_tile_1ghz/report.json"
 
 # the workload runs the bench's clock at the grade's period
 [power]

@@ -1,7 +1,8 @@
 # Lijiang-VDIV
 
 Lijiang-VDIV is the vector integer divide and square-root unit of a server
-core, implemented on ASAP7 at 900 MHz. It takes 1,024-bit operand beats of
+core, implemented on ASAP7 at 900 MHz and, from the same RTL and netlist, in
+a 1.0 GHz speed grade. It takes 1,024-bit operand beats of
 eight 64-bit lanes and returns 512-bit result beats, dividing (signed and
 unsigned), forming remainders and taking unsigned floor square roots of
 packed int8, int16, int32 and int64 elements with the RISC-V results for
@@ -22,6 +23,37 @@ release bars with nothing open, and every own check passed
 `doc/closing_vdiv_tile.rst` and `doc/closing_vdiv_top.rst`, and the
 integration notes are `doc/integration.rst`. The commits after c9799ab add
 only these notes, the run records and this file.
+
+## 1.0 GHz grade
+
+`make GRADE=1ghz ...` builds a 1.0 GHz grade of the same RTL and the same
+synthesized netlist into `build/1ghz/`, signed off by
+`signoff/vdiv_tile_1ghz.toml` and `signoff/vdiv_top_1ghz.toml` with a goal
+of at most 1.000 ns on the core period. It is reached in the layout: a
+threshold-voltage stage after the clock tree moves cells on paths under
+60 ps of setup slack at SS to SLVT, within a 20% cap and a 10 ps hold guard
+at FF, and the repairs on routes keep 50 ps of setup slack in hand
+(`doc/spec.rst`, section 15; `doc/integration.rst`, section 9). Its figures
+are set against the targets below. Sign-off figures come from
+`signoff run ... --record` on the layouts of commit 3d09636 (runs
+`signoff_tile_1ghz_1` and `signoff_top_1ghz_1`, `runs/signoff_1ghz_1.rst`),
+and the own checks ran on the same layouts. The top's record run passed 28
+checks and failed `levels`, because its configuration did not yet name the
+tile's report of the grade; with the report named, `levels` passed alone and
+`power` and `ir` were run again (`runs/signoff_1ghz_1.rst`). A whole run of
+the grade from a clean checkout is still to come.
+
+| Target at 1.0 GHz | Limit | Tile | Top | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.000 ns, slack >= 0 | +87.3 ps | +106.4 ps | sign-off slack, goal period_ns <= 1.000 |
+| Hold at FF (8 ps) | slack >= 0 | +6.4 ps | +0.9 ps | sign-off slack |
+| Flat timing across the hierarchy | slack >= 0 | | setup +87.5 ps at SS, hold +0.9 ps at FF | `make GRADE=1ghz check_flat_timing` |
+| SLVT share | <= 25% of cells | 10.47% (2,626 cells) | 0.56% (255 cells), 8.65% of the whole unit | `make GRADE=1ghz check_slvt` |
+| Port-register skew | 5% of the period (50 ps) | 7.9 ps | 21.6 ps | sign-off clocks |
+| int64 / int8 latency, int64 rate | <= 50, <= 22 cycles, 12 cycles a beat | | 46, 18, 12.000 (46 ns, 18 ns, 12 ns at 1 ns a cycle) | bench |
+| Outline, top die, channels, slice sites, pin order | as at 900 MHz | 50.355 x 100.710 um, 57.98% start, 0.000 um | 73,264.5 um2, 2.349 to 8.397 um, order kept | `make GRADE=1ghz checks`, sign-off goals |
+| Static IR drop per rail, VDD / VSS | 3% (tile 1%, top 2%) | 0.27% / 0.28% | 0.59% / 0.71% (0.86% / 0.98% with the tile's) | sign-off ir, `make GRADE=1ghz check_ir_split` |
+| Workload power (leakage at TT in it) | | 4.27 mW (0.046 mW) | 60.7 mW for the whole unit (0.82 mW of the top's own cells) | sign-off power |
 
 ## Targets and results
 

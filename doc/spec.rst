@@ -1028,7 +1028,11 @@ cells to SLVT once the clock tree is built (after ``7_cts`` in the tile and
   one. The timer's own clock property of a pin let 36 of the tile's clock
   buffers through in an early run.
 
-The stage was judged with the tree built, before routing. Its setup slack
+Placement already meets the 1,000 ps clock: the placed setup slack at SS,
+with scan flip-flops, clock gates, OCV and uncertainty and with ideal
+clocks, is +18 ps in the tile and +48 ps at the top (``placed_wns.rpt`` and
+``place.rpt`` of the final layouts). The stage was judged with the tree
+built, before routing. Its setup slack
 at SS with scan flip-flops, clock gates, OCV and uncertainty is listed
 below beside the slack before the swap, from the reports ``vt_swap.rpt`` of
 the grade's final layouts. Each swapped cell is counted with the unit of the
@@ -1070,3 +1074,18 @@ its clock with a goal of at most 1.000 ns on ``period_ns``, because the
 locked func clock entry only bounds the period at 1.111 ns. Their workload
 runs the testbench's clock at 1.0 ns (``+period_ns=1.0``), as sign-off's
 power check requires.
+
+15.5 Results
+------------
+
+Both grades were signed off from clean checkouts of release 1.1 under the
+release bars (``runs/release_1_1.rst``), and ``runs/grades.rst`` sets their
+figures side by side. At 1.0 GHz the tile has +87.3 ps of setup at SS and
++6.4 ps of hold at FF, the top +106.4 ps and +0.9 ps, and flat timing of the
+whole unit +87.5 ps and +0.9 ps. SLVT is 10.47% of the tile's cells, 0.56%
+of the top's and 8.65% of the whole unit's. The workload power is 4.27 mW a
+tile and 60.7 mW for the unit, against 3.72 mW and 54.8 mW at 900 MHz, and
+the tile's leakage at TT rises from 0.017 mW to 0.046 mW. The static IR drop
+is 0.27% and 0.28% in the tile and 0.59% and 0.71% at the top, 0.86% and
+0.98% added, of the 3% per rail. The worst paths are named and explained in
+``runs/signoff_1ghz_1.rst``.

@@ -68,6 +68,10 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 45     1 GHz, clock nets kept        ECO, GDS    0 (+81)      0       +7      --        0     2,626 + 255 SLVT                 ``route_1ghz.rst``
 46     1 GHz tile sign-off 1         sign-off    0 (+87.3)    0       +6.4    --        0     3,251.9 um2                      ``signoff_1ghz_1.rst``
 47     1 GHz top sign-off 1          sign-off    0 (+106.4)   0       +0.9    --        0     7,428.2 um2 of top cells         ``signoff_1ghz_1.rst``
+48     tile release 1.1, 900 MHz     release     0 (+56.0)    0       +9.6    --        0     23,686 cells, 3,133.0 um2        ``release_1_1.rst``
+49     top release 1.1, 900 MHz      release     0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``release_1_1.rst``
+50     tile release 1.1, 1.0 GHz     release     0 (+87.3)    0       +6.4    --        0     25,079 cells, 3,251.9 um2        ``release_1_1.rst``
+51     top release 1.1, 1.0 GHz      release     0 (+106.4)   0       +0.9    --        0     7,428.2 um2 of top cells         ``release_1_1.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -102,4 +106,7 @@ commit 1fcb008 with ``make signoff``, and runs 36 and 37 from a clean
 checkout of the release commit c9799ab with the release bars. Their layouts
 are those of runs 16 and 30 again. Runs 38 to 47 are of the 1.0 GHz grade:
 run 38 in a scratch checkout, runs 39 to 44 in ``build/1ghz`` and not kept,
-and run 45 its layouts, which runs 46 and 47 signed off.
+and run 45 its layouts, which runs 46 and 47 signed off. Runs 48 to 51 ran
+from two clean checkouts of the release commit 8f6983a with the release
+bars (``release_1_1`` and ``release_1_1_1ghz``); their layouts are those of
+runs 16, 30 and 45 again.

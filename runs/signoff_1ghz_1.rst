@@ -48,7 +48,7 @@ Hold slack, FF, func            +6.4 ps                 +0.9 ps
 Port register skew, SS          7.9 ps                  21.6 ps
 clk arrival, SS / TT / FF       181.9 / 131.3 / 102.4   336.6 / 250.7 / 202.3
 Workload power                  4.27 mW                 60.7 mW, whole unit
-Leakage power (TT)              0.046 mW                0.82 mW, top cells
+Leakage power (TT)              0.046 mW                0.82 mW, top's figure
 IR drop, VDD / VSS              0.267% / 0.275%         0.589% / 0.709%
 Cell area                       3,251.9 um2             7,428.2 um2
 Utilization                     70.52%

@@ -255,3 +255,29 @@ closing_notes_bad:
 	$(call expect_fail,closing_slvt,$(closing_note) --level vdiv_tile --report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json \
 	  --checks $(CLOSING_BAD)/checks --out $(CLOSING_BAD)/closing_vdiv_tile.rst,slvt_share.rpt:[0-9]*: cannot read)
 	test ! -e $(CLOSING_BAD)/closing_vdiv_tile.rst
+
+# -----------------------------------------------------------------------------
+# Both grades side by side
+# -----------------------------------------------------------------------------
+# runs/grades.rst from whole sign-off runs of both grades in this build
+# folder and their own checks. RUN and RUN_1GHZ name the runs, COMMIT their
+# sources.
+GRADES_TABLE := runs/grades.rst
+grade_args = --grade "900 MHz" - $(SIGNOFF_OUT) build/checks build $(1) \
+	--grade "1.0 GHz" _1ghz $(SIGNOFF_OUT) $(2) build/1ghz $(3)
+
+.PHONY: grade_table grade_table_bad
+
+grade_table:
+	@if [ -z "$(RUN)" ] || [ -z "$(RUN_1GHZ)" ] || [ -z "$(COMMIT)" ]; then \
+	  echo "grade_table: give RUN=<900 MHz run>, RUN_1GHZ=<1.0 GHz run> and COMMIT=<their commit>"; exit 1; fi
+	$(PYTHON) scripts/grade_table.py --commit "$(COMMIT)" --out $(GRADES_TABLE) \
+	  $(call grade_args,$(RUN),build/1ghz/checks,$(RUN_1GHZ))
+
+# The 1.0 GHz grade's checks given as the 900 MHz grade's: not of that layout
+grade_table_bad:
+	mkdir -p $(CHECKS_BAD)
+	$(call expect_fail,grade_table,$(PYTHON) scripts/grade_table.py --commit bad --out $(CHECKS_BAD)/grades.rst \
+	  --grade "900 MHz" - $(SIGNOFF_OUT) build/1ghz/checks build bad \
+	  --grade "1.0 GHz" _1ghz $(SIGNOFF_OUT) build/1ghz/checks build/1ghz bad,not of that layout)
+	test ! -e $(CHECKS_BAD)/grades.rst

@@ -3,18 +3,27 @@
 # checks_excerpt.sh : one text file of the own checks' reports of a build
 # =============================================================================
 # Usage: scripts/checks_excerpt.sh BUILD_DIR > runs/reports/checks*.txt
-# BUILD_DIR is build or build/1ghz. Each report of BUILD_DIR/checks and the
-# PASS and FAIL lines of each simulation log are written under a heading.
+# BUILD_DIR is build or build/1ghz. Each report of BUILD_DIR/checks (the
+# summary lines of the timing reports) and the PASS and FAIL lines of each
+# simulation log are written under a heading.
 # A missing report or log stops the script with an error.
 set -euo pipefail
 build=${1:?give the build folder, build or build/1ghz}
+
+echo "# written by scripts/checks_excerpt.sh from the reports of $build"
 
 for name in flat_timing_SS flat_timing_FF slvt_share tile_outline channels pin_order ir_split slice_sites \
             handoff_tile_func_SS handoff_tile_func_FF handoff_top_func_SS handoff_top_func_FF port_paths; do
     report=$build/checks/$name.rpt
     [ -s "$report" ] || { echo "checks_excerpt: $report is missing" >&2; exit 1; }
     echo "== $name"
-    cat "$report"
+    case $name in
+        # The timing reports end in their paths; the summary lines suffice.
+        flat_timing_*|handoff_*)
+            grep -E '^(corner|level|mode|sdc|unannotated|setup WNS|setup TNS|hold WNS|hold TNS|PASS|FAIL)' "$report" ;;
+        *)
+            cat "$report" ;;
+    esac
 done
 for pair in scan_shift_tile:tile/scan_shift.log scan_shift_top:top/scan_shift.log \
             reset_x_tile:reset_tile/reset_x.log reset_x_top:reset_top/reset_x.log \

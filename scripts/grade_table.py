@@ -129,14 +129,15 @@ def level_rows(level, grades):
             values.append(f"{int(figures['swapped_cells']):,} below {float(figures['swap_slack_ps']):g} ps "
                           f"(cap {float(figures['cap_pct']):g}%)")
     row("Cells swapped to SLVT", values)
-    values = []
-    for swap in swaps:
-        if swap is None:
-            values.append("")
-        else:
-            _, units = swap
-            values.append(", ".join(f"{unit} {cells:,}" for unit, cells in sorted(units.items())))
-    row("Swapped cells by unit", values)
+    names = sorted({unit for swap in swaps if swap is not None for unit in swap[1]})
+    for unit in names:
+        values = []
+        for swap in swaps:
+            if swap is None:
+                values.append("")
+            else:
+                values.append(f"{swap[1].get(unit, 0):,}")
+        row(f"Swapped cells, {unit}", values)
     values = []
     for swap in swaps:
         if swap is None:

@@ -13,16 +13,29 @@ queues, with dispatch, tag tracking and a configuration ring node.
 
 ![vdiv_top layout](runs/pictures/vdiv_top.png)
 
+## Release 1.1
+
+Release 1.1 is commit 8f6983a. It adds the 1.0 GHz grade beside the 900 MHz
+build of release 1.0, from the same RTL and the same synthesized netlist. On
+two fresh clones of 8f6983a with empty build folders,
+`make signoff SIGNOFF_FLAGS=--release` and
+`make GRADE=1ghz signoff SIGNOFF_FLAGS=--release` each built both levels
+from the RTL to GDS and views, ran the whole sign-off of both levels under
+the release bars and the project's own checks. All four sign-offs ended in
+SIGNOFF PASS with nothing open, the record check passed against
+`runs/signoff.csv` at every level, and every own check passed
+(`runs/release_1_1.rst`). The figures of both grades stand side by side in
+`runs/grades.rst`. The closing notes of the release runs are
+`doc/closing_vdiv_tile.rst` and `doc/closing_vdiv_top.rst` (900 MHz) and
+`doc/closing_vdiv_tile_1ghz.rst` and `doc/closing_vdiv_top_1ghz.rst`
+(1.0 GHz). The commits after 8f6983a add only these notes, the run records
+and this file.
+
 ## Release 1.0
 
-Release 1.0 is commit c9799ab. `make signoff SIGNOFF_FLAGS=--release` on a
-fresh clone of it, with an empty build folder, built both levels from the
-RTL to GDS and views and ended in SIGNOFF PASS at both levels under the
-release bars with nothing open, and every own check passed
-(`runs/release_1_0.rst`). The closing notes of that run are
-`doc/closing_vdiv_tile.rst` and `doc/closing_vdiv_top.rst`, and the
-integration notes are `doc/integration.rst`. The commits after c9799ab add
-only these notes, the run records and this file.
+Release 1.0 is commit c9799ab, the 900 MHz build alone
+(`runs/release_1_0.rst`). Its layouts are byte for byte those that release
+1.1 builds without `GRADE`.
 
 ## 1.0 GHz grade
 
@@ -34,14 +47,12 @@ threshold-voltage stage after the clock tree moves cells on paths under
 60 ps of setup slack at SS to SLVT, within a 20% cap and a 10 ps hold guard
 at FF, and the repairs on routes keep 50 ps of setup slack in hand
 (`doc/spec.rst`, section 15; `doc/integration.rst`, section 9). Its figures
-are set against the targets below. Sign-off figures come from
-`signoff run ... --record` on the layouts of commit 3d09636 (runs
-`signoff_tile_1ghz_1` and `signoff_top_1ghz_1`, `runs/signoff_1ghz_1.rst`),
-and the own checks ran on the same layouts. The top's record run passed 28
-checks and failed `levels`, because its configuration did not yet name the
-tile's report of the grade; with the report named, `levels` passed alone and
-`power` and `ir` were run again (`runs/signoff_1ghz_1.rst`). A whole run of
-the grade from a clean checkout is still to come.
+are set against the targets below. They come from the release run of commit
+8f6983a, `make GRADE=1ghz signoff SIGNOFF_FLAGS=--release` on a fresh clone
+(run `release_1_1_1ghz`, `runs/release_1_1.rst`), which gave the figures of
+the record runs `signoff_tile_1ghz_1` and `signoff_top_1ghz_1`
+(`runs/signoff_1ghz_1.rst`) on the same layouts; the own checks ran on those
+layouts. `runs/grades.rst` sets every figure of both grades side by side.
 
 | Target at 1.0 GHz | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -53,9 +64,9 @@ the grade from a clean checkout is still to come.
 | int64 / int8 latency, int64 rate | <= 50, <= 22 cycles, 12 cycles a beat | | 46, 18, 12.000 (46 ns, 18 ns, 12 ns at 1 ns a cycle) | bench |
 | Outline, top die, channels, slice sites, pin order | as at 900 MHz | 50.355 x 100.710 um, 57.98% start, 0.000 um | 73,264.5 um2, 2.349 to 8.397 um, order kept | `make GRADE=1ghz checks`, sign-off goals |
 | Static IR drop per rail, VDD / VSS | 3% (tile 1%, top 2%) | 0.27% / 0.28% | 0.59% / 0.71% (0.86% / 0.98% with the tile's) | sign-off ir, `make GRADE=1ghz check_ir_split` |
-| Workload power (leakage at TT in it) | | 4.27 mW (0.046 mW) | 60.7 mW for the whole unit (0.82 mW of the top's own cells) | sign-off power |
+| Workload power (leakage at TT in it) | | 4.27 mW (0.046 mW) | 60.7 mW for the whole unit (the top's own leakage figure 0.82 mW) | sign-off power |
 
-## Targets and results
+## Targets and results at 900 MHz
 
 The targets of the specification are set against the measured figures
 below. Sign-off figures come from `make signoff SIGNOFF_FLAGS=--record` on a
@@ -63,8 +74,9 @@ fresh clone of commit 1fcb008 with an empty build folder: the whole runs
 `signoff_tile_5` and `signoff_top_5` both ended in SIGNOFF PASS against the
 locked limits, and every own check of the target passed on the same layouts
 (`runs/signoff_tile_5.rst`, `runs/signoff_top_5.rst`, excerpts in
-`runs/reports/`). The release run of commit c9799ab gave the same figures on
-the same layouts. Figures on SRAM paths rest on the macro's typical-only view
+`runs/reports/`). The release runs of commits c9799ab (release 1.0) and
+8f6983a (release 1.1, run `release_1_1`) built the same layouts and gave
+the same figures. Figures on SRAM paths rest on the macro's typical-only view
 and are estimates.
 
 | Target | Limit | Tile | Top | Source |
@@ -94,6 +106,18 @@ and are estimates.
 
 Closed:
 
+- The 1.0 GHz grade: both levels signed off at 1,000 ps from a clean
+  checkout under the release bars, with flat timing, SLVT share, outline,
+  channels, IR split, slice sites, pin order and port paths passing on the
+  same layouts (`runs/release_1_1.rst`). The grade is the netlist of release
+  1.0 laid out again; no RTL changed.
+- Both grades build from committed files with one make variable, from one
+  SDC per level and mode, and `make signoff` without it still builds release
+  1.0's layouts byte for byte and passes the record check.
+- The threshold-voltage stage: SLVT is chosen by slack after the clock tree
+  within a 20% cap and a 10 ps hold guard, kept through later repair, and
+  kept off clock nets (`doc/spec.rst`, section 15.3). It swapped 2,626 tile
+  cells and 255 top cells.
 - `vdiv_tile` and `vdiv_top` are signed off from a clean checkout against
   the restated limits (planned cells and die goals), with the figures
   recorded in `runs/signoff.csv`.
@@ -140,9 +164,22 @@ Open:
   not decide them and its benches cannot look inside the design.
   `make operand_queue` reached the state of top mutant 101 in only 2 of its
   200,000 cycles, which is thin evidence, and no proof decided it.
-- The top's hold keeps 1.0 ps in hand at sign-off and 2.4 ps in flat timing.
-  Its worst ends are inside the operand queue. A 3 ps hold margin gave only
-  0.8 ps more (run 33) and was not kept.
+- The top's hold keeps 1.0 ps in hand at sign-off and 2.4 ps in flat timing
+  at 900 MHz, and 0.9 ps in both at 1.0 GHz. Its worst ends are inside the
+  operand queue. A 3 ps hold margin gave only 0.8 ps more (run 33) and was
+  not kept.
+- At 1.0 GHz the top's threshold-voltage stage stops at +47.6 ps, under its
+  60 ps target, on the tiles' scan outputs, whose cells are all SLVT
+  already; the routed top has +106.4 ps at sign-off. The grade's top carries
+  1,565 hold cells on its inputs against 1,281 at 900 MHz.
+- The 1.0 GHz grade's record run of the top (`runs/signoff_1ghz_1.rst`)
+  was not whole: `levels` and then `power` and `ir` were run again alone
+  after its configuration was mended. The release run passed whole, with
+  the same figures.
+- No dry run of CI was made on release 1.1; the steps that its changes
+  touch (`tile_check`, `tile_check_bad`, `tile_equiv`, `top_cts_summary`,
+  `early-tile`, `early-top`) were run alone on 8f6983a's files and passed,
+  and the sign-off checks of the bench lane ran in the release runs.
 - The tile keeps its padded hold repair, because the same change as the
   top's left it at +4 ps, under the 6 ps it keeps for flat timing.
 - The hand-off views' SPEF comes from the router's extraction, so their
@@ -164,6 +201,12 @@ its worst port hold before repair. `make signoff` builds both levels from the RT
 to GDS with their views and runs the whole sign-off and the project's own
 checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off
 command. Other targets are listed by `make help`.
+
+`GRADE=1ghz` on any of these targets works on the 1.0 GHz grade in
+`build/1ghz/`: `make GRADE=1ghz signoff` builds and signs it off with
+`signoff/vdiv_*_1ghz.toml` and runs its own checks, and
+`make grade_table RUN=... RUN_1GHZ=... COMMIT=...` writes
+`runs/grades.rst` once both grades have been signed off in one build folder.
 
 The hand-off views are built by `make tile_final top_final` (or
 `make tile_views top_views` once the layouts exist) into

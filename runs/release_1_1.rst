@@ -57,6 +57,10 @@ of the own checks in ``runs/reports/checks.txt`` (900 MHz) and
 ``runs/reports/checks_1ghz.txt`` (1.0 GHz), written by
 ``scripts/checks_excerpt.sh``.
 
+A CI dry run of 8f6983a, ``bash .ci/run`` from a fresh clone with an empty
+HOME and build folder, ran after the release runs and passed all 14 steps in
+1,074 s (17.9 minutes), under the 20-minute aim.
+
 The mutant checks read as in release 1.0 at both grades, since RTL and bench
 are the same: tile 28 of 30 and 16 of 20 control mutants, top 29 of 30 and 19
 of 20, with the survivors listed in ``runs/mutants_survivors.rst``.

@@ -28,8 +28,10 @@ SIGNOFF PASS with nothing open, the record check passed against
 `runs/grades.rst`. The closing notes of the release runs are
 `doc/closing_vdiv_tile.rst` and `doc/closing_vdiv_top.rst` (900 MHz) and
 `doc/closing_vdiv_tile_1ghz.rst` and `doc/closing_vdiv_top_1ghz.rst`
-(1.0 GHz). The commits after 8f6983a add only these notes, the run records
-and this file.
+(1.0 GHz). The commits after 8f6983a add these notes, the run records,
+this file and the generators of two records (`scripts/grade_table.py` with
+`make grade_table`, and `scripts/checks_excerpt.sh`); no design, constraint,
+flow or sign-off file changed.
 
 ## Release 1.0
 
@@ -149,9 +151,9 @@ Closed:
   (`make mutant_proof_mask`), the held-open engine clock gate is caught by
   `make engine_gate`, and the operand queue state behind the empty-flag
   mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
-- CI: a dry run of `bash .ci/run` from a fresh clone of c9799ab, with an
-  empty HOME, passed all 14 steps in 16.6 minutes on 15 cores, against 22
-  before, with the top's mutant run given 9 jobs.
+- CI: a dry run of `bash .ci/run` from a fresh clone of the release commit
+  8f6983a, with an empty HOME, passed all 14 steps in 17.9 minutes on 15
+  cores (16.6 minutes for c9799ab), with the top's mutant run given 9 jobs.
 
 Open:
 
@@ -176,10 +178,6 @@ Open:
   was not whole: `levels` and then `power` and `ir` were run again alone
   after its configuration was mended. The release run passed whole, with
   the same figures.
-- No dry run of CI was made on release 1.1; the steps that its changes
-  touch (`tile_check`, `tile_check_bad`, `tile_equiv`, `top_cts_summary`,
-  `early-tile`, `early-top`) were run alone on 8f6983a's files and passed,
-  and the sign-off checks of the bench lane ran in the release runs.
 - The tile keeps its padded hold repair, because the same change as the
   top's left it at +4 ps, under the 6 ps it keeps for flat timing.
 - The hand-off views' SPEF comes from the router's extraction, so their

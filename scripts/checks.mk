@@ -281,3 +281,66 @@ grade_table_bad:
 	  --grade "900 MHz" - $(SIGNOFF_OUT) build/1ghz/checks build bad \
 	  --grade "1.0 GHz" _1ghz $(SIGNOFF_OUT) build/1ghz/checks build/1ghz bad,not of that layout)
 	test ! -e $(CHECKS_BAD)/grades.rst
+
+# -----------------------------------------------------------------------------
+# Power and area breakdown
+# -----------------------------------------------------------------------------
+# Workload power, cells and area of both levels by group, from a sign-off run
+# and the layouts that it read. breakdown takes this grade's sign-off and
+# build folders, breakdown_record both grades from the folders given. RUN
+# and RUN_1GHZ name the sign-off runs, COMMIT their sources.
+BREAKDOWN_LEFS         := $(wildcard $(PLATFORM)/lef/asap7sc7p5t_*.lef)
+BREAKDOWN_LIMITS       := signoff/vdiv_top.limits.toml
+BREAKDOWN_GRADE        := $(if $(GRADE_SUFFIX),1.0 GHz,900 MHz)
+BREAKDOWN_SIGNOFF      ?= $(SIGNOFF_OUT)
+BREAKDOWN_LAYOUT       ?= $(GRADE_BUILD)
+BREAKDOWN_SIGNOFF_900  ?= $(SIGNOFF_OUT)
+BREAKDOWN_LAYOUT_900   ?= build
+BREAKDOWN_SIGNOFF_1GHZ ?= $(SIGNOFF_OUT)
+BREAKDOWN_LAYOUT_1GHZ  ?= build/1ghz
+BREAKDOWN_RECORD       ?= runs/breakdown.rst
+BREAKDOWN_BAD           = $(CHECKS_BAD)/breakdown
+
+breakdown = $(PYTHON) scripts/breakdown.py --limits $(BREAKDOWN_LIMITS) $(addprefix --lef ,$(BREAKDOWN_LEFS))
+
+# $(call breakdown_levels,GRADE,RUN,SIGNOFF,SUFFIX,LAYOUT)
+breakdown_levels = --level "$(1)" $(2) $(3)/vdiv_tile$(4) $(5)/vdiv_tile \
+	--level "$(1)" $(2) $(3)/vdiv_top$(4) $(5)/vdiv_top
+
+breakdown_command = make breakdown_record RUN=$(RUN) RUN_1GHZ=$(RUN_1GHZ) COMMIT=$(COMMIT) \
+	BREAKDOWN_SIGNOFF_900=$(BREAKDOWN_SIGNOFF_900) BREAKDOWN_LAYOUT_900=$(BREAKDOWN_LAYOUT_900) \
+	BREAKDOWN_SIGNOFF_1GHZ=$(BREAKDOWN_SIGNOFF_1GHZ) BREAKDOWN_LAYOUT_1GHZ=$(BREAKDOWN_LAYOUT_1GHZ) \
+	BREAKDOWN_RECORD=$(BREAKDOWN_RECORD)
+
+.PHONY: breakdown breakdown_record breakdown_bad
+
+breakdown:
+	@if [ -z "$(RUN)" ]; then echo "breakdown: give RUN=<sign-off run>"; exit 1; fi
+	$(call run_check,breakdown,$(breakdown) --title "Power and area by group" --out $(CHECKS_OUT)/breakdown.rst \
+	  $(call breakdown_levels,$(BREAKDOWN_GRADE),$(RUN),$(BREAKDOWN_SIGNOFF),$(GRADE_SUFFIX),$(BREAKDOWN_LAYOUT)))
+
+breakdown_record:
+	@if [ -z "$(RUN)" ] || [ -z "$(RUN_1GHZ)" ] || [ -z "$(COMMIT)" ]; then \
+	  echo "breakdown_record: give RUN=<900 MHz run>, RUN_1GHZ=<1.0 GHz run> and COMMIT=<their commit>"; exit 1; fi
+	$(breakdown) --title "Power and area by group of commit $(COMMIT)" --commit $(COMMIT) \
+	  --command "$(strip $(breakdown_command))" --out $(BREAKDOWN_RECORD) \
+	  $(call breakdown_levels,900 MHz,$(RUN),$(BREAKDOWN_SIGNOFF_900),,$(BREAKDOWN_LAYOUT_900)) \
+	  $(call breakdown_levels,1.0 GHz,$(RUN_1GHZ),$(BREAKDOWN_SIGNOFF_1GHZ),_1ghz,$(BREAKDOWN_LAYOUT_1GHZ))
+
+# The tile's power table cut 100 rows short, and then its report with the
+# workload power 1% above what the instances add up to
+breakdown_bad: bad_level = $(BREAKDOWN_BAD)/vdiv_tile$(GRADE_SUFFIX)
+breakdown_bad: good_level = $(BREAKDOWN_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)
+breakdown_bad: bad_args = --title bad --out $(BREAKDOWN_BAD)/breakdown.rst \
+	--level "$(BREAKDOWN_GRADE)" bad_input $(bad_level) $(BREAKDOWN_LAYOUT)/vdiv_tile
+breakdown_bad:
+	rm -rf $(BREAKDOWN_BAD) && mkdir -p $(bad_level)/power $(bad_level)/activity
+	cp $(good_level)/report.json $(bad_level)
+	cp $(good_level)/activity/activity.tcl $(bad_level)/activity
+	head -n -100 $(good_level)/power/instances.tsv > $(bad_level)/power/instances.tsv
+	$(call expect_fail,breakdown_table,$(breakdown) $(bad_args),instances.tsv lists)
+	cp $(good_level)/power/instances.tsv $(bad_level)/power
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[1], "w"))' $(bad_level)/report.json
+	$(call expect_fail,breakdown_total,$(breakdown) $(bad_args),beyond 0.5%)
+	test ! -e $(BREAKDOWN_BAD)/breakdown.rst

@@ -46,6 +46,9 @@ CLASSES = ["clock-tree buffers", "clock gates", "other cells on clock nets", "re
            "repair buffers, max_length", "repair buffers, split", "repair buffers, wire", "hold delay cells",
            "scan_en buffer tree", "added tie cells"]
 CLOCK_CLASSES = CLASSES[:3]
+GROUPS        = [("Clock network", CLOCK_CLASSES), ("Registers", ["registers"]),
+                 ("Combinational logic", [c for c in CLASSES if c not in CLOCK_CLASSES and c != "registers"])]
+ASIDE         = ("macro", "tap, fill and decap")
 
 
 class Error(Exception):
@@ -449,12 +452,14 @@ class Level:
 # =============================================================================
 # Tables
 # =============================================================================
-def rst_table(header, rows):
+def rst_table(header, rows, left=1):
+    """Simple table, with the first columns of text to the left and figures to the right"""
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
 
     def line(row):
-        cells = [str(row[0]).ljust(widths[0])] + [str(value).rjust(width) for value, width in zip(row[1:], widths[1:])]
+        cells = [str(value).ljust(width) if column < left else str(value).rjust(width)
+                 for column, (value, width) in enumerate(zip(row, widths))]
         return "  ".join(cells).rstrip()
 
     return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
@@ -468,11 +473,16 @@ def power_columns(level, names, extra_mw=0.0):
     return [mw(value) for value in parts[:3]] + [mw(parts[3]) + extra_mw]
 
 
-def group_power(level):
-    """Rows of power by group and the group total in mW"""
+def class_members(level):
     by_class = collections.defaultdict(list)
     for name, cell_class in level.cells.items():
         by_class[cell_class].append(name)
+    return by_class
+
+
+def group_power(level):
+    """Rows of power by group and the group total in mW"""
+    by_class = class_members(level)
     total = level.figures["power_mw"]
     rows = []
     grand = 0.0
@@ -483,9 +493,7 @@ def group_power(level):
                      f"{leakage:.4f}", f"{power:.3f}", f"{100.0 * power / total:.1f}"])
         return power
 
-    groups = [("Clock network", CLOCK_CLASSES), ("Registers", ["registers"]),
-              ("Combinational logic", [c for c in CLASSES if c not in CLOCK_CLASSES and c != "registers"])]
-    for title, members in groups:
+    for title, members in GROUPS:
         names = [name for member in members for name in by_class[member]]
         grand += add(title, names)
         if len(members) > 1:
@@ -508,63 +516,113 @@ def group_power(level):
     return rows, grand, difference
 
 
-def class_rows(level):
-    counts = collections.Counter(level.cells.values())
-    areas = collections.defaultdict(float)
-    power = collections.defaultdict(float)
-    slvt = collections.Counter()
+def group_figures(level):
+    """Cells, leakage and total power in mW of each group, with the macros
+    of each kind as a group of their own"""
+    by_class = class_members(level)
+    figures = {}
+    for title, members in GROUPS:
+        names = [name for member in members for name in by_class[member]]
+        _, _, leakage, power = power_columns(level, names)
+        figures[title] = (len(names), leakage, power)
+    for kind, title in (("sram", "SRAM macros"), ("tile", "Tile macros")):
+        names = [name for name in by_class["macro"] if level.macros[level.components[name]][0] == kind]
+        if names:
+            added = sum(level.macros[level.components[name]][1] for name in names)
+            _, _, leakage, power = power_columns(level, names, added)
+            figures[title] = (len(names), leakage, power)
+    return figures
+
+
+def class_figures(level):
+    """Cells, area, power in mW and SLVT cells of each class"""
+    figures = {cell_class: [0, 0.0, 0.0, 0] for cell_class in CLASSES + list(ASIDE)}
     for name, cell_class in level.cells.items():
-        if cell_class in ("macro", "tap, fill and decap"):
+        entry = figures[cell_class]
+        entry[0] += 1
+        if cell_class in ASIDE:
             continue
-        areas[cell_class] += level.area(name)
-        power[cell_class] += mw(level.instances[name][4])
+        entry[1] += level.area(name)
+        entry[2] += mw(level.instances[name][4])
         if level.components[name].endswith("_SL"):
-            slvt[cell_class] += 1
-    placed = sum(counts[c] for c in CLASSES)
-    area = sum(areas[c] for c in CLASSES)
-    rows = [[c, f"{counts[c]:,}", f"{areas[c]:.2f}", f"{100.0 * areas[c] / area:.1f}", f"{power[c]:.3f}",
-             f"{slvt[c]:,}"] for c in CLASSES if counts[c]]
-    rows.append(["Placed cells", f"{placed:,}", f"{area:.2f}", "100.0", f"{sum(power.values()):.3f}",
-                 f"{sum(slvt.values()):,}"])
+            entry[3] += 1
+    return figures
+
+
+def check_totals(level):
+    """The groups must give sign-off's power, and the classes its placed cells and area."""
+    figures = level.figures
+    _, grand, difference = group_power(level)
+    if abs(difference) > POWER_TOLERANCE_PCT:
+        raise Error(f"{level.where()}: the groups add up to {grand:.3f} mW and sign-off gives "
+                    f"{figures['power_mw']:.3f} mW, {difference:+.2f}%, beyond {POWER_TOLERANCE_PCT}%")
+    classes = class_figures(level)
+    placed = sum(classes[c][0] for c in CLASSES)
+    area = sum(classes[c][1] for c in CLASSES)
+    if placed != figures["placed_cells"]:
+        raise Error(f"{level.where()}: the classes hold {placed} cells and sign-off placed "
+                    f"{int(figures['placed_cells'])}")
+    if abs(area - figures["cell_area_um2"]) > AREA_TOLERANCE_UM2:
+        raise Error(f"{level.where()}: the classes cover {area:.3f} um2 and sign-off gives "
+                    f"{figures['cell_area_um2']:.3f} um2 of cells")
+
+
+def class_rows(level):
+    figures = class_figures(level)
+    placed = sum(figures[c][0] for c in CLASSES)
+    area = sum(figures[c][1] for c in CLASSES)
+    rows = [[c, f"{count:,}", f"{cells_area:.2f}", f"{100.0 * cells_area / area:.1f}", f"{power:.3f}", f"{slvt:,}"]
+            for c, (count, cells_area, power, slvt) in ((c, figures[c]) for c in CLASSES) if count]
+    rows.append(["Placed cells", f"{placed:,}", f"{area:.2f}", "100.0", f"{sum(figures[c][2] for c in CLASSES):.3f}",
+                 f"{sum(figures[c][3] for c in CLASSES):,}"])
     rows.append([f"Sign-off placed_cells and cell_area_um2", f"{int(level.figures['placed_cells']):,}",
                  f"{level.figures['cell_area_um2']:.2f}", "", "", ""])
-    rows.append(["Tap, fill and decap (aside)", f"{counts['tap, fill and decap']:,}", "", "", "", ""])
+    rows.append(["Tap, fill and decap (aside)", f"{figures['tap, fill and decap'][0]:,}", "", "", "", ""])
     return rows, placed, area
 
 
-def synthesis_rows(level, placed):
+def synthesis_figures(level):
+    """How many synthesized cells layout kept and removed, and what it added"""
     kit = {name for name, master in level.synth.items() if KIT_CELL.match(master)}
     kept = sum(1 for name, cell_class in level.cells.items() if name in kit and cell_class != "tap, fill and decap")
-    added = sum(1 for name, cell_class in level.cells.items()
-                if name not in level.synth and cell_class not in ("macro", "tap, fill and decap"))
+    added = sum(1 for name, cell_class in level.cells.items() if name not in level.synth and cell_class not in ASIDE)
     swapped = sum(1 for name, master in level.components.items()
                   if name in kit and master.endswith("_SL") and not level.synth[name].endswith("_SL"))
     slvt = sum(1 for name, master in level.components.items()
-               if master.endswith("_SL") and level.cells[name] not in ("macro", "tap, fill and decap"))
-    synth_cells = int(level.figures["synth_cells"])
-    return [["Synthesized cells (sign-off synth_cells)", f"{synth_cells:,}"],
-            ["Synthesized cells kept in the layout", f"{kept:,}"],
-            ["Synthesized cells removed by layout", f"{len(kit) - kept:,}"],
-            ["Cells added by layout", f"{added:,}"],
-            ["Cells added after synthesis (placed less synthesized)", f"{placed - synth_cells:+,}"],
-            ["SLVT cells", f"{slvt:,}"],
-            ["SLVT cells swapped from another voltage", f"{swapped:,}"]]
+               if master.endswith("_SL") and level.cells[name] not in ASIDE)
+    return {"synthesized": int(level.figures["synth_cells"]), "kept": kept, "removed": len(kit) - kept,
+            "added": added, "slvt": slvt, "swapped": swapped}
+
+
+def synthesis_rows(level, placed):
+    figures = synthesis_figures(level)
+    return [["Synthesized cells (sign-off synth_cells)", f"{figures['synthesized']:,}"],
+            ["Synthesized cells kept in the layout", f"{figures['kept']:,}"],
+            ["Synthesized cells removed by layout", f"{figures['removed']:,}"],
+            ["Cells added by layout", f"{figures['added']:,}"],
+            ["Cells added after synthesis (placed less synthesized)", f"{placed - figures['synthesized']:+,}"],
+            ["SLVT cells", f"{figures['slvt']:,}"],
+            ["SLVT cells swapped from another voltage", f"{figures['swapped']:,}"]]
+
+
+def voltage_figures(level):
+    """Cells, leakage and total power in mW of each threshold voltage"""
+    figures = {voltage: [0, 0.0, 0.0] for voltage in VOLTAGES.values()}
+    for name, master in level.components.items():
+        if level.cells[name] in ASIDE:
+            continue
+        entry = figures[VOLTAGES[KIT_CELL.match(master).group(2)]]
+        entry[0] += 1
+        entry[1] += mw(level.instances[name][3])
+        entry[2] += mw(level.instances[name][4])
+    return figures
 
 
 def voltage_rows(level):
-    counts = collections.Counter()
-    leakage = collections.defaultdict(float)
-    total = collections.defaultdict(float)
-    for name, master in level.components.items():
-        if level.cells[name] in ("macro", "tap, fill and decap"):
-            continue
-        voltage = VOLTAGES[KIT_CELL.match(master).group(2)]
-        counts[voltage] += 1
-        leakage[voltage] += mw(level.instances[name][3])
-        total[voltage] += mw(level.instances[name][4])
-    cells = sum(counts.values())
-    return [[voltage, f"{counts[voltage]:,}", f"{100.0 * counts[voltage] / cells:.2f}",
-             f"{leakage[voltage]:.4f}", f"{total[voltage]:.3f}"] for voltage in VOLTAGES.values()]
+    figures = voltage_figures(level)
+    cells = sum(entry[0] for entry in figures.values())
+    return [[voltage, f"{count:,}", f"{100.0 * count / cells:.2f}", f"{leakage:.4f}", f"{total:.3f}"]
+            for voltage, (count, leakage, total) in figures.items()]
 
 
 def unit_rows(level):
@@ -648,10 +706,8 @@ def level_section(level, number):
               f"{clock_density / 2e6:.1f} MHz, and the power is that of sign-off's own power run of it at TT.", ""]
 
     # Power by group
-    rows, grand, difference = group_power(level)
-    if abs(difference) > POWER_TOLERANCE_PCT:
-        raise Error(f"{level.where()}: the groups add up to {grand:.3f} mW and sign-off gives "
-                    f"{figures['power_mw']:.3f} mW, {difference:+.2f}%, beyond {POWER_TOLERANCE_PCT}%")
+    check_totals(level)
+    rows, _, _ = group_power(level)
     lines += subtitle(f"{number}.1 Power by group")
     lines += ["The workload power splits into these groups (mW).", ""]
     lines += [rst_table(["Group", "Cells", "Internal", "Switching", "Leakage", "Total", "%"], rows), ""]
@@ -673,13 +729,7 @@ def level_section(level, number):
     lines += [rst_table(["Unit", "Cells", "Area um2", "Leakage", "Total", "%"], unit_rows(level)), ""]
 
     # Cells and area by class
-    rows, placed, area = class_rows(level)
-    if placed != figures["placed_cells"]:
-        raise Error(f"{level.where()}: the classes hold {placed} cells and sign-off placed "
-                    f"{int(figures['placed_cells'])}")
-    if abs(area - figures["cell_area_um2"]) > AREA_TOLERANCE_UM2:
-        raise Error(f"{level.where()}: the classes cover {area:.3f} um2 and sign-off gives "
-                    f"{figures['cell_area_um2']:.3f} um2 of cells")
+    rows, placed, _ = class_rows(level)
     lines += subtitle(f"{number}.3 Cells and area by class")
     lines += ["The placed cells fall into these classes, counted as sign-off counts placed cells, without "
               "tap, fill and decap cells and macros (power in mW).", ""]

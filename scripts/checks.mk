@@ -344,3 +344,77 @@ breakdown_bad:
 	  report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[1], "w"))' $(bad_level)/report.json
 	$(call expect_fail,breakdown_total,$(breakdown) $(bad_args),beyond 0.5%)
 	test ! -e $(BREAKDOWN_BAD)/breakdown.rst
+
+# -----------------------------------------------------------------------------
+# Release against release
+# -----------------------------------------------------------------------------
+# Both levels of both grades of two releases side by side, from their sign-off
+# runs and the layouts that they read. BASE_RUN, BASE_RUN_1GHZ and BASE_COMMIT
+# name the earlier release's runs and commit, RUN, RUN_1GHZ and COMMIT the
+# newer one's. The earlier release's folders have no default.
+COMPARE_BASE_RELEASE      ?= 1.1
+COMPARE_RELEASE           ?= 1.2
+COMPARE_BASE_SIGNOFF_900  ?=
+COMPARE_BASE_LAYOUT_900   ?=
+COMPARE_BASE_SIGNOFF_1GHZ ?=
+COMPARE_BASE_LAYOUT_1GHZ  ?=
+COMPARE_SIGNOFF_900       ?= $(SIGNOFF_OUT)
+COMPARE_LAYOUT_900        ?= build
+COMPARE_SIGNOFF_1GHZ      ?= $(SIGNOFF_OUT)
+COMPARE_LAYOUT_1GHZ       ?= build/1ghz
+COMPARE_RECORD            ?= runs/release_$(subst .,_,$(COMPARE_RELEASE))_against_$(subst .,_,$(COMPARE_BASE_RELEASE)).rst
+COMPARE_BAD                = $(CHECKS_BAD)/release_compare
+
+release_compare = $(PYTHON) scripts/release_compare.py --limits $(BREAKDOWN_LIMITS) $(addprefix --lef ,$(BREAKDOWN_LEFS))
+
+# $(call compare_levels,GRADE,SUFFIX,BASE_RUN,BASE_SIGNOFF,BASE_LAYOUT,RUN,SIGNOFF,LAYOUT)
+compare_levels = $(foreach level,vdiv_tile vdiv_top,--level "$(1)" \
+	$(3) $(4)/$(level)$(2) $(5)/$(level) $(6) $(7)/$(level)$(2) $(8)/$(level))
+
+compare_all_levels = \
+	$(call compare_levels,900 MHz,,$(BASE_RUN),$(COMPARE_BASE_SIGNOFF_900),$(COMPARE_BASE_LAYOUT_900),$(RUN),$(COMPARE_SIGNOFF_900),$(COMPARE_LAYOUT_900)) \
+	$(call compare_levels,1.0 GHz,_1ghz,$(BASE_RUN_1GHZ),$(COMPARE_BASE_SIGNOFF_1GHZ),$(COMPARE_BASE_LAYOUT_1GHZ),$(RUN_1GHZ),$(COMPARE_SIGNOFF_1GHZ),$(COMPARE_LAYOUT_1GHZ))
+
+compare_command = make release_compare COMPARE_BASE_RELEASE=$(COMPARE_BASE_RELEASE) COMPARE_RELEASE=$(COMPARE_RELEASE) \
+	BASE_RUN=$(BASE_RUN) BASE_RUN_1GHZ=$(BASE_RUN_1GHZ) BASE_COMMIT=$(BASE_COMMIT) \
+	RUN=$(RUN) RUN_1GHZ=$(RUN_1GHZ) COMMIT=$(COMMIT) \
+	COMPARE_BASE_SIGNOFF_900=$(COMPARE_BASE_SIGNOFF_900) COMPARE_BASE_LAYOUT_900=$(COMPARE_BASE_LAYOUT_900) \
+	COMPARE_BASE_SIGNOFF_1GHZ=$(COMPARE_BASE_SIGNOFF_1GHZ) COMPARE_BASE_LAYOUT_1GHZ=$(COMPARE_BASE_LAYOUT_1GHZ) \
+	COMPARE_SIGNOFF_900=$(COMPARE_SIGNOFF_900) COMPARE_LAYOUT_900=$(COMPARE_LAYOUT_900) \
+	COMPARE_SIGNOFF_1GHZ=$(COMPARE_SIGNOFF_1GHZ) COMPARE_LAYOUT_1GHZ=$(COMPARE_LAYOUT_1GHZ) \
+	COMPARE_RECORD=$(COMPARE_RECORD)
+
+.PHONY: release_compare release_compare_bad
+
+compare_missing = $(strip $(foreach variable,BASE_RUN BASE_RUN_1GHZ BASE_COMMIT RUN RUN_1GHZ COMMIT \
+	COMPARE_BASE_SIGNOFF_900 COMPARE_BASE_LAYOUT_900 COMPARE_BASE_SIGNOFF_1GHZ COMPARE_BASE_LAYOUT_1GHZ, \
+	$(if $($(variable)),,$(variable))))
+
+release_compare:
+	@if [ -n "$(compare_missing)" ]; then echo "release_compare: give $(compare_missing)"; exit 1; fi
+	$(release_compare) --release $(COMPARE_BASE_RELEASE) $(BASE_COMMIT) --release $(COMPARE_RELEASE) $(COMMIT) \
+	  --command "$(strip $(compare_command))" --out $(COMPARE_RECORD) $(compare_all_levels)
+
+# This grade's newer runs against themselves: the tile's report without its
+# ir check, then without one hold figure, and then a top layout folder that
+# is not there. None may give a record.
+release_compare_bad: good_signoff = $(if $(GRADE_SUFFIX),$(COMPARE_SIGNOFF_1GHZ),$(COMPARE_SIGNOFF_900))
+release_compare_bad: good_layout = $(if $(GRADE_SUFFIX),$(COMPARE_LAYOUT_1GHZ),$(COMPARE_LAYOUT_900))
+release_compare_bad: bad_signoff = $(COMPARE_BAD)/signoff
+release_compare_bad: bad_tile = $(bad_signoff)/vdiv_tile$(GRADE_SUFFIX)
+release_compare_bad: bad_args = --release 1.1 bad --release 1.2 bad --out $(COMPARE_BAD)/release_compare.rst \
+	$(call compare_levels,$(BREAKDOWN_GRADE),$(GRADE_SUFFIX),good,$(good_signoff),$(good_layout),bad_input,$(bad_signoff),$(good_layout))
+release_compare_bad:
+	rm -rf $(COMPARE_BAD) && mkdir -p $(bad_tile)
+	ln -s $(abspath $(good_signoff))/vdiv_top$(GRADE_SUFFIX) $(bad_signoff)/vdiv_top$(GRADE_SUFFIX)
+	ln -s $(abspath $(good_signoff))/vdiv_tile$(GRADE_SUFFIX)/power $(bad_tile)/power
+	ln -s $(abspath $(good_signoff))/vdiv_tile$(GRADE_SUFFIX)/activity $(bad_tile)/activity
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(good_signoff)/vdiv_tile$(GRADE_SUFFIX)/report.json $(bad_tile)/report.json
+	$(call expect_fail,release_compare_ir,$(release_compare) $(bad_args),has no ir check)
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_shift_FF_ns"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(good_signoff)/vdiv_tile$(GRADE_SUFFIX)/report.json $(bad_tile)/report.json
+	$(call expect_fail,release_compare_hold,$(release_compare) $(bad_args),gives no figure hold_slack_shift_FF_ns)
+	cp $(good_signoff)/vdiv_tile$(GRADE_SUFFIX)/report.json $(bad_tile)/report.json
+	$(call expect_fail,release_compare_folder,$(release_compare) $(subst $(good_layout)/vdiv_top,$(COMPARE_BAD)/vdiv_top,$(bad_args)),there is no folder $(COMPARE_BAD)/vdiv_top)
+	test ! -e $(COMPARE_BAD)/release_compare.rst

@@ -84,6 +84,16 @@ link_design $top
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
 # -----------------------------------------------------------------------------
+# Clock gating
+# -----------------------------------------------------------------------------
+# Registers that hold their value through most cycles get a clock gate of
+# their own where at least SYNTH_GATE_BITS bits share the enable.
+set gate_bits [setting SYNTH_GATE_BITS 0]
+if {$gate_bits > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
+}
+
+# -----------------------------------------------------------------------------
 # Build and write
 # -----------------------------------------------------------------------------
 synthesize -effort high

@@ -7,6 +7,7 @@
 # only, which both take.
 proc open_top_checkpoint {name sdc} {
     open_checkpoint $name $sdc {SS FF}
+    router_top_options
     read_top_parasitics
 }
 
@@ -92,6 +93,7 @@ proc sram_input_drivers {srams} {
 
 # Router options of its own, when the make include names a hook file
 set router_hold_options {}
+proc router_top_options {} {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }

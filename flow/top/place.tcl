@@ -7,6 +7,13 @@ source flow/top/settings.tcl
 source flow/top/stitch.tcl
 
 open_checkpoint 2_floorplan [flow_env FLOW_SDC]
+
+# Router options of its own, when the make include names a hook file
+proc router_top_options {} {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+router_top_options
 read_top_parasitics
 set_routing_layers -signal [join $top_signal_layers -]
 

@@ -61,10 +61,11 @@ top_pin_order_check:
 top_synth: $(TOP_NETLIST)
 
 # Registers that hold through most cycles, in sets of this many bits or
-# more that share an enable, get clock gates in synthesis.
+# more that share an enable, get clock gates in synthesis. The setting is
+# private, so that the tile, a prerequisite, keeps its own netlist.
 TOP_GATE_BITS := 4
 
-$(TOP_NETLIST): export SYNTH_GATE_BITS := $(TOP_GATE_BITS)
+$(TOP_NETLIST): private export SYNTH_GATE_BITS := $(TOP_GATE_BITS)
 
 $(TOP_NETLIST): $(GRADE_STAMP) $(TOP_MACRO_LIBS) $(call hashed,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT))
 	$(call synth_level,vdiv_top,$(TOP_OUT)/synth,$(TOP_RTL),rtl,$(TOP_SDC),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))

@@ -50,6 +50,41 @@ proc scan_swap {enable_port} {
 }
 
 # -----------------------------------------------------------------------------
+# Test enables of inferred clock gates
+# -----------------------------------------------------------------------------
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift their registers must see every clock edge, as behind the RTL's own
+# gates, so the pin moves to the scan enable. Returns the gates moved.
+proc scan_gate_enables {enable_port} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set moved 0
+
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq $enable} continue
+        set drivers {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[[$iterm getInst] getMaster] getName]
+                }
+            }
+        }
+        if {[llength $drivers] != 1 || ![regexp {^TIELO} [lindex $drivers 0]]} {
+            error "scan_gate_enables: [$inst getName] has its test enable on neither $enable_port nor a tie low"
+        }
+        $test_enable disconnect
+        $test_enable connect $enable
+        drop_tie_net $block $net
+        incr moved
+    }
+    return $moved
+}
+
+# -----------------------------------------------------------------------------
 # Stitch by location
 # -----------------------------------------------------------------------------
 proc scan_flops {} {

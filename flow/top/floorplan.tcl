@@ -181,6 +181,7 @@ source flow/top/place_pins.tcl
 # Scan flops
 # =============================================================================
 set swapped [scan_swap $top_scan_enable]
+set gates_to_scan [scan_gate_enables $top_scan_enable]
 
 # =============================================================================
 # Checkpoint and report
@@ -203,4 +204,5 @@ puts $report [format "%-24s %12.3f" centre_channel_um [expr {$centre_east - $cen
 puts $report [format "%-24s %12.3f" cell_area_um2 $cell_area]
 puts $report [format "%-24s %12d" south_pin_stride $south_stride]
 puts $report [format "%-24s %12d" scan_flops $swapped]
+puts $report [format "%-24s %12d" scan_enabled_gates $gates_to_scan]
 close $report

@@ -9,19 +9,20 @@ TILE_SOURCES  := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.s
                  rtl/vdiv_engine.sv rtl/vdiv_tile.sv
 TILE_SDC      := constraints/vdiv_tile_func.sdc
 TILE_NETLIST  := $(TILE_OUT)/synth/vdiv_tile.v
-TILE_SCRIPTS  := $(filter-out flow/common/vt_swap.tcl,$(wildcard flow/common/*.tcl)) flow/tile/settings.tcl
+TILE_SCRIPTS  := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl,$(wildcard flow/common/*.tcl)) flow/tile/settings.tcl
 
 # A grade with threshold voltages to swap to takes the database with its
 # clock tree through the swap stage before routing.
 TILE_CLOCKED  := $(if $(SWAP_VT),7_vt,7_cts)
+TILE_ROUTED   := $(if $(SWAP_VT),8_recover,8_route)
 
 TILE_ENV      := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_VT_SWAP="$(SWAP_VT)" FLOW_ROUTE_MARGIN=$(ROUTE_MARGIN_PS) FLOW_THREADS=$(THREADS) \
                  FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_NETLIST) FLOW_SDC=$(TILE_SDC) \
-                 FLOW_CLOCKED=$(TILE_CLOCKED)
+                 FLOW_CLOCKED=$(TILE_CLOCKED) FLOW_ROUTED=$(TILE_ROUTED)
 
 
 .PHONY: tile_synth tile_floorplan tile_slices tile_place tile_stitch tile_placed \
-        tile_vt tile_cts tile_route tile_eco tile_gds tile_views tile_picture tile_final \
+        tile_vt tile_cts tile_route tile_recover tile_eco tile_gds tile_views tile_picture tile_final \
         tile_equiv tile_equiv_synth tile_check tile_check_bad tile_early
 
 # -----------------------------------------------------------------------------
@@ -43,6 +44,7 @@ tile_placed:    $(TILE_OUT)/6_placed.odb
 tile_cts:       $(TILE_OUT)/7_cts.odb
 tile_vt:        $(TILE_OUT)/7_vt.odb
 tile_route:     $(TILE_OUT)/8_route.odb
+tile_recover:   $(TILE_OUT)/8_recover.odb
 tile_eco:       $(TILE_OUT)/9_eco.odb
 
 $(TILE_OUT)/2_floorplan.odb: $(TILE_NETLIST) $(call hashed,flow/tile/floorplan.tcl $(TILE_SCRIPTS))
@@ -72,8 +74,14 @@ $(TILE_OUT)/7_vt.odb: $(TILE_OUT)/7_cts.odb $(call hashed,flow/tile/vt.tcl flow/
 $(TILE_OUT)/8_route.odb: $(TILE_OUT)/$(TILE_CLOCKED).odb $(call hashed,flow/tile/route.tcl)
 	$(call pnr_stage,flow/tile/route.tcl,$(TILE_OUT)/logs/8_route.log,$(TILE_ENV))
 
+# The same grade returns the swapped cells that the routed timing does
+# not need to their voltage of the clock-tree checkpoint.
+$(TILE_OUT)/8_recover.odb: $(TILE_OUT)/8_route.odb $(TILE_OUT)/7_cts.odb \
+                           $(call hashed,flow/tile/recover.tcl flow/common/vt_recover.tcl flow/common/vt_swap.tcl)
+	$(call pnr_stage,flow/tile/recover.tcl,$(TILE_OUT)/logs/8_recover.log,$(TILE_ENV))
+
 # The ECO stage writes the final database, DEF and netlist.
-$(TILE_OUT)/9_eco.odb: $(TILE_OUT)/8_route.odb $(call hashed,flow/tile/eco.tcl)
+$(TILE_OUT)/9_eco.odb: $(TILE_OUT)/$(TILE_ROUTED).odb $(call hashed,flow/tile/eco.tcl)
 	$(call pnr_stage,flow/tile/eco.tcl,$(TILE_OUT)/logs/9_eco.log,$(TILE_ENV))
 
 # -----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ TOP_SOURCES    := $(wildcard rtl/*.sv)
 TOP_SDC        := constraints/vdiv_top_func.sdc
 TOP_NETLIST    := $(TOP_OUT)/synth/vdiv_top.v
 TOP_PIN_ORDER  := flow/top/vdiv_top.pins
-TOP_SCRIPTS    := $(filter-out flow/common/vt_swap.tcl,$(wildcard flow/common/*.tcl)) flow/top/settings.tcl
+TOP_SCRIPTS    := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl,$(wildcard flow/common/*.tcl)) flow/top/settings.tcl
 TOP_PROCS      := $(TOP_SCRIPTS) flow/top/corners.tcl flow/top/clock_taps.tcl flow/top/stitch.tcl $(PNR_HOOKS)
 TOP_BLACKBOXES := vdiv_tile fakeram7_64x256
 SRAM_LIB       := $(LIB_DIR)/fakeram7_64x256.lib
@@ -31,15 +31,16 @@ TOP_FAST_LIBS     := $(SRAM_LIB) $(TOP_TILE_FAST_LIB)
 # A grade with threshold voltages to swap to takes the database with its
 # clock trees through the swap stage before routing.
 TOP_CLOCKED    := $(if $(SWAP_VT),4_vt,4_cts)
+TOP_ROUTED     := $(if $(SWAP_VT),5_recover,5_route)
 
 TOP_ENV        := FLOW_PLATFORM=$(PLATFORM) FLOW_VT="$(VT_LIST)" FLOW_VT_SWAP="$(SWAP_VT)" FLOW_ROUTE_MARGIN=$(ROUTE_MARGIN_PS) FLOW_THREADS=$(THREADS) \
-                  FLOW_CLOCKED=$(TOP_CLOCKED) \
+                  FLOW_CLOCKED=$(TOP_CLOCKED) FLOW_ROUTED=$(TOP_ROUTED) \
                   FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
                   FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_TILE_LEF=$(TOP_TILE_LEF) \
                   FLOW_PIN_ORDER=$(TOP_PIN_ORDER) \
                   FLOW_MACRO_LIBS_SS="$(TOP_MACRO_LIBS)" FLOW_MACRO_LIBS_FF="$(TOP_FAST_LIBS)"
 
-.PHONY: top_synth top_abstract top_floorplan top_place top_vt top_cts top_route top_eco top_gds top_picture top_views \
+.PHONY: top_synth top_abstract top_floorplan top_place top_vt top_cts top_route top_recover top_eco top_gds top_picture top_views \
         top_final top_pin_order top_pin_order_check top_early top_signoff top_cts_summary
 
 # -----------------------------------------------------------------------------
@@ -87,6 +88,7 @@ top_place:     $(TOP_OUT)/3_place.odb
 top_cts:       $(TOP_OUT)/4_cts.odb
 top_vt:        $(TOP_OUT)/4_vt.odb
 top_route:     $(TOP_OUT)/5_route.odb
+top_recover:   $(TOP_OUT)/5_recover.odb
 top_eco:       $(TOP_OUT)/6_eco.odb
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(call hashed,$(TOP_PIN_ORDER) $(TOP_SCRIPTS) \
@@ -108,8 +110,18 @@ $(TOP_OUT)/4_vt.odb: $(TOP_OUT)/4_cts.odb $(call hashed,flow/top/vt.tcl flow/com
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/$(TOP_CLOCKED).odb $(call hashed,flow/top/route.tcl $(TOP_PROCS))
 	$(call pnr_stage,flow/top/route.tcl,$(TOP_OUT)/logs/5_route.log,$(TOP_ENV))
 
+# The same grade returns the swapped cells that the routed timing does
+# not need to their voltage of the clock-tree checkpoint. Its leakage
+# figures at TT take the tile's TT view.
+TOP_TILE_TYPICAL_LIB := $(TOP_TILE_VIEWS)/vdiv_tile_TT.lib
+
+$(TOP_OUT)/5_recover.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/4_cts.odb $(TOP_TILE_TYPICAL_LIB) \
+                          $(call hashed,flow/top/recover.tcl flow/common/vt_recover.tcl flow/common/vt_swap.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/recover.tcl,$(TOP_OUT)/logs/5_recover.log,\
+	  $(TOP_ENV) FLOW_MACRO_LIBS_TT="$(SRAM_LIB) $(TOP_TILE_TYPICAL_LIB)")
+
 # The ECO stage writes the final database, DEF and netlist.
-$(TOP_OUT)/6_eco.odb: $(TOP_OUT)/5_route.odb $(call hashed,flow/top/eco.tcl $(TOP_PROCS))
+$(TOP_OUT)/6_eco.odb: $(TOP_OUT)/$(TOP_ROUTED).odb $(call hashed,flow/top/eco.tcl $(TOP_PROCS))
 	$(call pnr_stage,flow/top/eco.tcl,$(TOP_OUT)/logs/6_eco.log,$(TOP_ENV))
 
 # -----------------------------------------------------------------------------

@@ -8,10 +8,10 @@ source flow/tile/settings.tcl
 set sdc [flow_env FLOW_SDC]
 set out [flow_env FLOW_OUT]
 set ::clock_tree_built 1
-open_checkpoint 8_route $sdc $repair_corners
+open_checkpoint [flow_env FLOW_ROUTED 8_route] $sdc $repair_corners
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $tile_signal_layers -] -clock [join $tile_clock_layers -]
-read_spef $out/8_route.spef
+read_spef $out/[flow_env FLOW_ROUTED 8_route].spef
 
 # Setup, hold and electrical misses of the routed design, at any corner
 proc routed_misses {} {

@@ -8,10 +8,10 @@ source flow/top/corners.tcl
 
 set out [flow_env FLOW_OUT]
 set ::clock_tree_built 1
-open_top_checkpoint 5_route [flow_env FLOW_SDC]
+open_top_checkpoint [flow_env FLOW_ROUTED 5_route] [flow_env FLOW_SDC]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $top_signal_layers -]
-read_spef $out/5_route.spef
+read_spef $out/[flow_env FLOW_ROUTED 5_route].spef
 
 proc routed_misses {} {
     set misses {}

@@ -1058,6 +1058,38 @@ delay of about 367 ps and the 500 ps port budget take most of the period.
 No cell was kept back for hold in either level. The routing stage then
 gave +81 ps in the tile and +74 ps at the top on the router's extraction.
 
+After detailed routing a second stage, ``flow/common/vt_recover.tcl``
+(``8_recover`` in the tile and ``5_recover`` at the top), returns every
+swapped cell that the routed layout does not need to the threshold voltage
+that it had in ``7_cts`` or ``4_cts``. It times the routed database with its
+extracted parasitics and takes the swapped cells in rounds from the largest
+setup slack at SS down, 10 ps of slack a round. Each cell is returned alone,
+and the return is taken back when a pin that the cell can slow (its outputs
+and the drivers of its inputs) falls under 50 ps of setup slack or under the
+level's hold margin at FF, 6 ps in the tile and 1 ps at the top. The aim is
+the 50 ps that the repairs on routes keep, so the ECO stage buys none of it
+back, and sign-off read both levels of release 1.1 better than the routing
+stage's extraction. A cell taken back keeps SLVT and its dont-touch mark.
+Cells on clock nets are not touched and no wire changes, but the fill is
+placed again, because a filler takes the implant of its neighbours. The
+figures of the stage's reports ``vt_recover.rpt`` are listed below, with the
+leakage of the level's own cells at TT from the router's timer.
+
+==============  ==============  ============  ===================  ==================  ================
+Level           SLVT before     SLVT after    Leakage at TT        Setup at SS         Hold at FF
+==============  ==============  ============  ===================  ==================  ================
+``vdiv_tile``   2,626 (10.47%)  585 (2.33%)   0.0368 to 0.0216 mW  +80.8 to +50.0 ps   +6.8 to +6.8 ps
+``vdiv_top``    255 (0.56%)     23 (0.05%)    0.0473 to 0.0446 mW  +73.9 to +50.4 ps   -2.2 to -2.2 ps
+==============  ==============  ============  ===================  ==================  ================
+
+The tile kept 167, 148 and 195 SLVT cells in engines 0 to 2 and 75 on its
+own registers and ports. The top's hold miss is the routed one that its ECO
+stage mends, as in release 1.1 with 39 hold buffers. On these layouts
+``signoff run --only slack,electrical`` gave +57.6 ps of setup at SS and
++6.4 ps of hold at FF in the tile and +58.4 ps and +0.9 ps at the top, and
+flat timing gave +50.2 ps and +0.9 ps. SLVT is 1.91% of the whole unit. The
+power check has not been run on these layouts.
+
 15.4 Building and sign-off
 --------------------------
 

@@ -56,6 +56,18 @@ the record runs `signoff_tile_1ghz_1` and `signoff_top_1ghz_1`
 (`runs/signoff_1ghz_1.rst`) on the same layouts; the own checks ran on those
 layouts. `runs/grades.rst` sets every figure of both grades side by side.
 
+After detailed routing a recovery stage (`flow/common/vt_recover.tcl`,
+`make GRADE=1ghz tile_recover top_recover`) returns each swapped cell that
+the routed timing does not need to its voltage from before the swap, in
+rounds by slack, and takes a return back when a path through the cell falls
+under 50 ps of setup slack at SS or under the level's hold margin at FF. On
+the routed layouts of the release flow it kept 585 of the tile's 2,626 SLVT
+cells (2.33%) and 23 of the top's 255, and the tile's leakage at TT by the
+router's timer fell from 0.0368 to 0.0216 mW. Sign-off's slack check then
+gave +57.6 ps of setup and +6.4 ps of hold in the tile, +58.4 ps and +0.9 ps
+at the top, and flat timing +50.2 ps and +0.9 ps (`doc/spec.rst`, section
+15.3). The table below holds the figures of the release run.
+
 | Target at 1.0 GHz | Limit | Tile | Top | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.000 ns, slack >= 0 | +87.3 ps | +106.4 ps | sign-off slack, goal period_ns <= 1.000 |

@@ -177,3 +177,20 @@ tile_check_bad: $(TILE_OUT)/6_placed.odb
 
 tile_early: $(TILE_OUT)/6_placed.odb
 	signoff run $(TILE_SIGNOFF) --early $(TILE_OUT)/6_placed.def --out $(GRADE_BUILD)/flowtile/early
+
+# -----------------------------------------------------------------------------
+# Workload power of a stage
+# -----------------------------------------------------------------------------
+# make tile_power POWER_STAGE=7_cts POWER_ACTIVITY=build/signoff/vdiv_tile/activity/activity.tcl
+# A stage with an extraction of its own (8_route.spef) is timed on it, and
+# POWER_SPEF names another. The figures go to reports/power_<stage>.rpt.
+POWER_STAGE    ?= 7_cts
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/vdiv_tile$(GRADE_SUFFIX)/activity/activity.tcl
+POWER_SPEF     ?= $(wildcard $(TILE_OUT)/$(POWER_STAGE).spef)
+
+.PHONY: tile_power
+tile_power:
+	test -f $(POWER_ACTIVITY) || { echo "tile_power: no activity file $(POWER_ACTIVITY)"; exit 1; }
+	$(call pnr_stage,flow/common/stage_power.tcl,$(TILE_OUT)/logs/power_$(POWER_STAGE).log,\
+	  $(TILE_ENV) FLOW_STAGE=$(POWER_STAGE) FLOW_ACTIVITY=$(POWER_ACTIVITY) FLOW_SPEF=$(POWER_SPEF))
+	cat $(TILE_OUT)/reports/power_$(POWER_STAGE).rpt

@@ -17,3 +17,12 @@ set router_hold_options {-hold_missed_only}
 proc router_top_options {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Power price of placement and repair
+# set_opt_config -area_per_power is the router's own. It prices power in
+# placement, sizing and buffering and is kept in the database, so the later
+# stages keep it. From 1 on, improve_placement also draws registers
+# together for their clock.
+proc router_power_price {area_per_power} {
+    set_opt_config -area_per_power $area_per_power
+}

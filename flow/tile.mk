@@ -9,7 +9,8 @@ TILE_SOURCES  := rtl/vdiv_pkg.sv rtl/vdiv_clock_gate.sv rtl/vdiv_segment_adder.s
                  rtl/vdiv_engine.sv rtl/vdiv_tile.sv
 TILE_SDC      := constraints/vdiv_tile_func.sdc
 TILE_NETLIST  := $(TILE_OUT)/synth/vdiv_tile.v
-TILE_SCRIPTS  := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl,$(wildcard flow/common/*.tcl)) flow/tile/settings.tcl
+TILE_SCRIPTS  := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl flow/common/stage_power.tcl,$(wildcard flow/common/*.tcl)) \
+                 flow/tile/settings.tcl
 
 # A grade with threshold voltages to swap to takes the database with its
 # clock tree through the swap stage before routing.
@@ -53,7 +54,7 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_NETLIST) $(call hashed,flow/tile/floorplan.t
 $(TILE_OUT)/3_slices.odb: $(TILE_OUT)/2_floorplan.odb $(call hashed,flow/tile/slices.tcl)
 	$(call pnr_stage,flow/tile/slices.tcl,$(TILE_OUT)/logs/3_slices.log,$(TILE_ENV))
 
-$(TILE_OUT)/4_place.odb: $(TILE_OUT)/3_slices.odb $(call hashed,flow/tile/place.tcl)
+$(TILE_OUT)/4_place.odb: $(TILE_OUT)/3_slices.odb $(call hashed,flow/tile/place.tcl $(PNR_HOOKS))
 	$(call pnr_stage,flow/tile/place.tcl,$(TILE_OUT)/logs/4_place.log,$(TILE_ENV))
 
 $(TILE_OUT)/5_stitch.odb: $(TILE_OUT)/4_place.odb $(call hashed,flow/tile/stitch.tcl)

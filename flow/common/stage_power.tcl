@@ -101,8 +101,9 @@ foreach port [get_ports *] {
 # =============================================================================
 # Clock network
 # =============================================================================
-# Buffers, inverters and clock gates that the clk port drives, and their
-# output nets
+# Buffers, inverters and clock gates that the clk port drives. Before the
+# tree is built a clock gate can hang on a net that the walk does not reach,
+# so every clock gate counts to the clock network.
 proc clock_network_cells {port} {
     set block   [ord::get_db_block]
     set cells   [dict create]
@@ -143,7 +144,7 @@ foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
     if {[regexp {^(FILLER|TAPCELL|DECAP)} $cell]} continue
     lassign [sta::instance_power $inst $scene] internal switching leak total
-    if {[dict exists $clock_cells [get_full_name $inst]] || [dict exists $clock_cells $name]} {
+    if {[dict exists $clock_cells [get_full_name $inst]] || [string match ICG* $cell]} {
         set group clock_network
         if {[string match clkbuf_leaf_* $name]} {
             set power(leaf_buffers) [expr {$power(leaf_buffers) + $total}]

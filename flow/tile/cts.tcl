@@ -19,7 +19,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -sink_clustering_size $clock_leaf_fanout
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -21,7 +21,10 @@ repair_timing -setup
 # =============================================================================
 # Legal placement
 # =============================================================================
+# Under the power price of placement, improve_placement also draws the
+# registers together for their clock leaves.
 detailed_placement
+improve_placement
 check_placement
 check_stage
 save_checkpoint 6_placed

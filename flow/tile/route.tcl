@@ -13,6 +13,48 @@ set_routing_layers -signal [join $tile_signal_layers -] -clock [join $tile_clock
 set_wire_rc -clock -layer M5
 
 # =============================================================================
+# Register threshold voltage
+# =============================================================================
+# A register moves to the slower flop when its launch and capture paths
+# hold the kept slack with it, and moves back where a neighbour's move took
+# that slack. The flops share footprint and pins, so the scan chains and
+# slice sites stay.
+estimate_parasitics -placement
+
+proc register_slack {inst pin} {
+    set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==$pin"] slack_max]
+    return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+set db       [ord::get_db]
+set fast_tag [vt_tag [lindex [flow_env FLOW_VT] 0]]
+set slow_tag [vt_tag $register_vt]
+set moved    {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^SDF\\w+_${fast_tag}\$" [[$inst getMaster] getName]]} continue
+    if {[register_slack $inst QN] < $register_keep_slack || [register_slack $inst D] < $register_keep_slack} continue
+    lappend moved [list $inst [$inst getMaster]]
+}
+foreach entry $moved {
+    lassign $entry inst fast
+    $inst swapMaster [$db findMaster [regsub "_${fast_tag}\$" [$fast getName] _${slow_tag}]]
+}
+
+set returned 0
+foreach entry $moved {
+    lassign $entry inst fast
+    if {[register_slack $inst QN] < $register_keep_slack || [register_slack $inst D] < $register_keep_slack} {
+        $inst swapMaster $fast
+        incr returned
+    }
+}
+set report [open [report_file register_vt.rpt] w]
+puts $report [format "%-20s %10d" registers_moved [expr {[llength $moved] - $returned}]]
+puts $report [format "%-20s %10d" registers_returned $returned]
+puts $report [format "%-20s %10.1f" keep_slack_ps $register_keep_slack]
+close $report
+
+# =============================================================================
 # Global route
 # =============================================================================
 set_global_routing_layer_adjustment [join $tile_signal_layers -] $route_adjustment

@@ -60,7 +60,16 @@ set scan_out_prefix     scan_out
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# The power price holds 1% of workload power worth 10% of cell area. At 3%
+# the clock tree and logic drew 0.8% less power at the tree stage, at 10%
+# 2.3%, and at 30% setup at SS missed by 162 ps. A grade with a swap stage
+# takes 3%: at 10% its tree stage missed setup by 123 ps, and the swap
+# stage filled its cap.
 set place_density       0.68
+set place_power_price   10
+if {[info exists ::env(FLOW_VT_SWAP)] && $::env(FLOW_VT_SWAP) ne ""} {
+    set place_power_price 3
+}
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
@@ -73,6 +82,20 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      25
 set hold_margin         6
+
+# Leaves are filled up to 64 register pins and aim at 55 ps at SS, in place
+# of the libraries' 37.5 ps. The registers' clock pins draw the same power
+# per edge up to about 40 ps at TT, and every leaf cell that a sharper edge
+# needs is paid on every cycle.
+set clock_max_slew      55
+set clock_leaf_fanout   64
+
+# Registers whose launch and capture paths keep this setup slack at SS with
+# the RVT flop take it before routing. The RVT flop draws 3.6% less power
+# per clock edge, is 19 to 24 ps slower from clock to output and needs 12 ps
+# more setup at SS.
+set register_vt         RVT
+set register_keep_slack 60.0
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -46,12 +46,17 @@ set top_place_density   0.60
 # clocked 30 ps ahead of their earliest drivers at the fast corner, within
 # 4 ps, and their clock gates may take a tap up to 80 um away for it.
 set top_clock_layer     M5
-set top_clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set top_clock_root      BUFx16f_ASAP7_75t_L
-set top_clock_cluster   24
 set top_sram_clock_lead 30.0
 set top_sram_tap_reach  80.0
 set top_tap_tolerance   4.0
+
+# The band registers are clocked about 180 ps after the tiles' clock pins,
+# so the tree pads delay at the full clock rate. The buffer list therefore
+# stops at BUFx8, whose own power per stage is about two thirds of BUFx12f's,
+# and takes BUFx2 for the gated clocks of a few registers.
+set top_clock_root      BUFx16f_ASAP7_75t_L
+set top_clock_buffers   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set top_clock_cluster   32
 
 # The operand pin registers are clocked 10 ps ahead of the mean arrival at
 # the fast corner. Their staging registers load them with no logic between,

@@ -20,8 +20,11 @@ GRADE_SUFFIX   :=
 CLK_PERIOD_PS  := 1111
 # Threshold voltages that the layout stages may swap cells to; none here.
 SWAP_VT        :=
-# Setup slack that the repairs on global and detailed routes aim to keep
-ROUTE_MARGIN_PS := 0
+# Setup slack that the repairs on global and detailed routes aim to keep.
+# The tile's power recovery (RVT registers, leaner clock leaves) leaves its
+# slack to these repairs, which at an aim of 0 gave it away down to +32 ps
+# in sign-off, near the 30 ps that the specification keeps at each level.
+ROUTE_MARGIN_PS := 40
 else ifeq ($(GRADE),1ghz)
 GRADE_BUILD    := build/1ghz
 GRADE_SUFFIX   := _1ghz

@@ -9,7 +9,8 @@ TOP_SOURCES    := $(wildcard rtl/*.sv)
 TOP_SDC        := constraints/vdiv_top_func.sdc
 TOP_NETLIST    := $(TOP_OUT)/synth/vdiv_top.v
 TOP_PIN_ORDER  := flow/top/vdiv_top.pins
-TOP_SCRIPTS    := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl,$(wildcard flow/common/*.tcl)) flow/top/settings.tcl
+TOP_SCRIPTS    := $(filter-out flow/common/vt_swap.tcl flow/common/vt_recover.tcl flow/common/stage_power.tcl,$(wildcard flow/common/*.tcl)) \
+                  flow/top/settings.tcl
 TOP_PROCS      := $(TOP_SCRIPTS) flow/top/corners.tcl flow/top/clock_taps.tcl flow/top/stitch.tcl $(PNR_HOOKS)
 TOP_BLACKBOXES := vdiv_tile fakeram7_64x256
 SRAM_LIB       := $(LIB_DIR)/fakeram7_64x256.lib

@@ -212,14 +212,17 @@ Chain    Clock         Top flip-flops  Tile flip-flops  Length
 =======  ============  ==============  ===============  ==========
 
 ``scan_en`` must be 0 in func mode. It is the test enable of every clock gate,
-so every gate passes the clock while it is high. A change must reach the pin
-no later than 555 ps (half the period) after the mean clock arrival at the
-port registers and not before that arrival, and at the ``ring_clk`` registers
-it takes the ring budget of 2,500 ps. The enable is given two ``clk`` cycles of
-setup inside the unit, so the tester must stop both clocks while it changes:
-no rising edge of ``clk`` or ``ring_clk`` may come within 2.222 ns (two
-``clk`` periods) before or after a change. Sign-off holds ``scan_en`` at 0 in
-func mode and at 1 in shift mode, in which the chains are timed at 100 MHz.
+so every gate passes the clock while it is high. This includes the gates that
+the top's synthesis infers for registers that share an enable, whose test
+enable the floorplan moves to ``scan_en`` (``doc/spec.rst``, section 7.2). A
+change must reach the pin no later than 555 ps (half the period) after the
+mean clock arrival at the port registers and not before that arrival, and at
+the ``ring_clk`` registers it takes the ring budget of 2,500 ps. The enable is
+given two ``clk`` cycles of setup inside the unit, so the tester must stop
+both clocks while it changes: no rising edge of ``clk`` or ``ring_clk`` may
+come within 2.222 ns (two ``clk`` periods) before or after a change. Sign-off
+holds ``scan_en`` at 0 in func mode and at 1 in shift mode, in which the
+chains are timed at 100 MHz.
 
 6 Node number
 =============
@@ -296,14 +299,17 @@ sign-off makes. Neither check is therefore a full-die result.
 9 The 1.0 GHz grade
 ===================
 
-The 1.0 GHz grade is the same RTL and the same synthesized netlist as the
+The 1.0 GHz grade is the same RTL and the same synthesized tile netlist as the
 900 MHz release, laid out again for a 1,000 ps core clock with up to 20% of
-each level's cells in SLVT (``doc/spec.rst``, section 15). ``make GRADE=1ghz
-tile_final top_final`` builds it, and its views stand where section 1.1
-gives them with ``build/1ghz/`` in place of ``build/``. The outline, the pins
-and their order, the supply pins, the scan chains and the node number are
-those of the 900 MHz grade; ``make GRADE=1ghz checks`` confirms the outline,
-channels, pin order and register sites on the grade's layouts.
+each level's cells in SLVT (``doc/spec.rst``, section 15). The top is
+synthesized for each grade against that grade's Liberty view of the tile, so
+its netlist differs between the grades (``doc/spec.rst``, section 15.2).
+``make GRADE=1ghz tile_final top_final`` builds it, and its views stand where
+section 1.1 gives them with ``build/1ghz/`` in place of ``build/``. The
+outline, the pins and their order, the supply pins, the scan chains and the
+node number are those of the 900 MHz grade; ``make GRADE=1ghz checks``
+confirms the outline, channels, pin order and register sites on the grade's
+layouts.
 
 For the chip, the grade differs in the following:
 

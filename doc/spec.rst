@@ -390,13 +390,21 @@ Clock gates are ICG cells behind the wrapper ``vdiv_clock_gate``, with their
 test enable on ``scan_en``. Each engine has two gated clocks. Its datapath
 clock runs at the edge that loads an operation and at every edge while the
 engine is busy, and its configuration clock runs only at the load edge. Both
-gated clocks of an idle engine stay low while ``scan_en`` is 0. The tile's input and normalizer stages, the feeder and collection
-registers and the staging buffers are gated by their valid bits. Synchronizers
-are two flip-flops behind ``vdiv_sync``, each reset by the reset of its own
-domain. The SRAMs stand behind ``vdiv_sram_64x256``, whose macro instance is
-``u_macro`` and whose clock is gated by access. The project has a
-behavioral model of the macro, which makes the read data unknown after a write
-edge, so the design uses the read data only in the cycle after a read edge.
+gated clocks of an idle engine stay low while ``scan_en`` is 0. The tile's
+input and normalizer stages, the feeder and collection registers and the
+staging buffers are gated by their valid bits. The top's synthesis adds
+``ICGx1`` gates of its own, which the RTL does not hold, for registers that
+share an enable of 4 bits or more (section 16.2). Synthesis ties their test
+enable low, and the top's floorplan moves it to ``scan_en``, so ``scan_en``
+is the test enable of every clock gate of the unit, the inferred ones
+included.
+
+Synchronizers are two flip-flops behind ``vdiv_sync``, each reset by the
+reset of its own domain. The SRAMs stand behind ``vdiv_sram_64x256``, whose
+macro instance is ``u_macro`` and whose clock is gated by access. The
+project has a behavioral model of the macro, which makes the read data
+unknown after a write edge, so the design uses the read data only in the
+cycle after a read edge.
 
 7.3 Resets and the crossing
 ---------------------------
@@ -982,21 +990,25 @@ at 1,000 ps in place of 1,111 ps:
   now at 1,000 ps a cycle: 46 cycles are 46 ns.
 * Flat timing across the hierarchy met at 1,000 ps.
 
-15.2 Same RTL, same netlist
----------------------------
+15.2 Same RTL, same tile netlist
+--------------------------------
 
 The grade changes neither function, pipeline depth nor cycle counts. Both
-grades synthesize each level against the 1,111 ps clock, so the 1.0 GHz
-grade lays out the netlist of release 1.0. Synthesized against 1,000 ps,
-the tile took 1.3% more cell area, and its frozen outline would have
-started at 58.76% utilization, off the 58% of section 8.1 by more than the
-half point that ``make check_tile_outline`` allows. The 1,000 ps clock is
-met by the layout stages: placement and its repair, the clock tree, the
-threshold-voltage stage below and the repairs on routes, which in this
-grade aim to keep 50 ps of setup slack. In the first 1.0 GHz runs the
-repair on global routes, which gives slack above its aim away for area,
-moved 2,040 cells from LVT to RVT and took the tile from 61 ps after the
-swap stage to 22 ps.
+grades synthesize each level against the 1,111 ps clock, so the tile's
+netlist is the same in both grades. The top's synthesis reads the grade's
+own Liberty view of the tile (``TOP_MACRO_LIBS`` in ``flow/top.mk``), so
+each grade synthesizes a top of its own. In release 1.1 the top had 31,211
+cells at 900 MHz and 31,193 at 1.0 GHz, and swapping the tile's view alone
+reproduced either netlist byte for byte. Synthesized against 1,000 ps, the
+tile took 1.3% more cell area, and its frozen outline would have started at
+58.76% utilization, off the 58% of section 8.1 by more than the half point
+that ``make check_tile_outline`` allows. The 1,000 ps clock is met by the
+layout stages: placement and its repair, the clock tree, the
+threshold-voltage stage below and the repairs on routes, which in this grade
+aim to keep 50 ps of setup slack. In the first 1.0 GHz runs the repair on
+global routes, which gives slack above its aim away for area, moved 2,040
+cells from LVT to RVT and took the tile from 61 ps after the swap stage to
+22 ps.
 
 15.3 Threshold-voltage plan
 ---------------------------
@@ -1057,38 +1069,8 @@ top's ``scan_out`` ports in func mode, where the tile's own clock-to-output
 delay of about 367 ps and the 500 ps port budget take most of the period.
 No cell was kept back for hold in either level. The routing stage then
 gave +81 ps in the tile and +74 ps at the top on the router's extraction.
-
-After detailed routing a second stage, ``flow/common/vt_recover.tcl``
-(``8_recover`` in the tile and ``5_recover`` at the top), returns every
-swapped cell that the routed layout does not need to the threshold voltage
-that it had in ``7_cts`` or ``4_cts``. It times the routed database with its
-extracted parasitics and takes the swapped cells in rounds from the largest
-setup slack at SS down, 10 ps of slack a round. Each cell is returned alone,
-and the return is taken back when a pin that the cell can slow (its outputs
-and the drivers of its inputs) falls under 50 ps of setup slack or under the
-level's hold margin at FF, 6 ps in the tile and 1 ps at the top. The aim is
-the 50 ps that the repairs on routes keep, so the ECO stage buys none of it
-back, and sign-off read both levels of release 1.1 better than the routing
-stage's extraction. A cell taken back keeps SLVT and its dont-touch mark.
-Cells on clock nets are not touched and no wire changes, but the fill is
-placed again, because a filler takes the implant of its neighbours. The
-figures of the stage's reports ``vt_recover.rpt`` are listed below, with the
-leakage of the level's own cells at TT from the router's timer.
-
-==============  ==============  ============  ===================  ==================  ================
-Level           SLVT before     SLVT after    Leakage at TT        Setup at SS         Hold at FF
-==============  ==============  ============  ===================  ==================  ================
-``vdiv_tile``   2,626 (10.47%)  585 (2.33%)   0.0368 to 0.0216 mW  +80.8 to +50.0 ps   +6.8 to +6.8 ps
-``vdiv_top``    255 (0.56%)     23 (0.05%)    0.0473 to 0.0446 mW  +73.9 to +50.4 ps   -2.2 to -2.2 ps
-==============  ==============  ============  ===================  ==================  ================
-
-The tile kept 167, 148 and 195 SLVT cells in engines 0 to 2 and 75 on its
-own registers and ports. The top's hold miss is the routed one that its ECO
-stage mends, as in release 1.1 with 39 hold buffers. On these layouts
-``signoff run --only slack,electrical`` gave +57.6 ps of setup at SS and
-+6.4 ps of hold at FF in the tile and +58.4 ps and +0.9 ps at the top, and
-flat timing gave +50.2 ps and +0.9 ps. SLVT is 1.91% of the whole unit. The
-power check has not been run on these layouts.
+The cells that the routed layout does not need in SLVT are returned after
+routing (section 16.6).
 
 15.4 Building and sign-off
 --------------------------
@@ -1121,3 +1103,264 @@ the tile's leakage at TT rises from 0.017 mW to 0.046 mW. The static IR drop
 is 0.27% and 0.28% in the tile and 0.59% and 0.71% at the top, 0.86% and
 0.98% added, of the 3% per rail. The worst paths are named and explained in
 ``runs/signoff_1ghz_1.rst``.
+
+16 Power and area recovery
+==========================
+
+Release 1.2 lowers the workload power of the unit and the cells that layout
+adds to it, from the RTL, constraints, outlines, pins and limits of release
+1.1.
+
+16.1 Breakdown
+--------------
+
+The breakdown of release 1.1 comes from its sign-off runs release_1_1
+(900 MHz) and release_1_1_1ghz (1.0 GHz) and their layouts
+(``runs/breakdown_1_1.rst``). Its workload power at TT splits into the
+groups below (mW). The tile's figures are those of one instance, and the
+top's clock network, registers and logic are its own cells.
+
+===============================  ========  ========  ========  ========
+Group                            Tile,     Tile,     Top,      Top,
+                                 900 MHz   1.0 GHz   900 MHz   1.0 GHz
+===============================  ========  ========  ========  ========
+Clock network                    0.674     0.718     2.436     2.772
+Registers                        1.881     2.090     5.621     6.217
+Combinational logic              1.166     1.464     2.692     3.052
+SRAM macros, Liberty view                            2.321     2.485
+SRAM macros, 2 mW each assumed                       12.000    12.000
+Tiles, 8 instances                                   29.766    34.171
+Total                            3.721     4.271     54.837    60.697
+===============================  ========  ========  ========  ========
+
+The tiles take 54% of the unit's power at 900 MHz and 56% at 1.0 GHz, and
+the SRAMs 26% and 24%. The top's layout added the cells below to its
+synthesized netlist, listed by class.
+
+=====================================  ========  ========
+Class of added cell                    900 MHz   1.0 GHz
+=====================================  ========  ========
+Repair buffers, load_slew              6,875     6,386
+Port buffers                           1,684     1,684
+Hold delay cells                       1,500     2,269
+``scan_en`` buffer tree                1,472     1,791
+Clock-tree buffers                     708       722
+Repair buffers, rebuffer               188       1,117
+Rebuilt logic and max_length buffers   47        113
+Cells added by layout                  12,474    14,082
+Synthesized cells removed by layout    37        100
+Cells added after synthesis            12,437    13,982
+=====================================  ========  ========
+
+The tile added 2,558 cells after synthesis at 900 MHz and 3,951 at
+1.0 GHz, most of them repair buffers, rebuilt logic and hold delay cells.
+
+Release 1.2 aims at the following against release 1.1:
+
+* The workload power of the whole unit at least 5% lower, below 52.1 mW at
+  900 MHz and 57.7 mW at 1.0 GHz.
+* At least 25% fewer cells added after synthesis at the top, at most 9,328
+  at 900 MHz and 10,486 at 1.0 GHz.
+* No level's cell area above that of release 1.1, which was 3,132.99 um2 at
+  900 MHz and 3,251.92 um2 at 1.0 GHz in the tile and 7,363.19 um2 and
+  7,428.20 um2 at the top.
+* At 1.0 GHz, every SLVT cell that the routed layout does not need returned
+  to its former threshold voltage (section 16.6).
+* Setup at SS of at least +30 ps at each level and in flat timing, and hold
+  at FF of 0 or above, as before.
+
+16.2 Clock gates inferred at the top
+------------------------------------
+
+In release 1.1 the top's registers that took the clock on 90% or more of the
+workload's cycles while their output changed less than once in 20 cycles
+drew 3.150 of the top's 5.621 mW of register power at 900 MHz. The largest
+groups are listed below with their treatment in release 1.2.
+
+==========================================  =========  ==========  ==========
+Register group                              Registers  Power (mW)  Release 1.2
+==========================================  =========  ==========  ==========
+``u_operand[*].u_slice.dispatch_word``      1,024      1.057       unchanged
+``u_operand_queue.entry_meta``              768        0.849       gated
+``u_result_queue.entry_tag``                448        0.506       gated
+``u_dispatch.slot_tag``                     258        0.272       unchanged
+``u_dispatch.in_flight``                    128        0.133       unchanged
+==========================================  =========  ==========  ==========
+
+The top's synthesis gives every set of registers that share an enable of 4
+bits or more an ``ICGx1`` gate (``TOP_GATE_BITS`` in ``flow/top.mk``). It
+infers 296 gates over 1,426 bits, 342 gates with those of the RTL, and the
+netlist fell from 31,211 to 28,706 cells at 900 MHz. The setting is private
+to the top's synthesis, so the tile's netlist is unchanged.
+``dispatch_word`` is loaded with every candidate beat by design, because the
+dispatch decision reaches the lane pairs only one cycle later, through the
+feeder control (``rtl/vdiv_operand_slice.sv``). The tag reservation register
+``slot_tag`` shifts on every cycle, and each bit of ``in_flight`` has an
+enable of its own.
+
+Synthesis ties the test enable of the gates that it infers low. Their
+registers then did not shift, and the scan-shift simulation failed on every
+``clk`` chain. The top's floorplan therefore moves each such test enable to
+``scan_en`` (``scan_gate_enables`` in ``flow/common/scan.tcl``), and it stops
+on a gate whose test enable is on neither ``scan_en`` nor a tie cell. In a
+scratch sign-off power run at 900 MHz the top's own register power fell from
+5.621 to 4.475 mW.
+
+16.3 No noise cures at the top
+------------------------------
+
+Unless told otherwise, the router buffers the nets that enter or cross the
+hardened blocks, and the resets, against crosstalk that no limit of this
+design asks for. In release 1.1 the router's own report counted 6,568 such
+buffers on 5,775 nets of the top at global route, and the final top held
+6,875 repair buffers of the load_slew class, which drew 1.296 mW at
+900 MHz. The cures are turned off at the top by a hook of the router
+(``tools/pnr_hooks.tcl``), and the top's repair buffers fell to about 1,200.
+
+16.4 Top clock tree
+-------------------
+
+With the inferred gates, 342 gates in all, the clock network drew 2.565 of
+the top's 8.999 mW of own logic in a scratch sign-off power run at 900 MHz.
+The band registers are clocked about 180 ps after the tiles' clock pins,
+whose insertion delay the tree balances against, so the ungated trunk pads
+delay at the full clock rate. The tree built that padding mostly from
+BUFx12f, which draws 5.3 uW of internal power at the full rate against
+3.5 uW for BUFx8 and 1.8 uW for BUFx4.
+
+The top's tree is now built from BUFx2, BUFx4 and BUFx8 in clusters of up to
+32 registers, with the root on BUFx16f as before (``flow/top/settings.tcl``).
+No BUFx12f pads the trunk, and BUFx2 drives most of the small gated clocks.
+The tries behind this choice are recorded in ``runs/power_top_clock.rst``.
+Scratch sign-off runs at 900 MHz gave the figures below on the routed
+layouts before and after.
+
+==========================  ==========  ==========
+Figure                      Before      After
+==========================  ==========  ==========
+Clock network (mW)          2.565       2.134
+Top's own logic (mW)        8.999       8.592
+Setup slack, SS (ps)        +103.8      +158.4
+Hold slack, FF (ps)         +1.3        +1.0
+Hold delay cells            1,547       1,809
+==========================  ==========  ==========
+
+The sign-off clock check was not run on the new tree, and the 1.0 GHz grade,
+which reads the same settings, was not rebuilt with it.
+
+16.5 Tile
+---------
+
+The tile is placed eight times, so it drew 29.8 of the unit's 54.8 mW at
+900 MHz. Almost all of its register power is drawn at the clock pin on every
+edge, so the layout can lower it only through the register's cell, the leaf
+cells that drive it and the wire and sizes of the logic. The tile's flow
+takes four changes (``flow/tile/settings.tcl``):
+
+* Placement and its repair price power through a hook of the router, at a
+  price of 10 at 900 MHz and 3 at 1.0 GHz, where a price of 10 left the tree
+  stage 123 ps short of setup.
+* Placement repair ends with ``improve_placement``, which under that price
+  draws the registers together for their clock leaves.
+* The tree fills each leaf up to 64 register pins and aims at 55 ps of slew
+  at SS in place of the libraries' 37.5 ps, because a register's clock pin
+  draws nearly the same power per edge up to about 40 ps at TT.
+* Before global routing every LVT flop whose launch and capture paths keep
+  60 ps of setup slack at SS with the RVT flop is swapped to it, because the
+  RVT flop draws 3.6% less power per clock edge.
+
+Scratch sign-off runs of both grades (``runs/power_tile.rst``) gave the
+figures below against release 1.1.
+
+==========================  ===========  ===========  ===========  ===========
+Figure                      900 MHz      900 MHz      1.0 GHz      1.0 GHz
+                            release 1.1  scratch run  release 1.1  scratch run
+==========================  ===========  ===========  ===========  ===========
+Workload power (mW)         3.721        3.494        4.271        4.077
+Setup slack, SS (ps)        +56.0        +32.1        +87.3        +86.2
+Hold slack, FF (ps)         +9.6         +11.5        +6.4         +9.3
+Cell area (um2)             3,133.0      3,116.6      3,251.9      3,192.0
+==========================  ===========  ===========  ===========  ===========
+
+The tile drew 6.1% less at 900 MHz and 4.6% less at 1.0 GHz, where its
+registers have less slack and the threshold-voltage stage puts SLVT cells on
+the paths that the price makes longer.
+
+At 900 MHz the repairs on global and detailed routes aimed at 0 ps of setup
+slack, so they gave away the slack that the RVT registers and the leaner
+leaves left, and the tile ended at +32.1 ps in sign-off, close to the 30 ps
+kept at each level. The repairs on routes of both levels now keep 40 ps at
+900 MHz (``ROUTE_MARGIN_PS`` in ``flow/grade.mk``), and 50 ps at 1.0 GHz as
+before.
+
+16.6 Threshold-voltage return at 1.0 GHz
+----------------------------------------
+
+At 1.0 GHz the swap stage of section 15.3 picks its cells on the tree
+stage's estimated wires, and the routed layout needs fewer of them. After
+detailed routing a second stage, ``flow/common/vt_recover.tcl``
+(``8_recover`` in the tile and ``5_recover`` at the top), returns every
+swapped cell that the routed layout does not need to the threshold voltage
+that it had in ``7_cts`` or ``4_cts``. It times the routed database with its
+extracted parasitics and takes the swapped cells in rounds from the largest
+setup slack at SS down, 10 ps of slack a round. Each cell is returned alone,
+and the return is taken back when a pin that the cell can slow (its outputs
+and the drivers of its inputs) falls under 50 ps of setup slack or under the
+level's hold margin at FF, 6 ps in the tile and 1 ps at the top. The aim is
+the 50 ps that the repairs on routes keep, so the ECO stage buys none of it
+back, and sign-off read both levels of release 1.1 better than the routing
+stage's extraction. A cell taken back keeps SLVT and its dont-touch mark.
+Cells on clock nets are not touched and no wire changes, but the fill is
+placed again, because a filler takes the implant of its neighbours. The
+figures of the stage's reports ``vt_recover.rpt`` are listed below, with the
+leakage of the level's own cells at TT from the router's timer.
+
+==============  ==============  ============  ===================  ==================  ================
+Level           SLVT before     SLVT after    Leakage at TT        Setup at SS         Hold at FF
+==============  ==============  ============  ===================  ==================  ================
+``vdiv_tile``   2,626 (10.47%)  585 (2.33%)   0.0368 to 0.0216 mW  +80.8 to +50.0 ps   +6.8 to +6.8 ps
+``vdiv_top``    255 (0.56%)     23 (0.05%)    0.0473 to 0.0446 mW  +73.9 to +50.4 ps   -2.2 to -2.2 ps
+==============  ==============  ============  ===================  ==================  ================
+
+The tile kept 167, 148 and 195 SLVT cells in engines 0 to 2 and 75 on its
+own registers and ports. The top's hold miss is the routed one that its ECO
+stage mends, as in release 1.1 with 39 hold buffers. On these layouts
+``signoff run --only slack,electrical`` gave +57.6 ps of setup at SS and
++6.4 ps of hold at FF in the tile and +58.4 ps and +0.9 ps at the top, and
+flat timing gave +50.2 ps and +0.9 ps. SLVT is 1.91% of the whole unit. The
+power check has not been run on these layouts.
+
+16.7 Candidates set aside
+-------------------------
+
+The candidates below were examined and not taken. Their shares are those of
+release 1.1 at 900 MHz.
+
+The top's port buffers, 1,106 on inputs and 579 on outputs, drew 0.2 mW.
+They are 1,684 cells in the class of section 16.1, which counts the input
+buffer of ``scan_en`` with its buffer tree. Of the input buffers, 1,014
+drive one hold delay cell ahead of a pin register, so each is part of that
+input's hold delay, and removing it would take more delay cells. The outputs
+are driven by inverters from the registers' QN pins, so no register isolates
+them from the port load, and their buffers stay.
+
+The top's hold delay cells, about 1,500 and most of them on the operand
+inputs, drew 0.12 mW, 0.2% of the unit's power. Release 1.0 found that a
+larger clock lead of the operand pin registers moves the hold misses onto
+the staging registers (section 9), so they stay.
+
+The tile's hold repair pads to 6 ps of hold slack, and its 642 hold delay
+cells drew 0.016 mW a tile. The margin is kept, because hold inside the
+top's flat timing reads 4 to 6 ps worse than the tile alone.
+
+Power recovery by repair was tried after the tile's tree stage and kept none
+of its moves (``runs/power_tile.rst``).
+
+The SRAMs drew 14.3 mW, 26% of the unit, of which 12.0 mW is the 2 mW for
+each macro that sign-off assumes. Their clocks are already gated by access
+(section 6.3), and the assumed part does not move with the layout.
+
+16.8 Results
+------------
+
+The results of the release runs follow.

@@ -80,9 +80,11 @@ set top_vt_swap_rounds   16
 # =============================================================================
 # Hold repair
 # =============================================================================
-# Each repair keeps 1 ps in hand. It may take the kit's delay cells, and
-# its buffers may reach 40% of the cells, twice its default cap.
-set top_hold_margin     1.0
+# Each repair keeps 3 ps in hand. With 1 ps, sign-off read a ring input
+# 1.4 ps worse than the routing stage's extraction and missed by 0.4 ps. It
+# may take the kit's delay cells, and its buffers may reach 40% of the
+# cells, twice its default cap.
+set top_hold_margin     3.0
 set top_hold_percent    40
 set top_hold_cells      */HB*xp67_ASAP7_75t_*
 

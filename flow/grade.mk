@@ -24,7 +24,9 @@ SWAP_VT        :=
 # The tile's power recovery (RVT registers, leaner clock leaves) leaves its
 # slack to these repairs, which at an aim of 0 gave it away down to +32 ps
 # in sign-off, near the 30 ps that the specification keeps at each level.
-ROUTE_MARGIN_PS := 40
+# An aim of 40 ps gave +65.7 ps but 3,143.2 um2 of cells, above release
+# 1.1's 3,133.0 um2; 20 ps gave +53.6 ps and 3,121.0 um2.
+ROUTE_MARGIN_PS := 20
 else ifeq ($(GRADE),1ghz)
 GRADE_BUILD    := build/1ghz
 GRADE_SUFFIX   := _1ghz

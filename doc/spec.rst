@@ -1289,9 +1289,11 @@ the paths that the price makes longer.
 At 900 MHz the repairs on global and detailed routes aimed at 0 ps of setup
 slack, so they gave away the slack that the RVT registers and the leaner
 leaves left, and the tile ended at +32.1 ps in sign-off, close to the 30 ps
-kept at each level. The repairs on routes of both levels now keep 40 ps at
+kept at each level. The repairs on routes of both levels now keep 20 ps at
 900 MHz (``ROUTE_MARGIN_PS`` in ``flow/grade.mk``), and 50 ps at 1.0 GHz as
-before.
+before. An aim of 40 ps gave +65.7 ps but 3,143.2 um2 of cells, above the
+3,133.0 um2 of release 1.1, and 20 ps gave +53.6 ps and 3,121.0 um2 in
+sign-off's slack check.
 
 16.6 Threshold-voltage return at 1.0 GHz
 ----------------------------------------
@@ -1312,25 +1314,42 @@ back, and sign-off read both levels of release 1.1 better than the routing
 stage's extraction. A cell taken back keeps SLVT and its dont-touch mark.
 Cells on clock nets are not touched and no wire changes, but the fill is
 placed again, because a filler takes the implant of its neighbours. The
-figures of the stage's reports ``vt_recover.rpt`` are listed below, with the
-leakage of the level's own cells at TT from the router's timer.
+figures of the stage's reports ``vt_recover.rpt`` in the layouts of
+release 1.2 are listed below, with the leakage of the level's own cells at
+TT from the router's timer.
 
-==============  ==============  ============  ===================  ==================  ================
-Level           SLVT before     SLVT after    Leakage at TT        Setup at SS         Hold at FF
-==============  ==============  ============  ===================  ==================  ================
-``vdiv_tile``   2,626 (10.47%)  585 (2.33%)   0.0368 to 0.0216 mW  +80.8 to +50.0 ps   +6.8 to +6.8 ps
-``vdiv_top``    255 (0.56%)     23 (0.05%)    0.0473 to 0.0446 mW  +73.9 to +50.4 ps   -2.2 to -2.2 ps
-==============  ==============  ============  ===================  ==================  ================
+==============  ==============  =============  ===================  ==================  ================
+Level           SLVT before     SLVT after     Leakage at TT        Setup at SS         Hold at FF
+==============  ==============  =============  ===================  ==================  ================
+``vdiv_tile``   3,429 (14.00%)  1,197 (4.89%)  0.0361 to 0.0193 mW  +74.4 to +50.0 ps   +9.8 to +9.8 ps
+``vdiv_top``    50 (0.14%)      0              0.0405 to 0.0402 mW  +106.3 to +55.6 ps  -2.0 to -2.0 ps
+==============  ==============  =============  ===================  ==================  ================
 
-The tile kept 167, 148 and 195 SLVT cells in engines 0 to 2 and 75 on its
-own registers and ports. The top's hold miss is the routed one that its ECO
-stage mends, as in release 1.1 with 39 hold buffers. On these layouts
-``signoff run --only slack,electrical`` gave +57.6 ps of setup at SS and
-+6.4 ps of hold at FF in the tile and +58.4 ps and +0.9 ps at the top, and
-flat timing gave +50.2 ps and +0.9 ps. SLVT is 1.91% of the whole unit. The
-power check has not been run on these layouts.
+The tile returned 1,419 cells to LVT and 813 to RVT and kept 420, 320 and
+378 SLVT cells in engines 0 to 2 and 79 on its own registers and ports. Its
+swap stage had taken 3,429 cells in release 1.2 against 2,626 in release
+1.1, because the power price of its placement leaves the tree stage with
+less slack. The top's 50 swapped cells all went back to LVT. They lie on
+the paths from the tiles' ``scan_out`` pins to the top's ports, which the
+return leaves at +55.6 ps on the router's extraction. The top's hold miss
+is the routed one that its ECO stage mends, as in release 1.1.
 
-16.7 Candidates set aside
+On the layouts of the release 1.1 flow the same stage kept 585 of the tile's
+2,626 SLVT cells and 23 of the top's 255, and ``signoff run --only
+slack,electrical`` then gave +57.6 ps of setup at SS and +6.4 ps of hold at
+FF in the tile and +58.4 ps and +0.9 ps at the top.
+
+16.7 Hold margin of the top
+---------------------------
+
+The top's hold repairs keep 3 ps in hand at FF, where they kept 1 ps before
+(``top_hold_margin`` in ``flow/top/settings.tcl``). With 1 ps a scratch
+sign-off of the 900 MHz top of release 1.2 read ``ring_in_data[1]`` to
+``u_ring_node.access_data[1]`` at -0.4 ps, 1.4 ps worse than the routing
+stage's extraction, and the 1.0 GHz top missed by 1.3 ps at the SRAM write
+data of ``u_result[1]``. With 3 ps both passed (+0.4 ps and +2.3 ps).
+
+16.8 Candidates set aside
 -------------------------
 
 The candidates below were examined and not taken. Their shares are those of
@@ -1360,7 +1379,7 @@ The SRAMs drew 14.3 mW, 26% of the unit, of which 12.0 mW is the 2 mW for
 each macro that sign-off assumes. Their clocks are already gated by access
 (section 6.3), and the assumed part does not move with the layout.
 
-16.8 Results
+16.9 Results
 ------------
 
 The results of the release runs follow.

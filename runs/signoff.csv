@@ -19,18 +19,18 @@ vdiv_tile_1ghz,bench_engines_per_tile,3
 vdiv_tile_1ghz,bench_int64_cycles_per_beat,12
 vdiv_tile_1ghz,bench_int64_latency_cycles,46
 vdiv_tile_1ghz,bench_int8_latency_cycles,18
-vdiv_tile_1ghz,cell_area_um2,3251.92
+vdiv_tile_1ghz,cell_area_um2,3192.01
 vdiv_tile_1ghz,core_area_um2,4648.12
 vdiv_tile_1ghz,die_area_um2,5071.25
 vdiv_tile_1ghz,excepted_endpoints,0
 vdiv_tile_1ghz,exceptions,1
-vdiv_tile_1ghz,hold_slack_ns,0.00643
+vdiv_tile_1ghz,hold_slack_ns,0.009278
 vdiv_tile_1ghz,period_ns,1
-vdiv_tile_1ghz,power_mw,4.27143
-vdiv_tile_1ghz,setup_slack_ns,0.087341
+vdiv_tile_1ghz,power_mw,4.01871
+vdiv_tile_1ghz,setup_slack_ns,0.056813
 vdiv_tile_1ghz,synth_cells,21128
 vdiv_tile_1ghz,timed_endpoints,13071
-vdiv_tile_1ghz,wire_length_um,199045
+vdiv_tile_1ghz,wire_length_um,186051
 vdiv_top,bench_engines_per_tile,3
 vdiv_top,bench_int64_cycles_per_beat,12
 vdiv_top,bench_int64_latency_cycles,46
@@ -53,17 +53,17 @@ vdiv_top_1ghz,bench_engines_per_tile,3
 vdiv_top_1ghz,bench_int64_cycles_per_beat,12
 vdiv_top_1ghz,bench_int64_latency_cycles,46
 vdiv_top_1ghz,bench_int8_latency_cycles,18
-vdiv_top_1ghz,cell_area_um2,7428.2
+vdiv_top_1ghz,cell_area_um2,6674.45
 vdiv_top_1ghz,core_area_um2,71966.9
 vdiv_top_1ghz,die_area_um2,73264.5
 vdiv_top_1ghz,excepted_endpoints,328
 vdiv_top_1ghz,exceptions,10
-vdiv_top_1ghz,hold_slack_ns,0.000866
+vdiv_top_1ghz,hold_slack_ns,0.002337
 vdiv_top_1ghz,int64_rate_engine_cycles,36
 vdiv_top_1ghz,max_delays_ns,11
 vdiv_top_1ghz,period_ns,1
-vdiv_top_1ghz,power_mw,60.6968
-vdiv_top_1ghz,setup_slack_ns,0.106351
-vdiv_top_1ghz,synth_cells,31193
-vdiv_top_1ghz,timed_endpoints,56430
-vdiv_top_1ghz,wire_length_um,459296
+vdiv_top_1ghz,power_mw,56.2681
+vdiv_top_1ghz,setup_slack_ns,0.060768
+vdiv_top_1ghz,synth_cells,28706
+vdiv_top_1ghz,timed_endpoints,57022
+vdiv_top_1ghz,wire_length_um,443594

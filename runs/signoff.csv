@@ -3,18 +3,18 @@ vdiv_tile,bench_engines_per_tile,3
 vdiv_tile,bench_int64_cycles_per_beat,12
 vdiv_tile,bench_int64_latency_cycles,46
 vdiv_tile,bench_int8_latency_cycles,18
-vdiv_tile,cell_area_um2,3132.99
+vdiv_tile,cell_area_um2,3120.97
 vdiv_tile,core_area_um2,4648.12
 vdiv_tile,die_area_um2,5071.25
 vdiv_tile,excepted_endpoints,0
 vdiv_tile,exceptions,1
-vdiv_tile,hold_slack_ns,0.009617
+vdiv_tile,hold_slack_ns,0.011475
 vdiv_tile,period_ns,1.111
-vdiv_tile,power_mw,3.7208
-vdiv_tile,setup_slack_ns,0.055967
+vdiv_tile,power_mw,3.50039
+vdiv_tile,setup_slack_ns,0.053588
 vdiv_tile,synth_cells,21128
 vdiv_tile,timed_endpoints,13071
-vdiv_tile,wire_length_um,188698
+vdiv_tile,wire_length_um,173679
 vdiv_tile_1ghz,bench_engines_per_tile,3
 vdiv_tile_1ghz,bench_int64_cycles_per_beat,12
 vdiv_tile_1ghz,bench_int64_latency_cycles,46
@@ -35,20 +35,20 @@ vdiv_top,bench_engines_per_tile,3
 vdiv_top,bench_int64_cycles_per_beat,12
 vdiv_top,bench_int64_latency_cycles,46
 vdiv_top,bench_int8_latency_cycles,18
-vdiv_top,cell_area_um2,7363.19
+vdiv_top,cell_area_um2,6644.57
 vdiv_top,core_area_um2,71966.9
 vdiv_top,die_area_um2,73264.5
 vdiv_top,excepted_endpoints,328
 vdiv_top,exceptions,10
-vdiv_top,hold_slack_ns,0.000976
+vdiv_top,hold_slack_ns,0.001304
 vdiv_top,int64_rate_engine_cycles,36
 vdiv_top,max_delays_ns,11.111
 vdiv_top,period_ns,1.111
-vdiv_top,power_mw,54.8367
-vdiv_top,setup_slack_ns,0.118924
-vdiv_top,synth_cells,31211
-vdiv_top,timed_endpoints,56430
-vdiv_top,wire_length_um,461210
+vdiv_top,power_mw,50.9959
+vdiv_top,setup_slack_ns,0.157443
+vdiv_top,synth_cells,28533
+vdiv_top,timed_endpoints,57022
+vdiv_top,wire_length_um,439476
 vdiv_top_1ghz,bench_engines_per_tile,3
 vdiv_top_1ghz,bench_int64_cycles_per_beat,12
 vdiv_top_1ghz,bench_int64_latency_cycles,46

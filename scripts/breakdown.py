@@ -274,7 +274,9 @@ class Level:
             if tile is None or tile.name != master:
                 raise Error(f"{self.where()} holds {master}: give that level of the same grade first")
             figure = tile.figures["power_mw"]
-            if f"{figure:.3f}" != match.group(1):
+            printed = match.group(1)
+            decimals = len(printed.partition(".")[2])
+            if abs(float(printed) - figure) > 0.5 * 10 ** -decimals + 1e-9:
                 raise Error(f"{self.where()} counts {master} at {match.group(1)} mW, and {tile.where()} "
                             f"gives {figure:.3f} mW")
             keys = [key for key in self.report.get("inputs", {}) if key.endswith(f"/{tile.report['name']}/report.json")]

@@ -1245,8 +1245,11 @@ Hold slack, FF (ps)         +1.3        +1.0
 Hold delay cells            1,547       1,809
 ==========================  ==========  ==========
 
-The sign-off clock check was not run on the new tree, and the 1.0 GHz grade,
-which reads the same settings, was not rebuilt with it.
+In the record runs of release 1.2 the clock check passed at both grades.
+The port registers' skew at SS is 21.2 ps at 900 MHz, within 55.5 ps, and
+44.7 ps at 1.0 GHz, within 50 ps, where release 1.1 had 19.4 ps and
+21.6 ps. The operand pin registers of slice 3 are clocked later than the
+mean, against the lead of section 9.
 
 16.5 Tile
 ---------
@@ -1382,4 +1385,26 @@ each macro that sign-off assumes. Their clocks are already gated by access
 16.9 Results
 ------------
 
-The results of the release runs follow.
+The record runs ``signoff_1_2`` (900 MHz) and ``signoff_1_2_1ghz``
+(1.0 GHz) signed off both levels of both grades, and every own check passed
+on the same layouts (``runs/signoff_1_2.rst``). Their figures are set
+against the aims below, with release 1.1's in parentheses, and
+``runs/release_1_2_against_1_1.rst`` compares every group, class and slack
+of both releases.
+
+=========================================  ===========================  ===========================
+Figure                                     900 MHz                      1.0 GHz
+=========================================  ===========================  ===========================
+Workload power, whole unit                 51.00 mW (54.84), -7.0%      56.27 mW (60.70), -7.3%
+Workload power, tile                       3.500 mW (3.721)             4.019 mW (4.271)
+Top's cells added after synthesis          6,425 (12,437), -48.3%       6,834 (13,982), -51.1%
+Tile cell area                             3,120.97 um2 (3,132.99)      3,192.01 um2 (3,251.92)
+Top cell area                              6,644.57 um2 (7,363.19)      6,674.45 um2 (7,428.20)
+SLVT cells, tile / top                     0 / 0                        1,197 (2,626) / 0 (255)
+Tile leakage at TT                         0.010 mW (0.017)             0.0245 mW (0.046)
+Setup at SS, tile / top / flat             +53.6 / +157.4 / +44.5 ps    +56.8 / +60.8 / +50.1 ps
+Hold at FF, tile / top / flat              +11.5 / +1.3 / +1.0 ps       +9.3 / +2.3 / +3.1 ps
+=========================================  ===========================  ===========================
+
+Every aim of section 16.1 is met at both grades. The whole unit's SLVT
+share at 1.0 GHz is 4.14%, against 8.65% in release 1.1.

@@ -72,6 +72,20 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 49     top release 1.1, 900 MHz      release     0 (+118.9)   0       +1.0    --        0     7,363.2 um2 of top cells         ``release_1_1.rst``
 50     tile release 1.1, 1.0 GHz     release     0 (+87.3)    0       +6.4    --        0     25,079 cells, 3,251.9 um2        ``release_1_1.rst``
 51     top release 1.1, 1.0 GHz      release     0 (+106.4)   0       +0.9    --        0     7,428.2 um2 of top cells         ``release_1_1.rst``
+52     top, gates, no noise cures    sign-off    --           --      --      --        --    own logic 9.00 mW                ``power_top.rst``
+53     top, gate test enables        sign-off    0 (+166.9)   0       +0.8    --        --    unit 53.04 mW                    ``power_top.rst``
+54     top clock tree, try 7         sign-off    0 (+158.4)   0       +1.0    --        --    clock network 2.134 mW           ``power_top_clock.rst``
+55     tile power, 900 MHz           sign-off    0 (+32.1)    0       +11.5   --        --    3,116.6 um2, 3.494 mW            ``power_tile.rst``
+56     tile power, 1.0 GHz           sign-off    0 (+86.2)    0       +9.3    --        --    3,192.0 um2, 4.077 mW            ``power_tile.rst``
+57     1.0 GHz SLVT return           sign-off    0 (+57.6)    0       +6.4    --        --    tile 585 SLVT cells              spec 16.6
+58     top 900 MHz, hold margin 1    sign-off    0 (+94.1)    0       -0.4    --        --    --                               spec 16.7
+59     top 1.0 GHz, hold margin 1    sign-off    0 (+60.7)    0       -1.3    --        --    --                               spec 16.7
+60     tile 900 MHz, route aim 40    sign-off    0 (+65.7)    0       +11.3   --        0     3,143.2 um2, not kept            ``signoff_1_2.rst``
+61     tile 900 MHz, route aim 20    sign-off    0 (+53.6)    0       +11.5   --        --    3,121.0 um2                      spec 16.5
+62     tile record 1.2, 1.0 GHz      sign-off    0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``signoff_1_2.rst``
+63     top record 1.2, 1.0 GHz       sign-off    0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``signoff_1_2.rst``
+64     tile record 1.2, 900 MHz      sign-off    0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``signoff_1_2.rst``
+65     top record 1.2, 900 MHz       sign-off    0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``signoff_1_2.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -109,4 +123,10 @@ run 38 in a scratch checkout, runs 39 to 44 in ``build/1ghz`` and not kept,
 and run 45 its layouts, which runs 46 and 47 signed off. Runs 48 to 51 ran
 from two clean checkouts of the release commit 8f6983a with the release
 bars (``release_1_1`` and ``release_1_1_1ghz``); their layouts are those of
-runs 16, 30 and 45 again.
+runs 16, 30 and 45 again. Runs 52 to 61 are scratch builds and sign-off
+subsets of release 1.2's changes: 52 to 54 of the top at 900 MHz with the
+release 1.1 tile, 55 and 56 of the tile, 57 on the layouts of the release
+1.1 flow, and 58 to 61 on those of release 1.2. Run 60 is the tile of a
+900 MHz record run that was stopped. Runs 62 to 65 are the record runs of
+release 1.2 from clean checkouts of 010447d (1.0 GHz) and c6e6661
+(900 MHz).

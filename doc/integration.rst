@@ -56,8 +56,8 @@ has one set of extraction rules, so the SPEF files of all corners hold the
 same parasitics. The Liberty views are written without the driving cell of
 the constraints, which would otherwise be counted into every arc and hide
 hold misses at the level above. The tile's view gives its clock pin the
-tile's insertion delay as latency, 165.1 ps at SS and 94.9 ps at FF (run
-``route_tile``).
+tile's insertion delay as latency, 162.4 ps at SS and 93.3 ps at FF (run
+``signoff_1_2``).
 
 The SDC views stand alone, one file for each mode and corner. Each holds the
 constraints of ``constraints/<level>_<mode>.sdc`` with the clock arrival at
@@ -133,17 +133,17 @@ given in ``doc/interface.rst``, section 10. ``rst_n`` has an input budget of
 
 The port budgets count from the mean clock arrival at the unit's port
 registers, measured from the ``clk`` pin on the routed top. It is listed
-below for each corner (run ``signoff_top_5``). The port registers lie within
-19.4 ps of it (port register skew, run ``signoff_top_5``). The farthest are
-operand pin registers, whose clock gates are tapped ahead of the mean arrival
-to save hold cells on the operand inputs (``doc/spec.rst``, section 9).
+below for each corner (run ``signoff_1_2``). The port registers lie within
+21.2 ps of it (port register skew, run ``signoff_1_2``). The farthest is
+``u_operand[0].u_slice.u_head[0].word[173]``, which follows ``scan_in[0]`` on
+scan chain 0 and is clocked after the mean arrival at every corner.
 
 ========  ============
 Corner    Mean arrival
 ========  ============
-SS        329.4 ps
-TT        242.2 ps
-FF        193.6 ps
+SS        346.9 ps
+TT        252.3 ps
+FF        199.4 ps
 ========  ============
 
 This arrival is a condition on the partitions that drive the operand and
@@ -320,27 +320,30 @@ For the chip, the grade differs in the following:
   scan-shift simulation of the grade asserts the longer 2.222 ns of section
   5, so a tester that keeps 2.222 ns serves both grades.
 * The mean ``clk`` arrival at the port registers, from which the port
-  budgets count, is listed below (run ``signoff_top_1ghz_1``). The port
-  registers lie within 21.6 ps of it at SS.
+  budgets count, is listed below (run ``signoff_1_2_1ghz``). The port
+  registers lie within 44.7 ps of it at SS. The farthest is an operand pin
+  register of slice 3, which is clocked ahead of the mean arrival.
 
 ========  ============  ==================
 Corner    Mean arrival  ``ring_clk`` arrival
 ========  ============  ==================
-SS        336.6 ps      64.2 ps
-TT        250.7 ps      47.6 ps
-FF        202.3 ps      38.3 ps
+SS        347.5 ps      94.3 ps
+TT        250.7 ps      69.0 ps
+FF        196.3 ps      54.5 ps
 ========  ============  ==================
 
-* The tile's view gives its clock pin a latency of 181.9 ps at SS and
-  102.4 ps at FF (run ``signoff_tile_1ghz_1``).
-* Both levels meet every budget at 1,000 ps, with worst slacks of +87.3 ps
-  for setup and +6.4 ps for hold in the tile (run ``signoff_tile_1ghz_1``)
-  and +106.4 ps and +0.9 ps at the top (run ``signoff_top_1ghz_1``). The
-  top's worst setup path runs from a tile's ``scan_out`` pin to the top's
-  ``scan_out`` port in func mode; its worst hold end lies inside the
-  operand queue, between a slice's dispatch word and its feeder, as in the
-  900 MHz grade. Flat timing of the whole unit gives +87.5 ps for setup at
-  SS and +0.9 ps for hold at FF (``make GRADE=1ghz check_flat_timing``).
+* The tile's view gives its clock pin a latency of 164.8 ps at SS and
+  95.2 ps at FF (run ``signoff_1_2_1ghz``).
+* Both levels meet every budget at 1,000 ps, with worst slacks of +56.8 ps
+  for setup and +9.3 ps for hold in the tile and +60.8 ps and +2.3 ps at
+  the top (run ``signoff_1_2_1ghz``). The top's worst setup path runs from
+  the result queue's ``res_valid`` register to bit 31 of the count of
+  finished operations in ``u_ring_crossing``. Its worst hold end is the
+  write data of the result SRAM of ``u_result[0]``, whose clock is tapped
+  ahead of its drivers, so that slack is an estimate (section 8). Flat
+  timing of the whole unit gives +50.1 ps for setup at SS and +3.1 ps for
+  hold at FF (``make GRADE=1ghz check_flat_timing``, run
+  ``signoff_1_2_1ghz``).
 * SLVT makes up 10.5% of the tile's cells, 0.6% of the top's and 8.65% of
   the whole unit's (``make GRADE=1ghz check_slvt``), against 0% in the
   900 MHz grade, and the leakage rises with it (``runs/grades.rst``).

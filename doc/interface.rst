@@ -575,7 +575,7 @@ is clocked by ``ring_clk``, so its ports take the ring budget, and
 ``scan_en`` also takes 2,500 ps at the ``ring_clk`` registers.
 
 The mean clock arrival that these budgets count from is measured on the
-routed top by the final sign-off (run ``signoff_top_5``), from the
+routed top by the sign-off of release 1.2 (run ``signoff_1_2``), from the
 ``clk`` pin to the clock pins of the port registers. It is a condition on the partition that drives the
 operand and credit inputs and receives the outputs: that partition must launch
 and capture against a clock that reaches the unit's port registers at the
@@ -584,9 +584,9 @@ arrival below, or the chip's clock tree must make up the difference.
 ==========  ==============
 Corner      Mean arrival
 ==========  ==============
-SS          329.4 ps
-TT          242.2 ps
-FF          193.6 ps
+SS          346.9 ps
+TT          252.3 ps
+FF          199.4 ps
 ==========  ==============
 
 A source clocked earlier than this arrival by a time d needs d of added hold

@@ -688,44 +688,46 @@ registers with no logic between and would lose that hold margin (run
 The ``ring_clk`` domain is small and sits in the centre of the band next to
 its north-edge pins.
 
-The clock figures of the final layouts are listed below. The tile's layout is
-that of run 16, which repeats run 10 of ``route_tile``, and the top's that of
-run 30 (``route_top_4``). Three figures were measured only on the earlier top
-of runs ``cts_top`` and ``route_top``, which stood on the tile of run 8
-(50.085 x 100.170 um), and no later record repeats them. All SRAM figures
-rest on the macro's typical-only timing view, so they are estimates.
+The clock figures of the layouts of release 1.2 at 900 MHz are listed below.
+Every row is from the build of run ``signoff_1_2``, either from its sign-off
+or from the flow's own reports of that build. All SRAM figures rest on the
+macro's typical-only timing view, so they are estimates.
 
 =============================================  ======================  ==============================
 Figure                                         Value                   Run
 =============================================  ======================  ==============================
-Tile insertion delay, routed, SS               165.1 ps                ``route_tile``
-Tile insertion delay, routed, FF               94.9 ps                 ``route_tile``
-Tile clock skew                                19.3 ps                 ``signoff_tile_5``
-Mean arrival at port registers, SS             329.4 ps                ``signoff_top_5``
-Mean arrival at port registers, TT             242.2 ps                ``signoff_top_5``
-Mean arrival at port registers, FF             193.6 ps                ``signoff_top_5``
-Top clock skew                                 41.5 ps                 ``signoff_top_5``
-Port register skew, ``clk``                    19.4 ps                 ``signoff_top_5``
-Pin gate lead over the mean arrival, FF        10 ps                   ``route_top_4``
-Worst port hold before repair, FF              -30.9 ps                ``route_top_4``
-Tile pins early against band, SS               178 to 194 ps           ``route_top`` (tile of run 8)
-SRAM clock lead after routing, FF              23.6 to 36.8 ps         ``route_top`` (tile of run 8)
-SRAM inputs given a hold buffer                31 of 1,584             ``cts_top`` (tile of run 8)
-Hold cells added, tree, routing and ECO        1,424, 56 and 0         ``route_top_4``
-Delay cells in the final netlist               1,474                   ``route_top_4``
-Delay cells on operand inputs                  1,279                   ``route_top_4``
+Tile insertion delay, routed, SS               162.4 ps                ``signoff_1_2``
+Tile insertion delay, routed, FF               93.3 ps                 ``signoff_1_2``
+Tile clock skew                                16.5 ps                 ``signoff_1_2``
+Mean arrival at port registers, SS             346.9 ps                ``signoff_1_2``
+Mean arrival at port registers, TT             252.3 ps                ``signoff_1_2``
+Mean arrival at port registers, FF             199.4 ps                ``signoff_1_2``
+Top clock skew                                 42.7 ps                 ``signoff_1_2``
+Port register skew, ``clk``                    21.2 ps                 ``signoff_1_2``
+Pin gate lead over the mean arrival, FF        -6.1 to +7.9 ps         ``signoff_1_2``
+Worst port hold before repair, FF              -29.8 ps                ``signoff_1_2``
+Tile pins early against band, SS               145.5 to 161.7 ps       ``signoff_1_2``
+SRAM clock lead after routing, FF              22.4 to 30.3 ps         ``signoff_1_2``
+SRAM inputs given a hold buffer                0 of 1,584              ``signoff_1_2``
+Hold cells added, tree, routing and ECO        1,463, 491 and 0        ``signoff_1_2``
+Delay cells in the final netlist               2,109                   ``signoff_1_2``
+Delay cells on operand inputs                  1,578                   ``signoff_1_2``
 =============================================  ======================  ==============================
 
-The taps kept hold buffers off nearly all SRAM inputs. The operand pin
+The taps kept hold buffers off every SRAM input. The operand pin
 registers are clocked at the mean arrival on average, as a session on the
 tree of run 25 showed before their gates were tapped (run ``route_top_4``).
-The band still needs about 1,500 hold cells, most of them on the 1,024
-operand inputs. They come from the minimum input delay of zero with no logic
-on the path, the 5% derates on both sides of a tree of about 230 ps, the
-8 ps hold uncertainty and the flip-flop's hold time of 6 ps. The tapped pin
-registers are also the port registers farthest from the mean, and one of
-them sets the port register skew of 19.4 ps at SS against the bound of
-55.5 ps (run ``signoff_top_5``).
+In release 1.2 the taps within reach clock the four pin gates' registers
+from 6.1 ps after to 7.9 ps ahead of the mean at FF, short of the 10 ps
+aimed at, and the worst port hold before repair is at the pin registers of
+slice 0, which are clocked late. The band still needs about 2,100 hold
+cells, three quarters of them on the 1,024 operand inputs. They come from
+the minimum input delay of zero with no logic on the path, the 5% derates
+on both sides of a tree of about 230 ps, the 8 ps hold uncertainty and the
+flip-flop's hold time of 6 ps. The port register farthest from the mean is
+``u_operand[0].u_slice.u_head[0].word[173]``, the first register of scan
+chain 0, which is clocked 21.2 ps after the mean at SS against the bound of
+55.5 ps (run ``signoff_1_2``).
 
 10 Power plan
 =============

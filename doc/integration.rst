@@ -14,8 +14,8 @@ copies of the hardened lane tile ``vdiv_tile``, six ``fakeram7_64x256`` macros
 and the top logic. It is placed beside the vector register file partition,
 with its operand, result and credit pins facing that partition on its south
 edge. Its behaviour at the ports is specified in ``doc/interface.rst`` and
-its plan in ``doc/spec.rst``. The final whole sign-offs of the tile (run
-``signoff_tile_5``) and of the top (run ``signoff_top_5``) both ended in
+its plan in ``doc/spec.rst``. The whole record sign-offs of release 1.2 at
+900 MHz, of the tile and of the top (runs ``signoff_1_2``), both ended in
 SIGNOFF PASS. Every figure below names the run that measured it, as listed
 in ``runs/runs.rst``.
 
@@ -176,8 +176,8 @@ They rest on the assumptions below:
   hold uncertainty, and hold also at FF.
 
 The top's sign-off met every port budget, with worst slacks over the whole top
-of +118.9 ps for setup at SS and +1.0 ps for hold at FF (run
-``signoff_top_5``). The worst hold end lies inside the operand queue and not
+of +157.4 ps for setup at SS and +1.3 ps for hold at FF (run
+``signoff_1_2``). The worst hold end lies inside the operand queue and not
 on a port path.
 
 5 Scan
@@ -193,7 +193,7 @@ SDFH passes its scan input on inverted, so the data at a chain's output is
 inverted when its length is odd.
 
 The chain lengths are listed below, as measured by the scan-shift simulation
-of the final sign-off build (run ``signoff_top_5``), which loaded and
+of the record build of release 1.2 (run ``signoff_1_2``), which loaded and
 unloaded all nine chains, 33,103 flip-flops in all. The top's share of each
 ``clk`` chain is cut from the band at equal counts (run ``route_top_4``).
 
@@ -263,15 +263,15 @@ SRAM is taken at 2 mW in the top's analysis.
 ==============  ==============  ========  ========  ==========================
 Level           Share           VDD       VSS       Run
 ==============  ==============  ========  ========  ==========================
-``vdiv_tile``   1% (6.3 mV)     0.255%    0.229%    ``signoff_tile_5``
-``vdiv_top``    2% (12.6 mV)    0.672%    0.766%    ``signoff_top_5``
-Sum             3% (18.9 mV)    0.928%    0.995%    ``make check_ir_split``
+``vdiv_tile``   1% (6.3 mV)     0.240%    0.240%    ``signoff_1_2``
+``vdiv_top``    2% (12.6 mV)    0.675%    0.841%    ``signoff_1_2``
+Sum             3% (18.9 mV)    0.915%    1.081%    ``make check_ir_split``
 ==============  ==============  ========  ========  ==========================
 
 The tile's figure is taken with ideal supplies at its 18 M6 pin shapes a rail
-(run ``signoff_tile_5``).
+(run ``signoff_1_2``).
 
-The power run of ``signoff_top_5`` gave 0.52 mW for each operand SRAM and
+The power run of ``signoff_1_2`` gave 0.51 mW for each operand SRAM and
 0.13 mW for each result SRAM over the int64 workload, within the 2 mW taken. A
 sustained int8 SQRTU stream through a non-empty queue can clock an operand
 SRAM in every cycle, about 2.3 mW (``doc/spec.rst``, section 10).
@@ -287,12 +287,12 @@ estimates:
 * every timing figure of the top on a path that touches an SRAM,
 * the SRAM clock lead and the SRAM input hold (runs ``cts_top`` and
   ``route_top``),
-* the SRAM power of section 7 (run ``signoff_top_5``) and the workload power
-  of the unit, 54.8 mW (run ``signoff_top_5``).
+* the SRAM power of section 7 (run ``signoff_1_2``) and the workload power
+  of the unit, 51.0 mW (run ``signoff_1_2``).
 
 The IR-drop figures take the assumed 2 mW for each SRAM and not its model.
 The sign-off DRC runs the kit's deck on a sample of windows, 36 of the tile's
-66 (run ``signoff_tile_5``) and 150 of the top's 748 (run ``signoff_top_5``).
+66 and 150 of the top's 748 (runs ``signoff_1_2``).
 ASAP7 has no antenna rules and no LVS deck beyond the metal trace that
 sign-off makes. Neither check is therefore a full-die result.
 
@@ -344,11 +344,10 @@ FF        196.3 ps      54.5 ps
   timing of the whole unit gives +50.1 ps for setup at SS and +3.1 ps for
   hold at FF (``make GRADE=1ghz check_flat_timing``, run
   ``signoff_1_2_1ghz``).
-* SLVT makes up 10.5% of the tile's cells, 0.6% of the top's and 8.65% of
+* SLVT makes up 4.89% of the tile's cells, none of the top's and 4.14% of
   the whole unit's (``make GRADE=1ghz check_slvt``), against 0% in the
   900 MHz grade, and the leakage rises with it (``runs/grades.rst``).
-* The workload power of the whole unit is 60.7 mW, 4.27 mW a tile. The
-  static IR drop is 0.589% on VDD and 0.709% on VSS at the top and, with the
-  tile's, 0.856% and 0.984% of the 3% (runs ``signoff_tile_1ghz_1`` and
-  ``signoff_top_1ghz_1``, ``runs/signoff_1ghz_1.rst``), with the same bump
-  points as in section 7.
+* The workload power of the whole unit is 56.3 mW, 4.02 mW a tile. The
+  static IR drop is 0.846% on VDD and 0.828% on VSS at the top and, with the
+  tile's, 1.113% and 1.074% of the 3% (run ``signoff_1_2_1ghz``,
+  ``runs/signoff_1_2.rst``), with the same bump points as in section 7.

@@ -1250,8 +1250,8 @@ Hold delay cells            1,547       1,809
 In the record runs of release 1.2 the clock check passed at both grades.
 The port registers' skew at SS is 21.2 ps at 900 MHz, within 55.5 ps, and
 44.7 ps at 1.0 GHz, within 50 ps, where release 1.1 had 19.4 ps and
-21.6 ps. The operand pin registers of slice 3 are clocked later than the
-mean, against the lead of section 9.
+21.6 ps. At 1.0 GHz the farthest is an operand pin register of slice 3,
+clocked 44.7 ps ahead of the mean, well beyond the lead of section 9.
 
 16.5 Tile
 ---------

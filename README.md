@@ -203,8 +203,8 @@ Open:
   write data. The repairs now keep 3 ps, because with 1 ps sign-off read
   -0.4 ps on a ring input.
 - At 1.0 GHz the top's port-register skew is 44.7 ps against its bound of
-  50 ps, where release 1.1 had 21.6 ps. The leaner top tree reaches the
-  operand pin registers of slice 3 later than the mean.
+  50 ps, where release 1.1 had 21.6 ps. With the leaner top tree an
+  operand pin register of slice 3 is clocked 44.7 ps ahead of the mean.
 - The tile keeps its padded hold repair (6 ps), because hold inside the
   top's flat timing reads 4 to 6 ps worse than the tile alone.
 - The top's port buffers and its operand inputs' hold delay cells were

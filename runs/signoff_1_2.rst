@@ -49,8 +49,10 @@ both runs to ``runs/signoff.csv``.
 Both ``make`` commands exited 0, so every own check of ``make signoff``
 passed: flat timing, SLVT share, outline, channels, pin order, slice sites,
 IR split, the scan-shift, reset and crossing simulations, hand-off timing
-and port paths. A record run writes the figures and does not compare them,
-and the lock check is left to the release runs.
+and port paths. A record run writes the figures and does not compare them.
+The lock check did not apply in these runs, because their checkouts lay
+apart from the locked files that it compares with; the release runs
+(``runs/release_1_2.rst``) ran from checkouts beside them.
 
 2 Figures
 =========
@@ -111,6 +113,6 @@ slack and clock figure of both releases.
 4 Not run
 =========
 
-The lock check was not applicable in record runs. The SRAM paths and the
+The lock check did not apply in the record runs, as above. The SRAM paths and the
 SRAMs' power rest on the macro's typical-only view and on the 2 mW that the
 limits assume for each macro. DRC samples windows, as in every earlier run.

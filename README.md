@@ -46,9 +46,15 @@ SIGNOFF_FLAGS=--record` on a clean clone of 010447d (runs
 `signoff_1_2_1ghz`). Both commits differ from 32664ae only in documents and
 in the rows of `runs/signoff.csv`, and 010447d only in the 900 MHz route
 margin besides. All four levels ended in SIGNOFF PASS and every own check
-passed (`runs/signoff_1_2.rst`). The release runs of 32664ae are recorded in
-`runs/release_1_2.rst`. `runs/release_1_2_against_1_1.rst` sets both
-levels of both grades side by side with release 1.1.
+passed (`runs/signoff_1_2.rst`). Then, on two clean checkouts of 32664ae
+with empty build folders, `make signoff SIGNOFF_FLAGS=--release` and
+`make GRADE=1ghz signoff SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at
+all four levels under the release bars with nothing open, the lock and
+record checks passing, and every own check passed (runs `release_1_2` and
+`release_1_2_1ghz`, `runs/release_1_2.rst`). Their final DEFs are byte for
+byte those of the record runs. `runs/release_1_2_against_1_1.rst` sets both
+levels of both grades side by side with release 1.1, from the release runs
+of both releases.
 
 The aims of the release, against release 1.1 (runs `release_1_1` and
 `release_1_1_1ghz`), were all met:

@@ -86,6 +86,10 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 63     top record 1.2, 1.0 GHz       sign-off    0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``signoff_1_2.rst``
 64     tile record 1.2, 900 MHz      sign-off    0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``signoff_1_2.rst``
 65     top record 1.2, 900 MHz       sign-off    0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``signoff_1_2.rst``
+66     tile release 1.2, 900 MHz     release     0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``release_1_2.rst``
+67     top release 1.2, 900 MHz      release     0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``release_1_2.rst``
+68     tile release 1.2, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_2.rst``
+69     top release 1.2, 1.0 GHz      release     0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``release_1_2.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -129,4 +133,6 @@ release 1.1 tile, 55 and 56 of the tile, 57 on the layouts of the release
 1.1 flow, and 58 to 61 on those of release 1.2. Run 60 is the tile of a
 900 MHz record run that was stopped. Runs 62 to 65 are the record runs of
 release 1.2 from clean checkouts of 010447d (1.0 GHz) and c6e6661
-(900 MHz).
+(900 MHz). Runs 66 to 69 ran from two clean checkouts of the release commit
+32664ae with the release bars (``release_1_2`` and ``release_1_2_1ghz``);
+their layouts are those of runs 62 to 65 again.

@@ -72,3 +72,8 @@ and ``runs/reports/checks_1ghz.txt`` (1.0 GHz), written by
 ``runs/grades.rst`` (``scripts/grade_table.py``), the closing notes
 ``doc/closing_vdiv_*.rst`` (``make closing_notes``) and the pictures in
 ``runs/pictures/``.
+
+A CI dry run of 32664ae, ``bash .ci/run`` from a fresh checkout beside the
+locked files with an empty HOME and build folder, ran after the release
+runs and passed all 14 steps in 971 s (16.2 minutes), with the lock check
+passing in both bench steps.

@@ -187,10 +187,10 @@ Closed:
   mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
   The RTL did not change in release 1.2, so the benches and mutants are
   those of release 1.1.
-- CI: a dry run of `bash .ci/run` from a fresh clone of b3a5bb9 (the design
-  of release 1.2 with the 1.0 GHz record rows), with an empty HOME, passed
-  all 14 steps in 17.8 minutes on 15 cores while the 900 MHz record run
-  took part of the machine.
+- CI: a dry run of `bash .ci/run` from a fresh checkout of the release
+  commit 32664ae, with an empty HOME, passed all 14 steps in 16.2 minutes
+  on 15 cores after the release runs, with the lock check passing in both
+  bench steps (17.9 minutes for release 1.1).
 
 Open:
 

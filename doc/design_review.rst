@@ -331,3 +331,57 @@ The runs behind these rows are listed below.
   the sign-off size bound of 1.5 times its planned 31,000. CI builds the top's
   clock tree and prints the port hold before repair, so the cost shows before
   a whole build.
+
+5 Review of the divide-by-zero ECO
+==================================
+
+The plan of the ECO of release 1.3 (section 17 of the specification) was
+reviewed before the patch was written, by a reviewer who got only the
+specification, the interface document and that plan. The reviewer worked
+through it a beat meeting a STATUS clear in each position against the clear's
+window, beats at and around a core reset, a beat held while ``op_ready`` is
+low, int8 against int64, a zero divisor only in lane 0 or lane 7, and scan
+shift across the new registers. No fault was found in the function, the
+pipeline or the resets. The faults found in the ECO's mechanics are listed
+below.
+
+======  ========  ====================================  ====================================  ==============================  ==========
+ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
+======  ========  ====================================  ====================================  ==============================  ==========
+DR-21   medium    The bound on ``nets_rerouted`` was    The bound is 1.1 times the nets that  The ECO configurations' goals   planned
+                  the count in the stage's own report   the patch touches, counted by the
+                  of the routed result, so a stage      stage before it routes, and is
+                  that rerouted 5,000 nets would still  written into the configurations.
+                  meet it.
+DR-22   medium    Release 1.2 reads only bits 0 to 2    Confirmed: release 1.2's netlist      ``test=ring_regs`` and          planned
+                  of a request's data in the clk        has no bit 3 of ``access_data`` or    ``test=divide_by_zero`` (W1C
+                  domain, so synthesis may have left    ``request_data``. The ECO adds both   of 0x8), the ECO's crossing
+                  out bit 3 of the ring node's data     on ``ring_clk`` behind their groups'  and equivalence checks
+                  registers. A W1C of 0x8 would then    clock gates, in the ``ring_clk``
+                  never clear bit 3.                    chain (121 to 123), section 17.2.
+DR-23   medium    Only sign-off and the equivalence     The scan-shift simulation runs        ``make eco_checks``             planned
+                  check (scan_en at 0) were planned     through every chain of the ECO's
+                  for the ECO's netlist, so a new       netlist with the stage's chain
+                  flip-flop whose scan input came from  lengths, and the four-state
+                  its own output would pass.            simulation and the project's own
+                                                        checks run on the patched design
+                                                        and the ECO's layout.
+DR-24   low       Each new flip-flop going to the       The new flip-flops are dealt to the   The stage's report              planned
+                  flip-flop of its chain nearest to     chains in x order as the stitch       (``runs/eco_dbz.rst``), the
+                  it cannot give equal chains: chain 7  does, and each goes in after the      scan-shift simulation
+                  needs two, and its flip-flops lie     nearest flip-flop of its chain. The
+                  far east of the centre.               scan wire is counted in 17.3.
+DR-25   low       Hold was to be repaired on new paths  Any path that misses hold, new or     The ECO sign-off at FF in both  planned
+                  only, but 512 start nets are          rerouted, gets delay cells in free    grades
+                  rerouted, and the pin-to-staging      sites. No start cell is moved or
+                  paths keep only about 1 ps of hold.   resized (``cells_resized`` and
+                                                        ``cells_moved`` in the report).
+DR-26   low       The interface document listed STATUS  Interface sections 9.2 and 11.6 give  ``test=divide_by_zero``         planned
+                  bits 0 to 2 only and said unlisted    bit 3, its release and the edge at
+                  bits read 0, so a testbench written   which it is set.
+                  from it would expect bit 3 at 0.
+DR-27   low       STATUS grows to four bits, the        Not met: bit 3 has no enable, and     ``make eco_patch`` (no new      passed
+                  threshold at which synthesis infers   the patched synthesis infers no new   clock gate; the patch script
+                  a clock gate, which would gate bit 3  clock gate.                           stops on any new register that
+                  against the plan.                                                           is not a plain flip-flop)
+======  ========  ====================================  ====================================  ==============================  ==========

@@ -394,10 +394,15 @@ Bit    Name                Set by
 0      illegal             a beat with opcode 5, 6 or 7
 1      duplicate_tag       a beat whose tag is still in flight (section 11.4)
 2      credit_overflow     a credit dropped at the limit of 64 (section 4.2)
+3      divide_by_zero      a DIVU, DIV, REMU or REM beat with an ``op_b`` element of zero in
+                           any lane, at the beat's width (from release 1.3)
 =====  ==================  ==================================================================
 
-The illegal and duplicate-tag bits are set no later than the edge at which the
-result of the beat that set them is first sampled with ``res_valid`` high.
+The illegal, duplicate-tag and divide-by-zero bits are set no later than the
+edge at which the result of the beat that set them is first sampled with
+``res_valid`` high. A beat transferred at edge T sets divide_by_zero at edge
+T+2. SQRTU and illegal beats never set it, and a MIN / -1 element does not.
+In release 1.2 and earlier bit 3 reads as 0.
 
 9.3 Error codes
 ---------------
@@ -530,7 +535,9 @@ sent in that cycle and ``rst_n`` is sampled high.
 11.6 STATUS set against clear
 -----------------------------
 
-A setting event in the same clk cycle as a clear leaves the bit set. Because a
+A setting event in the same clk cycle as a clear leaves the bit set. The
+setting event of divide_by_zero is the clk cycle that ends at the second
+edge after the beat's transfer. Because a
 clear is applied in one clk cycle between the edge at which the write is taken
 and the edge at which its answer is placed, an event in that window may leave
 the bit either way. An event after the answer has left always leaves the bit

@@ -1410,3 +1410,227 @@ Hold at FF, tile / top / flat              +11.5 / +1.3 / +1.0 ps       +9.3 / +
 
 Every aim of section 16.1 is met at both grades. The whole unit's SLVT
 share at 1.0 GHz is 4.14%, against 8.65% in release 1.1.
+
+17 Divide-by-zero flag (release 1.3)
+====================================
+
+Release 1.3 adds bit 3 of STATUS, ``divide_by_zero``, as a functional ECO on
+the routed top of each speed grade. The RTL of ``rtl/``, the testbench of
+``tb/``, the tile and every flow script of release 1.2 stay as they are and
+still build release 1.2. The change is a patch in ``eco/``, applied to copies
+of the RTL and testbench in the build folder, and a stage of the flow on
+release 1.2's routed top database. The tile, its netlist and its views are
+those of release 1.2.
+
+17.1 Function
+-------------
+
+An accepted operand beat sets the bit when its opcode is DIVU, DIV, REMU or
+REM and at least one element of any lane has an ``op_b`` of zero at the
+beat's element width. Elements are taken as in section 2, so an int8 beat
+has 64 divisor elements and an int64 beat has 8. SQRTU and the illegal
+opcodes 5 to 7 never set the bit, whatever their ``op_b``. A MIN / -1 element
+has a divisor of -1 and does not set it. Results, cycle counts, latency and
+rate are those of release 1.2.
+
+The bit follows the rules of bits 0 and 1. It is sticky, cleared by writing 1,
+and returned to 0 by a core reset. A ring reset alone leaves it as it is. A
+beat transferred at edge T sets it at edge T+2, which is at least 16 edges
+before the result of the beat is first sampled with ``res_valid`` high
+(section 4). For the set-against-clear rule of the interface (section 11.6)
+the setting event of a beat is the clk cycle that ends at edge T+2. A beat
+transferred at the first edge at which ``rst_n`` is sampled low is dropped
+(interface, section 10.1) and never sets the bit.
+
+17.2 Logic and pipeline
+-----------------------
+
+The divisor is read from the operand pin registers (``pin_word`` of each
+lane pair), which hold the beat from edge T to edge T+1. The opcode, width
+and valid bit are read from the pin registers of the operand queue control
+(``pin_meta`` and ``pin_valid``). The logic is listed below.
+
+==============================  ==============================================  ======================
+Part                            Function                                        Register, edge
+==============================  ==============================================  ======================
+Lane check, one per lane        any element of the lane's 64 ``op_b`` bits      ``zero_found``, T+1
+                                zero at ``pin_meta.width``
+Divide beat                     ``pin_valid`` and opcode 0 to 3                 ``divide_beat``, T+1
+Combine                         ``divide_beat`` and the OR of the 8 lane flags  none (wire and gates)
+STATUS bit 3                    set by the combine, cleared as bits 0 to 2      ``status[3]``, T+2
+Read                            bit 3 of the STATUS read value                  ``response_data[3]``
+Clear data, ring side           bit 3 of a W1C request's data                   ``access_data[3]``,
+                                                                                ``request_data[3]``
+==============================  ==============================================  ======================
+
+Release 1.2 reads only bits 0 to 2 of a request's data in the clk domain,
+so its synthesis left out bit 3 of the ring node's ``access_data`` and
+``request_data`` registers. The ECO adds both back on ``ring_clk``, behind
+the ring node's existing clock gates, so that writing 1 to bit 3 reaches the
+clear. The bit crosses with the other request fields under the existing
+qualified scheme (section 7.3).
+
+Each lane check is a module of its own, ``vdiv_zero_check``, which forms the
+zero flag of each byte, ANDs them in pairs for int16, int32 and int64, selects
+the width's OR and registers it. ``zero_found`` has no reset and loads every
+cycle, because it is read only together with ``divide_beat``.
+``divide_beat`` is reset by the core reset, so that a beat dropped by a reset
+cannot set the bit after it. ``pin_word`` loads only while ``op_ready`` is
+high, and ``pin_valid`` only for a transferred beat, so a beat held while
+``op_ready`` is low sets nothing.
+
+One register stage is enough. The longest new path runs from the lane flag of
+lane 0 or 7 at the south edge to ``status[3]`` in the centre channel, about
+190 um along the band and 75 um up the channel. The top's repeated wires on
+M4 to M7 cost about 0.6 ps/um at SS, so the path needs about 160 ps of wire
+and 150 ps of clock-to-output, gates, setup and uncertainty, against
+1,000 ps in the faster grade. Without the lane register the divisor's zero
+tree would add about 100 ps and 64 loads a lane to the combine, and the
+width would have to reach the centre from every lane.
+
+17.3 Placement, size and wire
+-----------------------------
+
+Each new cell goes into free sites beside the cells that it serves, as listed
+below. The positions are those of release 1.2's routed top at 900 MHz (run
+``signoff_1_2``).
+
+=========================  ============================================  ==========================
+New cells                  Placed beside                                 Region (um)
+=========================  ============================================  ==========================
+Lane check of lane i       lane i's ``op_b`` pin registers               pin strip under tile i,
+                                                                         y 1 to 6
+``divide_beat``            ``pin_meta`` and ``pin_valid``                x 213 to 217, y 1 to 25
+Combine                    ``divide_beat``                               x 213 to 217
+``status[3]``, its clear   ``status[0]`` to ``status[2]``                x 216 to 218, y 74 to 92
+Read value bit 3           ``response_data[3]``                          x 215 to 218, y 117 to 139
+Ring-side data bit 3       the ring node's ``access_data`` and           centre of the band
+                           ``request_data`` registers
+=========================  ============================================  ==========================
+
+The estimate below counts two-input and four-input gates of the kit. A lane
+check takes about 24 cells for the byte flags, 7 for the pairs, 5 for the
+ORs and the width select, and its register. Synthesis of the patched RTL set
+against release 1.2's netlist gives the count that the ECO is held to
+(section 17.6). That synthesis also restructures logic that the change does
+not touch, so the two netlists are compared end by end by function, and the
+cones of the ends that differ are the cells that the change needs.
+
+========================  ===========  ==================
+Part                      Cells        Wire
+========================  ===========  ==================
+Lane checks (8)           about 300    about 3.2 mm
+Width to the lanes        buffers      about 0.8 mm
+Lane flags to the centre  about 4      about 0.9 mm
+Divide beat and combine   about 6      short
+``status[3]``             about 4      about 0.1 mm
+Read value                about 2      short
+Ring-side data bit 3      about 6      short
+Scan links                             about 0.3 mm
+Total                     about 330    about 5.3 mm
+========================  ===========  ==================
+
+17.4 Clock, reset and scan
+--------------------------
+
+Ten new flip-flops (8 lane flags, ``divide_beat`` and ``status[3]``) are
+clocked by ``clk`` from the nearest leaf net of the existing tree that drives
+ungated sinks or clock gates. They are not gated, because the lane flags
+must follow ``pin_word`` at every edge. Only ``divide_beat`` and
+``status[3]`` are reset, both by the registered core reset, as the
+rest of the clk domain. The two ring-side flip-flops take the leaf nets
+behind the clock gates of their register groups, and ``request_data[3]`` is
+reset by the ring reset like the rest of its group.
+
+Every new flip-flop is an SDFH scan flip-flop on ``scan_en``. The ten clk
+flip-flops go into the clk chains 0 to 7 so that the chains keep equal counts
+of top flip-flops (section 7.1). Chains 3 and 7 hold 1,539 top flip-flops
+and the others 1,540, so chains 3 and 7 take two and the others one. As the
+flow's stitch does, the new flip-flops are dealt out in x order: lane flags
+0, 1 and 2 to chains 0, 1 and 2, lane flag 3 and ``divide_beat`` to chain 3,
+``status[3]`` to chain 4, lane flags 4 and 5 to chains 5 and 6, and lane
+flags 6 and 7 to chain 7. Each goes in after the flip-flop of its chain
+nearest to it. Every clk chain then holds 1,541 top flip-flops and 4,124 in
+all. The two ring-side flip-flops go into the ``ring_clk`` chain, which
+grows from 121 to 123. The new lengths are even in every chain but the
+``ring_clk`` chain, whose output stays inverted, and the scan-shift
+simulation takes the lengths from the stage's report.
+
+17.5 ECO stage
+--------------
+
+The stage runs on each grade's routed top after the routed repair stage
+(``6_eco``), in the steps below.
+
+1. Copy the RTL and testbench into the build folder and apply the patches of
+   ``eco/``.
+2. Synthesize the patched top with the script and settings of release 1.2.
+   Compare it end by end with release 1.2's netlist, by simulating both
+   with the same random values on register outputs, macro outputs and ports
+   (``scripts/eco_patch.py``), and write the cones of the new and changed
+   ends as a patch.
+3. Read release 1.2's routed top and create the patch's cells and nets,
+   joined to the start registers, macros and ports by name. A start cell
+   left without loads by a changed end is removed.
+4. Take out the filler cells where the new cells go, place the new cells in
+   free sites beside the cells that they serve and legalize them with every
+   other cell locked.
+5. Connect the new flip-flops' clock pins to the nearest leaf nets, their
+   scan enables to the nearest ``scan_en`` buffer net and their scan inputs
+   into the chains.
+6. Route the new and changed nets by incremental global and detailed routing,
+   with every other wire kept.
+7. Time the result at SS and FF with extracted parasitics. A path that
+   misses hold, new or rerouted, gets delay cells in free sites. No start
+   cell is moved or resized.
+8. Fill the free sites again and write the database, DEF, netlist and a
+   report of the cells added, removed and resized, the nets rerouted, the
+   chain lengths before and after and the clock arrival of each new register.
+
+17.6 Sign-off of the ECO and its targets
+----------------------------------------
+
+The ECO has its own sign-off configuration in each grade
+(``signoff/vdiv_top_eco.toml``, ``signoff/vdiv_top_eco_1ghz.toml``), with
+the top's locked limits, the patched RTL and testbench, the patched
+synthesis and the tile of release 1.2. Its [frozen] table starts from
+release 1.2's final top DEF of the same grade, and keeps the items below.
+
+===========  ===============================================================
+Item         Kept
+===========  ===============================================================
+ports        every port of the top
+pins         every pin shape
+pin_order    edge and order of every pin
+outline      die and core
+placement    every start cell in its place, except the filler cells taken out
+             for new cells, which are listed by name with the reason
+clock_tree   every tree cell, its place and its sinks, except the 10 new
+             flip-flops added as sinks
+===========  ===============================================================
+
+The ECO's own targets are goals of that configuration, as listed below.
+
+======================  =====================================================
+Figure                  Target
+======================  =====================================================
+``cells_moved``         0
+``cells_added``         at most 1.5 times the cells that the change needs
+``nets_rerouted``       at most 1.1 times the nets that the patch touches,
+                        counted before routing
+======================  =====================================================
+
+The cells that the change needs are those of the cones found in step 2,
+with the new flip-flops. The nets that the patch touches are the new nets
+and the start nets that gain or lose a pin, counted by the stage before it
+routes. Both bounds are written into the configuration from the stage's
+report of the 900 MHz build, and hold in both grades.
+
+The margins of the top stay as in section 16. Setup at SS keeps at least
++30 ps at the top and in flat timing, hold at FF is at least 0, the port
+register skew stays within its bound, and IR drop stays within the top's
+share. The equivalence checker proves the ECO's netlist equal to the
+patched RTL in functional mode. Scan is checked by the scan-shift
+simulation through every chain of the ECO's netlist, and reset by the
+four-state simulation of the patched RTL, and the project's own checks of
+section 13 run on the ECO's layout.

@@ -26,10 +26,12 @@ help:
 HASH_DIR := $(BUILD)/hash
 hashed    = $(patsubst %,$(HASH_DIR)/%.md5,$(1))
 
+# The temporary file is named by process, so that two makes sharing the
+# build folder never take each other's.
 $(HASH_DIR)/%.md5: FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -43,6 +45,7 @@ include sim/sim.mk
 include scripts/checks.mk
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Testbench through sign-off

@@ -1,6 +1,6 @@
-# vdiv_top: implementation settings that both speed grades share, included
-# by signoff/vdiv_top.toml (900 MHz) and signoff/vdiv_top_1ghz.toml (1.0 GHz)
-design  = "design.json"
+# vdiv_top: implementation settings that both speed grades and the ECO share,
+# included by signoff/vdiv_top.toml (900 MHz), signoff/vdiv_top_1ghz.toml
+# (1.0 GHz) and the ECO's signoff/vdiv_top_eco*.toml
 patience = 3
 
 [[macro]]

@@ -1,5 +1,6 @@
 # vdiv_top at 900 MHz (release 1.0): layouts, modes, the tile's views and the core period
 include = ["signoff/vdiv_top.limits.toml", "signoff/vdiv_top.common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/vdiv_top/synth/vdiv_top.v"

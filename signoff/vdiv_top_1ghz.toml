@@ -1,5 +1,6 @@
 # vdiv_top at 1.0 GHz: layouts, modes, the tile's views and the core period of the speed grade
 include = ["signoff/vdiv_top.limits.toml", "signoff/vdiv_top.common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/1ghz/vdiv_top/synth/vdiv_top.v"

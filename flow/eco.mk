@@ -1,0 +1,106 @@
+# =============================================================================
+# eco.mk : divide-by-zero ECO on the routed top of release 1.2
+# =============================================================================
+# Included by the Makefile after flow/top.mk. The patches in eco/ are applied
+# to copies of rtl/ and tb/ in the build folder, which the patched synthesis,
+# the ECO stage and the ECO's sign-off read. rtl/ and tb/ stay as frozen.
+
+ECO_COPY      := build/eco
+ECO_RTL       := $(ECO_COPY)/rtl
+ECO_TB        := $(ECO_COPY)/tb
+ECO_PATCHES   := eco/rtl.patch eco/tb.patch
+ECO_STAMP     := $(ECO_COPY)/applied.txt
+
+.PHONY: eco_copy eco_synth eco_patch
+
+# -----------------------------------------------------------------------------
+# Patched copies
+# -----------------------------------------------------------------------------
+eco_copy: $(ECO_STAMP)
+
+$(ECO_STAMP): $(call hashed,$(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) $(wildcard $(ECO_PATCHES)))
+	rm -rf $(ECO_RTL) $(ECO_TB)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl $(ECO_RTL)
+	cp -r tb $(ECO_TB)
+	for patch in $(wildcard $(ECO_PATCHES)); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; \
+	done
+	md5sum $(wildcard $(ECO_PATCHES)) > $@
+
+# -----------------------------------------------------------------------------
+# Patched synthesis and the patch
+# -----------------------------------------------------------------------------
+# The patched top is synthesized as release 1.2's top is, against the same
+# views. Its ends are then set against release 1.2's netlist.
+ECO_OUT       := $(GRADE_BUILD)/vdiv_top_eco
+ECO_NETLIST   := $(ECO_OUT)/synth/vdiv_top.v
+ECO_PATCH     := $(ECO_OUT)/patch/patch.tcl
+ECO_LIBERTY   := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+                 $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+eco_synth: $(ECO_NETLIST)
+eco_patch: $(ECO_PATCH)
+
+$(ECO_NETLIST): private export SYNTH_GATE_BITS := $(TOP_GATE_BITS)
+
+$(ECO_NETLIST): $(ECO_STAMP) $(GRADE_STAMP) $(TOP_MACRO_LIBS) $(call hashed,$(TOP_SDC) $(SYNTH_SCRIPT))
+	$(call synth_level,vdiv_top,$(ECO_OUT)/synth,$(ECO_RTL)/vdiv_pkg.sv $(ECO_RTL)/vdiv_top.sv,$(ECO_RTL),$(TOP_SDC),$(TOP_BLACKBOXES),$(TOP_MACRO_LIBS))
+
+$(ECO_PATCH): $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_OUT)/6_eco.odb $(call hashed,scripts/eco_patch.py)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_patch.py --frozen $(TOP_NETLIST) --patched $(ECO_NETLIST) \
+	  --layout-def $(TOP_OUT)/6_eco.def --lib $(ECO_LIBERTY) --tcl $@ --report $(dir $@)/patch.rpt
+
+# -----------------------------------------------------------------------------
+# ECO stage on the routed top
+# -----------------------------------------------------------------------------
+.PHONY: eco_route
+
+eco_route: $(ECO_OUT)/7_dbz.odb
+
+$(ECO_OUT)/7_dbz.odb: $(ECO_PATCH) $(TOP_OUT)/6_eco.odb \
+                      $(call hashed,flow/top/eco_dbz.tcl flow/top/eco_edit.tcl $(TOP_PROCS))
+	$(call pnr_stage,flow/top/eco_dbz.tcl,$(ECO_OUT)/logs/7_dbz.log,\
+	  $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_ECO_START=$(TOP_OUT) FLOW_ECO_PATCH=$(ECO_PATCH))
+
+# -----------------------------------------------------------------------------
+# GDS, picture and hand-off views of the ECO'd top
+# -----------------------------------------------------------------------------
+# The hand-off scripts of release 1.2 read a level's final database as
+# 6_eco.odb in its folder, so the ECO's database is copied under that name.
+ECO_FINAL := $(ECO_OUT)/final
+ECO_VIEWS := $(ECO_OUT)/views
+ECO_VIEW_ENV := $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_VIEWS=$(ECO_VIEWS) FLOW_VIEW_SDCS="$(TOP_VIEW_SDCS)"
+
+.PHONY: eco_gds eco_picture eco_views eco_final
+
+eco_gds:     $(ECO_FINAL)/vdiv_top.gds
+eco_picture: $(ECO_FINAL)/vdiv_top.png
+eco_views:   $(ECO_VIEWS)/vdiv_top.lef $(ECO_VIEWS)/vdiv_top.v \
+             $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/vdiv_top_$(corner).lib \
+               $(ECO_VIEWS)/vdiv_top_func_$(corner).sdc $(ECO_VIEWS)/vdiv_top_shift_$(corner).sdc)
+eco_final:   eco_gds eco_picture eco_views
+
+$(ECO_OUT)/6_eco.odb: $(ECO_OUT)/7_dbz.odb
+	cp $< $@
+
+$(ECO_FINAL)/vdiv_top.gds: $(ECO_OUT)/7_dbz.odb $(TOP_TILE_GDS) $(call hashed,flow/top/gds.py)
+	$(KLAYOUT) -r flow/top/gds.py -rd def_file=$(ECO_FINAL)/vdiv_top.def \
+	  -rd lefs="$(KIT_LEFS) $(SRAM_LEF) $(abspath $(TOP_TILE_LEF))" -rd cells="$(KIT_GDS) $(TOP_TILE_GDS)" \
+	  -rd empty=fakeram7_64x256 -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd top=vdiv_top -rd out=$@ > $(ECO_OUT)/logs/8_gds.log 2>&1
+
+$(ECO_FINAL)/vdiv_top.png: $(ECO_OUT)/7_dbz.odb $(TOP_TILE_LEF) $(call hashed,flow/common/picture.py)
+	$(KLAYOUT) -r flow/common/picture.py -rd def_file=$(ECO_FINAL)/vdiv_top.def \
+	  -rd lefs="$(KIT_LEFS) $(SRAM_LEF) $(TOP_TILE_LEF)" -rd size=1000 -rd out=$@ > $(ECO_OUT)/logs/8_picture.log 2>&1
+
+$(ECO_VIEWS)/vdiv_top.lef: $(ECO_OUT)/6_eco.odb $(call hashed,flow/top/abstract.tcl)
+	$(call pnr_stage,flow/top/abstract.tcl,$(ECO_OUT)/logs/8_abstract.log,$(ECO_VIEW_ENV))
+
+$(ECO_VIEWS)/vdiv_top_%.lib $(ECO_VIEWS)/vdiv_top_func_%.sdc $(ECO_VIEWS)/vdiv_top_shift_%.sdc: \
+    $(ECO_OUT)/6_eco.odb $(call hashed,flow/top/views.tcl $(TOP_VIEW_SDCS) $(TOP_SCRIPTS))
+	$(call pnr_stage,flow/top/views.tcl,$(ECO_OUT)/logs/8_views_$*.log,$(ECO_VIEW_ENV) FLOW_CORNER=$*)
+
+$(ECO_VIEWS)/vdiv_top.v: $(ECO_OUT)/7_dbz.odb
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FINAL)/vdiv_top.v $@

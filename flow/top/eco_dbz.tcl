@@ -1,0 +1,136 @@
+# =============================================================================
+# eco_dbz.tcl : divide-by-zero ECO on the routed top of release 1.2
+# =============================================================================
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source flow/top/eco_edit.tcl
+source flow/top/clock_taps.tcl
+
+set out   [flow_env FLOW_OUT]
+set start [flow_env FLOW_ECO_START]
+file mkdir $out
+
+set ::clock_tree_built 1
+set_thread_count [flow_env FLOW_THREADS 4]
+read_kit_corners {SS FF}
+read_db $start/6_eco.odb
+read_constraints [flow_env FLOW_SDC]
+router_top_options
+read_top_parasitics
+set_flow_dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $top_signal_layers -]
+
+set block [ord::get_db_block]
+set start_cells [eco_cell_states]
+set chains_before [eco_trace_chains]
+
+# =============================================================================
+# Netlist edits
+# =============================================================================
+global_route -start_incremental
+source [flow_env FLOW_ECO_PATCH]
+set removed_cells [eco_sweep]
+
+# =============================================================================
+# Placement
+# =============================================================================
+# New cells start at the mean of what they connect to, and are legalized into
+# the sites freed by taking out the filler within a window around them. Every
+# start cell is locked meanwhile.
+set eco_window_x    3.0
+set eco_window_rows 2
+# The start cells stay locked until the stage ends, since the repairs below
+# legalize too.
+eco_place_targets
+set fill_out [eco_free_sites $eco_window_x $eco_window_rows]
+eco_lock_start_cells
+detailed_placement
+set fill_back [eco_restore_fill $fill_out]
+
+
+# =============================================================================
+# Clock, scan enable and scan chains
+# =============================================================================
+set clock_taps [eco_clock_new_registers]
+eco_scan_enables $top_scan_enable
+set insertions [eco_insert_in_chains $chains_before]
+set chains_after [eco_trace_chains]
+
+# =============================================================================
+# Slew and load
+# =============================================================================
+# Long new nets, such as the lane flags to the centre and the width to the
+# lanes, are buffered before routing.
+estimate_parasitics -placement
+set guarded [eco_guard_start_cells]
+repair_design
+eco_unguard $guarded
+# Repair also resizes new cells, so all of them are legalized again.
+set repair_cells [eco_adopt_new_cells $start_cells]
+lappend fill_out {*}[eco_legalize $::eco_new_insts $eco_window_x $eco_window_rows]
+lappend fill_back {*}[eco_restore_fill $fill_out]
+
+# =============================================================================
+# Routing, timing and hold
+# =============================================================================
+# The touched nets are routed again from scratch. Ends that then miss hold get
+# delay cells, and their nets are routed again, for up to three rounds.
+proc eco_route_touched {} {
+    foreach net [eco_touched_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route \
+        -output_drc [report_file eco_dbz_drc.rpt] \
+        -bottom_routing_layer [lindex $::top_signal_layers 0] \
+        -top_routing_layer [lindex $::top_signal_layers 1]
+    extract_parasitics -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules
+    write_spef [flow_env FLOW_OUT]/7_dbz.spef
+    read_spef [flow_env FLOW_OUT]/7_dbz.spef
+}
+
+eco_route_touched
+set hold_cells {}
+for {set round 1} {$round <= 3 && [worst_slack -min -corner FF] < 0} {incr round} {
+    global_route -start_incremental
+    set added [eco_hold_cells $round $eco_window_x $eco_window_rows]
+    lappend fill_out {*}[eco_legalize [lmap entry $added {eco_inst [lindex $entry 0]}] $eco_window_x $eco_window_rows]
+    lappend fill_back {*}[eco_restore_fill $fill_out]
+    lappend hold_cells {*}$added
+    eco_route_touched
+}
+filler_placement -prefix ECO_FILL_ $top_filler_cells
+eco_unlock $start_cells
+global_connect
+check_placement -verbose
+
+write_slack_summary [report_file eco_dbz_timing.rpt]
+with_output_to_variable electrical {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set electrical_file [open [report_file eco_dbz_electrical.rpt] w]
+puts $electrical_file $electrical
+close $electrical_file
+report_checks -path_delay max -corner SS -through [get_nets eco_*] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > [report_file eco_dbz_setup_paths.rpt]
+report_checks -path_delay min -corner FF -through [get_nets eco_*] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > [report_file eco_dbz_hold_paths.rpt]
+check_stage
+
+# =============================================================================
+# Database and report
+# =============================================================================
+save_checkpoint 7_dbz
+set final $out/final
+file mkdir $final
+write_db $final/vdiv_top.odb
+write_def $final/vdiv_top.def
+write_verilog -remove_cells [concat $top_tap_cell $top_filler_cells] $final/vdiv_top.v
+
+eco_write_report [report_file eco_dbz.rpt] $start_cells $chains_before $chains_after \
+    $removed_cells $fill_out $fill_back $clock_taps $insertions [dict size $::eco_all_touched] $hold_cells

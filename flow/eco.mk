@@ -104,3 +104,27 @@ $(ECO_VIEWS)/vdiv_top_%.lib $(ECO_VIEWS)/vdiv_top_func_%.sdc $(ECO_VIEWS)/vdiv_t
 $(ECO_VIEWS)/vdiv_top.v: $(ECO_OUT)/7_dbz.odb
 	mkdir -p $(ECO_VIEWS)
 	cp $(ECO_FINAL)/vdiv_top.v $@
+
+# -----------------------------------------------------------------------------
+# Own checks on the ECO'd top
+# -----------------------------------------------------------------------------
+# The checks of release 1.2's top, run again on the ECO's layout and views and
+# on the patched RTL, each in folders of its own.
+ECO_CHECK_VARS := CHECK_TOP=$(ECO_OUT) CHECKS_OUT=$(GRADE_BUILD)/checks_eco \
+                  IR_TOP_REPORT=$(SIGNOFF_OUT)/vdiv_top_eco$(GRADE_SUFFIX)/report.json \
+                  HANDOFF_TOP_VIEWS=$(ECO_VIEWS) \
+                  SIM_OUT=$(GRADE_BUILD)/sim_eco SIM_TOP_NETLIST=$(ECO_FINAL)/vdiv_top.v \
+                  SIM_SCAN_TOP_REPORT=$(ECO_OUT)/reports/eco_dbz.rpt \
+                  SIM_RTL="$(ECO_RTL)/vdiv_pkg.sv $(filter-out $(ECO_RTL)/vdiv_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))" \
+                  SIM_CROSSING_RTL="$(ECO_RTL)/vdiv_pkg.sv $(ECO_RTL)/vdiv_sync.sv $(ECO_RTL)/vdiv_ring_crossing.sv $(ECO_RTL)/vdiv_ring_node.sv"
+ECO_CHECKS     := checks scan_shift_top reset_x_top crossing_unit handoff_timing_top_SS handoff_timing_top_FF port_paths
+
+.PHONY: eco_checks
+
+eco_checks: $(ECO_STAMP)
+	@failed=""; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
+	echo "ECO checks passed"

@@ -53,6 +53,7 @@ SYNTH_CLK_PERIOD_PS := 1111
 # Sign-off configuration of each level in this grade
 TILE_SIGNOFF   := signoff/vdiv_tile$(GRADE_SUFFIX).toml
 TOP_SIGNOFF    := signoff/vdiv_top$(GRADE_SUFFIX).toml
+TOP_ECO_SIGNOFF := signoff/vdiv_top_eco$(GRADE_SUFFIX).toml
 SIGNOFF_OUT    := build/signoff
 
 # The grade's settings as a stamp, rewritten only when they change, so that

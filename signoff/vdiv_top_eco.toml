@@ -22,3 +22,29 @@ name = "vdiv_tile"
 lef  = "build/vdiv_tile/views/vdiv_tile.lef"
 gds  = "build/vdiv_tile/final/vdiv_tile.gds"
 lib  = { slow = "build/vdiv_tile/views/vdiv_tile_SS.lib", typical = "build/vdiv_tile/views/vdiv_tile_TT.lib", fast = "build/vdiv_tile/views/vdiv_tile_FF.lib" }
+
+# release 1.2's routed top of this grade is the ECO's start
+[frozen]
+start  = "build/vdiv_top/final/vdiv_top.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_45744_", "_45745_", "_45746_",
+          "divide_beat$_SDFF_PP0_", "u_ring_crossing.status[3]$_DFF_P_",
+          "u_ring_node.access_data[3]$_DFFE_PP_", "u_ring_node.request_data[3]$_SDFFE_PP0P_",
+          "u_zero[*].u_check.zero_found$_DFF_P_"]
+reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on existing leaf nets, and removes the three cells of release 1.2's read value of STATUS bit 3 (two AO32 and an inverter), which the new read path leaves without loads; the filler taken out for new cells is not counted by placement and is listed in the stage's report"
+
+# the ECO's own targets: cells that the change needs, 304, are the cones of
+# the new and changed ends of the patched synthesis with the new flip-flops,
+# and the nets that it touches before routing are 919 (stage report of the
+# 900 MHz build, build/vdiv_top_eco/reports/eco_dbz.rpt)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 456
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1010

@@ -1,14 +1,19 @@
 # =============================================================================
 # scan_expect.tcl : expected chain lengths and parities from stitch reports
 # =============================================================================
-# tclsh sim/scan_expect.tcl tile|top BUILD_DIR
-# Prints one plusarg a line. The reports give lengths only. Every SDFH
-# passes its scan input on inverted, so a chain's parity is its length mod 2.
+# tclsh sim/scan_expect.tcl tile|top BUILD_DIR ?TOP_REPORT?
+# Prints one plusarg a line. TOP_REPORT (the stitch's place.rpt by default)
+# gives the top flops of each chain, as the ECO stage's report does too. The
+# reports give lengths only. Every SDFH passes its scan input on inverted, so
+# a chain's parity is its length mod 2.
 
-lassign $argv level build
+lassign $argv level build top_report
 if {$level ni {tile top}} {
-    puts stderr "usage: scan_expect.tcl tile|top BUILD_DIR"
+    puts stderr "usage: scan_expect.tcl tile|top BUILD_DIR ?TOP_REPORT?"
     exit 2
+}
+if {$top_report eq ""} {
+    set top_report $build/vdiv_top/reports/place.rpt
 }
 
 proc read_report {path} {
@@ -43,7 +48,7 @@ if {[llength $tile_lengths] != 4} {
 if {$level eq "tile"} {
     set lengths $tile_lengths
 } else {
-    set report [read_report $build/vdiv_top/reports/place.rpt]
+    set report [read_report $top_report]
     set tile_total [tcl::mathop::+ {*}$tile_lengths]
     set lengths {}
     for {set chain 0} {$chain < 9} {incr chain} {

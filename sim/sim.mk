@@ -54,8 +54,10 @@ scan_shift_tile: $(SIM_OUT)/tile/cells.sv
 	  -f $(SIM_OUT)/tile/expect.f > $(SIM_OUT)/tile/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect,$(SIM_OUT)/tile/scan_shift.log,scan shift)
 
+SIM_SCAN_TOP_REPORT ?= $(GRADE_BUILD)/vdiv_top/reports/place.rpt
+
 scan_shift_top: $(SIM_OUT)/top/cells.sv
-	tclsh sim/scan_expect.tcl top $(GRADE_BUILD) > $(SIM_OUT)/top/expect.f
+	tclsh sim/scan_expect.tcl top $(GRADE_BUILD) $(SIM_SCAN_TOP_REPORT) > $(SIM_OUT)/top/expect.f
 	$(SIM) $(SIM_OPTIONS) $(SIM_SCAN_TOP) $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) sim/scan_shift_tb.sv \
 	  -f $(SIM_OUT)/top/expect.f > $(SIM_OUT)/top/scan_shift.log 2>&1; \
 	status=$$?; $(call sim_expect,$(SIM_OUT)/top/scan_shift.log,scan shift)

@@ -22,6 +22,12 @@ read_top_parasitics
 set_flow_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $top_signal_layers -]
+# The routed repair stage writes parasitics only when it changed something.
+if {[file exists $start/6_eco.spef]} {
+    read_spef $start/6_eco.spef
+} else {
+    read_spef $start/[flow_env FLOW_ROUTED 5_route].spef
+}
 
 set block [ord::get_db_block]
 set start_cells [eco_cell_states]
@@ -42,19 +48,22 @@ set removed_cells [eco_sweep]
 # start cell is locked meanwhile.
 set eco_window_x    3.0
 set eco_window_rows 2
+set eco_displacement_limit 6.0
+set eco_clock_reach        30.0
+set eco_split_reach        20.0
+set eco_split_loads        3
 # The start cells stay locked until the stage ends, since the repairs below
 # legalize too.
 eco_place_targets
-set fill_out [eco_free_sites $eco_window_x $eco_window_rows]
 eco_lock_start_cells
-detailed_placement
+set fill_out [eco_legalize_near $eco_window_x $eco_window_rows $eco_displacement_limit]
 set fill_back [eco_restore_fill $fill_out]
 
 
 # =============================================================================
 # Clock, scan enable and scan chains
 # =============================================================================
-set clock_taps [eco_clock_new_registers]
+set clock_taps [eco_clock_new_registers $eco_clock_reach]
 eco_scan_enables $top_scan_enable
 set insertions [eco_insert_in_chains $chains_before]
 set chains_after [eco_trace_chains]
@@ -63,14 +72,17 @@ set chains_after [eco_trace_chains]
 # Slew and load
 # =============================================================================
 # Long new nets, such as the lane flags to the centre and the width to the
-# lanes, are buffered before routing.
+# lanes, are buffered before routing. Start nets are not, since they keep
+# their own loads' timing: new loads that lie far from a start net's driver,
+# or more than a few, are first split off onto a buffer of their own.
+set split_buffers [eco_split_new_loads $eco_split_reach $eco_split_loads]
 estimate_parasitics -placement
 set guarded [eco_guard_start_cells]
 repair_design
 eco_unguard $guarded
 # Repair also resizes new cells, so all of them are legalized again.
 set repair_cells [eco_adopt_new_cells $start_cells]
-lappend fill_out {*}[eco_legalize $::eco_new_insts $eco_window_x $eco_window_rows]
+lappend fill_out {*}[eco_legalize_near $eco_window_x $eco_window_rows $eco_displacement_limit]
 lappend fill_back {*}[eco_restore_fill $fill_out]
 
 # =============================================================================
@@ -94,12 +106,26 @@ proc eco_route_touched {} {
     read_spef [flow_env FLOW_OUT]/7_dbz.spef
 }
 
+# A round repairs setup on the extracted routes, sizing new cells and
+# buffering, when the new paths keep less than the route margin.
+proc eco_setup_short {} {
+    return [expr {[worst_slack -max -corner SS] < [flow_env FLOW_ROUTE_MARGIN 0]}]
+}
+
 eco_route_touched
 set hold_cells {}
-for {set round 1} {$round <= 3 && [worst_slack -min -corner FF] < 0} {incr round} {
+set setup_rounds 0
+for {set round 1} {$round <= 3 && ([worst_slack -min -corner FF] < 0 || [eco_setup_short])} {incr round} {
     global_route -start_incremental
+    if {[eco_setup_short]} {
+        set guarded [eco_guard_start_cells]
+        repair_timing -setup -setup_margin [flow_env FLOW_ROUTE_MARGIN 0]
+        eco_unguard $guarded
+        eco_adopt_new_cells $start_cells
+        incr setup_rounds
+    }
     set added [eco_hold_cells $round $eco_window_x $eco_window_rows]
-    lappend fill_out {*}[eco_legalize [lmap entry $added {eco_inst [lindex $entry 0]}] $eco_window_x $eco_window_rows]
+    lappend fill_out {*}[eco_legalize_near $eco_window_x $eco_window_rows $eco_displacement_limit]
     lappend fill_back {*}[eco_restore_fill $fill_out]
     lappend hold_cells {*}$added
     eco_route_touched

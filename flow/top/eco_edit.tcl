@@ -7,6 +7,7 @@ set ::eco_new_registers {}
 set ::eco_touched [dict create]
 set ::eco_all_touched [dict create]
 set ::eco_routed_insts 0
+set ::eco_targets [dict create]
 set ::eco_lost_loads {}
 
 # -----------------------------------------------------------------------------
@@ -260,7 +261,47 @@ proc eco_place_targets {} {
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
+        dict set ::eco_targets $inst [$inst getLocation]
     }
+}
+
+# Legalizes the new cells. A cell that lands farther than the limit from its
+# start point, because the rows around it are full, goes back there, and the
+# window of filler taken out around it doubles, for up to three passes.
+# Returns the filler taken out.
+proc eco_legalize_near {window_um rows limit_um} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst $::eco_new_insts {
+        if {![dict exists $::eco_targets $inst]} {
+            dict set ::eco_targets $inst [$inst getLocation]
+        }
+    }
+    set out [eco_free_sites $window_um $rows]
+    detailed_placement
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set far {}
+        foreach inst $::eco_new_insts {
+            if {![dict exists $::eco_targets $inst]} continue
+            if {[eco_displacement $inst] > $limit_um * $dbu} {
+                lappend far $inst
+            }
+        }
+        if {![llength $far]} break
+        set window_um [expr {$window_um * 2}]
+        set rows [expr {$rows * 2}]
+        foreach inst $far {
+            $inst setLocation {*}[dict get $::eco_targets $inst]
+        }
+        lappend out {*}[eco_free_sites $window_um $rows $far]
+        detailed_placement
+    }
+    return $out
+}
+
+proc eco_displacement {inst} {
+    lassign [dict get $::eco_targets $inst] x0 y0
+    lassign [$inst getLocation] x y
+    return [expr {abs($x - $x0) + abs($y - $y0)}]
 }
 
 proc eco_mean {points} {
@@ -380,7 +421,7 @@ proc eco_leaf_nets {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output
@@ -420,9 +461,12 @@ proc eco_nearest_net {inst nets} {
     return [list $best $best_distance]
 }
 
-# Each new register takes the leaf net nearest to it under its clock: the
-# clock port's tree, or the tree below its group's clock gate.
-proc eco_clock_new_registers {} {
+# Each new register takes a leaf net under its clock: the clock port's tree,
+# or the tree below its group's clock gate. Of the leaves within the reach,
+# the one with the latest arrival at SS is taken, because the lane flags
+# sample pin registers that are clocked late behind their gates. Where no
+# leaf lies within the reach, the nearest is taken.
+proc eco_clock_new_registers {reach_um} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set taps {}
     foreach entry $::eco_new_registers {
@@ -433,14 +477,38 @@ proc eco_clock_new_registers {} {
         } else {
             set root [[[eco_inst $first] findITerm $second] getNet]
         }
-        lassign [eco_nearest_net $inst [eco_leaf_nets $root]] leaf distance
+        set leaves [eco_leaf_nets $root]
+        lassign [eco_nearest_net $inst $leaves] leaf distance
         if {$leaf eq "NULL"} {
             error "eco: no leaf net under [$root getName] for [$inst getName]"
+        }
+        set latest [eco_leaf_arrival $leaf]
+        foreach candidate $leaves {
+            set candidate_distance [eco_distance $inst $candidate]
+            if {$candidate_distance > $reach_um * $dbu} continue
+            set arrival [eco_leaf_arrival $candidate]
+            if {$arrival > $latest} {
+                set leaf $candidate
+                set latest $arrival
+                set distance $candidate_distance
+            }
         }
         eco_connect [$inst findITerm CLK] $leaf
         lappend taps [list [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
     }
     return $taps
+}
+
+# Clock arrival at SS at the first register or gate on a leaf net
+proc eco_leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {CLK}} continue
+        return [rise_arrival_ps [string map {\\ ""} [$inst getName]]/$pin SS]
+    }
+    return -1
 }
 
 proc eco_scan_enables {port} {
@@ -510,7 +578,7 @@ proc eco_chain_step {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend queue [list $output [expr {$first eq "" ? $iterm : $first}] [expr {$depth + 1}]]
@@ -617,29 +685,80 @@ proc eco_insert_in_chains {chains} {
 # -----------------------------------------------------------------------------
 # Repair of the touched nets
 # -----------------------------------------------------------------------------
-# Start cells on touched nets are kept from resizing while the repairs run,
-# so that new and long nets are buffered instead.
+# Every start cell is kept from resizing and removal while the repairs run,
+# so that they size new cells and buffer nets instead.
+# Start nets are kept from buffering as well: a start net that only gained
+# a load keeps its own buffers, and a repair buffer on it would be placed by
+# the repair far from the new load.
 proc eco_guard_start_cells {} {
-    set block [ord::get_db_block]
     set guarded {}
-    foreach name [dict keys $::eco_all_touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![eco_is_new $inst] && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                lappend guarded $inst
-            }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![eco_is_new $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend guarded $inst
         }
     }
-    return [lsort -unique $guarded]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[string match eco_* [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend guarded $net
+    }
+    return $guarded
 }
 
 proc eco_unguard {guarded} {
-    foreach inst $guarded {
-        $inst setDoNotTouch 0
+    foreach object $guarded {
+        $object setDoNotTouch 0
     }
+}
+
+# A start net that gained new loads far from its driver, or more than a few,
+# hands them to a buffer of their own beside the driver, so that its own
+# loads keep their timing and only new nets need the repairs. Returns the
+# buffers added.
+proc eco_split_new_loads {reach_um most_loads} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set buffers {}
+    foreach name [lsort [dict keys $::eco_all_touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [string match eco_* $name]} continue
+        set driver ""
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [eco_is_new [$iterm getInst]] &&
+                      [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+                lappend new_loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $new_loads]} continue
+        lassign [eco_centre $driver] x y
+        set far 0
+        foreach iterm $new_loads {
+            lassign [eco_centre [$iterm getInst]] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $reach_um * $dbu} {
+                set far 1
+            }
+        }
+        if {!$far && [llength $new_loads] <= $most_loads} continue
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create $block $master "eco_split_$index"]
+        set split_net [odb::dbNet_create $block "eco_split_net_$index"]
+        eco_connect [$buffer findITerm A] $net
+        eco_connect [$buffer findITerm Y] $split_net
+        foreach iterm $new_loads {
+            eco_connect $iterm $split_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::eco_new_insts $buffer
+        lappend buffers [list [$buffer getName] $name [llength $new_loads]]
+    }
+    return $buffers
 }
 
 # Cells that a repair added join the new cells. Returns them.
@@ -652,14 +771,6 @@ proc eco_adopt_new_cells {start_cells} {
         lappend adopted $inst
     }
     return $adopted
-}
-
-# Legal sites for new cells beside where they were put, with every start
-# cell locked
-proc eco_legalize {insts window_um rows} {
-    set out [eco_free_sites $window_um $rows $insts]
-    detailed_placement
-    return $out
 }
 
 # -----------------------------------------------------------------------------
@@ -757,6 +868,10 @@ proc eco_write_report {path start_cells chains_before chains_after removed fill_
     puts $report [format "%-32s %8d" cells_resized $resized]
     puts $report [format "%-32s %8d" cells_moved $moved]
     puts $report [format "%-32s %8d" registers_added [llength $::eco_new_registers]]
+    set dbu [$block getDbUnitsPerMicron]
+    set moves [lmap inst [dict keys $::eco_targets] {expr {[eco_displacement $inst] / double($dbu)}}]
+    puts $report [format "%-32s %8.2f" new_cell_displacement_max_um [tcl::mathfunc::max 0 {*}$moves]]
+    puts $report [format "%-32s %8.2f" new_cell_displacement_mean_um [expr {[tcl::mathop::+ 0 {*}$moves] / max(1, [llength $moves])}]]
     puts $report [format "%-32s %8d" nets_touched $touched]
     for {set chain 0} {$chain < 9} {incr chain} {
         puts $report [format "%-32s %8d %8d" scan_chain${chain}_top_flops_before_after \

@@ -128,3 +128,30 @@ eco_checks: $(ECO_STAMP)
 	done; \
 	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
 	echo "ECO checks passed"
+
+# -----------------------------------------------------------------------------
+# Equivalence of the ECO'd netlist with the patched RTL
+# -----------------------------------------------------------------------------
+# The routed netlist, with scan_en held at 0 and the scan outputs off both
+# sides, against the patched RTL. The tiles and SRAMs are compared at their
+# pins.
+ECO_EQUIV     := $(ECO_OUT)/equiv
+ECO_EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,$(VT_LIST) $(SWAP_VT),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+                 $(abspath $(TOP_MACRO_LIBS))
+
+# The tile's own RTL is left out, so that the tile is a box from its Liberty
+# view on both sides.
+ECO_EQUIV_RTL := $(addprefix $(ECO_RTL)/,vdiv_pkg.sv vdiv_clock_gate.sv vdiv_sync.sv vdiv_sram_64x256.sv \
+                   vdiv_operand_slice.sv vdiv_operand_queue.sv vdiv_result_slice.sv vdiv_result_queue.sv \
+                   vdiv_dispatch.sv vdiv_feeder.sv vdiv_zero_check.sv vdiv_ring_crossing.sv vdiv_ring_node.sv vdiv_top.sv)
+
+.PHONY: eco_equiv
+
+eco_equiv: EQUIV_CLOCKS := 'clk', 'ring_clk'
+eco_equiv: EQUIV_TWO_CLOCKS := 1
+
+eco_equiv: $(ECO_OUT)/7_dbz.odb $(ECO_STAMP)
+	$(call pnr_stage,flow/top/equiv_netlist.tcl,$(ECO_OUT)/logs/equiv_netlist.log,\
+	  $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_STAGE=7_dbz FLOW_EQUIV_NETLIST=$(ECO_OUT)/7_dbz_equiv.v)
+	$(call equiv_level,vdiv_top,$(ECO_EQUIV),$(ECO_EQUIV_RTL),\
+	  $(ECO_OUT)/7_dbz_equiv.v,$(ECO_EQUIV_LIBS),scan_out,scan_en: 0,$(ECO_OUT)/synth/hints)

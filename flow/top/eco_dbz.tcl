@@ -52,6 +52,12 @@ set eco_displacement_limit 6.0
 set eco_clock_reach        30.0
 set eco_split_reach        20.0
 set eco_split_loads        3
+
+# Paths from and to new registers keep 3 ps of hold at FF, as the top's own
+# repairs keep it: the sign-off's timer read a new scan path 0.4 ps short
+# where this stage read 2.6 ps in hand. Other paths are held at 0, since many
+# start paths keep less than 3 ps in this timer.
+set eco_hold_margin        3.0
 # The start cells stay locked until the stage ends, since the repairs below
 # legalize too.
 eco_place_targets
@@ -115,7 +121,13 @@ proc eco_setup_short {} {
 eco_route_touched
 set hold_cells {}
 set setup_rounds 0
-for {set round 1} {$round <= 3 && ([worst_slack -min -corner FF] < 0 || [eco_setup_short])} {incr round} {
+proc eco_hold_short {} {
+    return [expr {[worst_slack -min -corner FF] < $::eco_hold_margin}]
+}
+
+for {set round 1} {$round <= 3 && ([eco_hold_short] || [eco_setup_short])} {incr round} {
+    set hold_ends [eco_hold_ends $eco_hold_margin]
+    if {![llength $hold_ends] && ![eco_setup_short]} break
     global_route -start_incremental
     if {[eco_setup_short]} {
         set guarded [eco_guard_start_cells]
@@ -124,7 +136,7 @@ for {set round 1} {$round <= 3 && ([worst_slack -min -corner FF] < 0 || [eco_set
         eco_adopt_new_cells $start_cells
         incr setup_rounds
     }
-    set added [eco_hold_cells $round $eco_window_x $eco_window_rows]
+    set added [eco_hold_cells $round [eco_hold_ends $eco_hold_margin]]
     lappend fill_out {*}[eco_legalize_near $eco_window_x $eco_window_rows $eco_displacement_limit]
     lappend fill_back {*}[eco_restore_fill $fill_out]
     lappend hold_cells {*}$added

@@ -776,21 +776,38 @@ proc eco_adopt_new_cells {start_cells} {
 # -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
-# Each end that misses hold at FF gets delay cells in front of its pin, one
-# HB4xp67 for each 25 ps missed and one more. They stand beside the pin in
-# sites freed of filler, with every other cell locked. Returns the ends and
-# cells added.
-proc eco_hold_cells {round window_um rows} {
+# Each end of a path that starts or ends at a new register and keeps less
+# than the margin of hold at FF, and each other end that misses hold, gets
+# delay cells in front of its pin, one HB4xp67 for each 25 ps short and one
+# more. They stand beside the pin in sites freed of filler, with every other
+# cell locked. Returns the ends and cells added.
+proc eco_hold_ends {margin_ps} {
+    set new_names [dict create]
+    foreach entry $::eco_new_registers {
+        dict set new_names [string map {\\ ""} [[lindex $entry 0] getName]] 1
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner FF -slack_max $margin_ps -group_path_count 400 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
+        set slack [get_property $path slack]
+        set end_cell [string range $end 0 [expr {[string last / $end] - 1}]]
+        set start_cell [string range $start 0 [expr {[string last / $start] - 1}]]
+        set aim [expr {[dict exists $new_names $end_cell] || [dict exists $new_names $start_cell] ? $margin_ps : 0.0}]
+        if {$slack < $aim} {
+            lappend ends [list $end $slack $aim]
+        }
+    }
+    return $ends
+}
+
+proc eco_hold_cells {round ends} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
     set added {}
     set number 0
     foreach end $ends {
-        lassign $end pin_name slack
+        lassign $end pin_name slack aim
         set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
         set pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
         set inst [$block findInst $inst_name]
@@ -798,7 +815,7 @@ proc eco_hold_cells {round window_um rows} {
             set inst [eco_inst $inst_name]
         }
         set iterm [$inst findITerm $pin]
-        set count [expr {int(-$slack / 25.0) + 1}]
+        set count [expr {int(($aim - $slack) / 25.0) + 1}]
         lassign [eco_centre $inst] x y
         for {set index 0} {$index < $count} {incr index} {
             set name "eco_hold_${round}_$number"

@@ -67,9 +67,15 @@ EQUIV         := eqcheck --config
 # the CONSTANTS inputs ("scan_en: 0"), and the hints of synthesis guide the
 # search. The check refuses a path through a symbolic link and inputs in
 # its working folder, so it runs in the real DIR with its inputs in DIR/in.
+# A level with a second clock sets EQUIV_CLOCKS and EQUIV_TWO_CLOCKS, which
+# turns off the control rule: the check then sees no glitch or crossing,
+# which the sign-off's crossing check covers.
 # Registers are matched by function (mode replace), because the reference
 # keeps word-level registers that no name pairs bit by bit. Only a proof
 # exits 0.
+EQUIV_CLOCKS     := 'clk'
+EQUIV_TWO_CLOCKS :=
+
 equiv_level = rm -rf $(2) && mkdir -p $(2)/in && \
 	gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(6),--remove-port $(port)) \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 && \
@@ -83,7 +89,8 @@ equiv_level = rm -rf $(2) && mkdir -p $(2)/in && \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(EQUIV_CLOCKS)]"; \
+	  $(if $(EQUIV_TWO_CLOCKS),echo "control_rule: off";) \
 	  echo "constants: {$(7)}"; \
 	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(THREADS)"; \

@@ -1546,11 +1546,11 @@ Every new flip-flop is an SDFH scan flip-flop on ``scan_en``. The ten clk
 flip-flops go into the clk chains 0 to 7 so that the chains keep equal counts
 of top flip-flops (section 7.1). Chains 3 and 7 hold 1,539 top flip-flops
 and the others 1,540, so chains 3 and 7 take two and the others one. As the
-flow's stitch does, the new flip-flops are dealt out in x order: lane flags
-0, 1 and 2 to chains 0, 1 and 2, lane flag 3 and ``divide_beat`` to chain 3,
-``status[3]`` to chain 4, lane flags 4 and 5 to chains 5 and 6, and lane
-flags 6 and 7 to chain 7. Each goes in after the flip-flop of its chain
-nearest to it. Every clk chain then holds 1,541 top flip-flops and 4,124 in
+flow's stitch does, the new flip-flops are dealt out in the x order of their
+placed positions, as many to each chain as it needs, and each goes in after
+the flip-flop of its chain nearest to it. The lane flags of lanes 6 and 7
+both go to chain 7, whose top flip-flops lie at the east end of the band,
+so the scan link of lane 6's flag is the longest (about 90 um). Every clk chain then holds 1,541 top flip-flops and 4,124 in
 all. The two ring-side flip-flops go into the ``ring_clk`` chain, which
 grows from 121 to 123. The new lengths are even in every chain but the
 ``ring_clk`` chain, whose output stays inverted, and the scan-shift
@@ -1616,15 +1616,17 @@ Figure                  Target
 ======================  =====================================================
 ``cells_moved``         0
 ``cells_added``         at most 1.5 times the cells that the change needs
-``nets_rerouted``       at most 1.1 times the nets that the patch touches,
-                        counted before routing
+``nets_rerouted``       at most 1.1 times the nets that the stage touches
 ======================  =====================================================
 
-The cells that the change needs are those of the cones found in step 2,
-with the new flip-flops. The nets that the patch touches are the new nets
-and the start nets that gain or lose a pin, counted by the stage before it
-routes. Both bounds are written into the configuration from the stage's
-report of the 900 MHz build, and hold in both grades.
+The cells that the change needs are the smaller of two counts: the cells by
+which the patched synthesis outgrows release 1.2's, and the cells of the
+cones found in step 2 with the new flip-flops. Synthesis restructures logic
+far from the change, so either count can be the smaller one. The nets that
+the stage touches are the new nets and the start nets that gain or lose a
+pin, counted as it edits them, hold cells included, and they are the nets
+that it routes again. The bounds are written into each grade's
+configuration from that grade's reports.
 
 The margins of the top stay as in section 16. Setup at SS keeps at least
 +30 ps at the top and in flat timing, hold at FF is at least 0, the port

@@ -33,10 +33,11 @@ except = ["_45744_", "_45745_", "_45746_",
           "u_zero[*].u_check.zero_found$_DFF_P_"]
 reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on existing leaf nets, and removes the three cells of release 1.2's read value of STATUS bit 3 (two AO32 and an inverter), which the new read path leaves without loads; the filler taken out for new cells is not counted by placement and is listed in the stage's report"
 
-# the ECO's own targets: cells that the change needs, 304, are the cones of
-# the new and changed ends of the patched synthesis with the new flip-flops,
-# and the nets that it touches before routing are 919 (stage report of the
-# 900 MHz build, build/vdiv_top_eco/reports/eco_dbz.rpt)
+# the ECO's own targets: the new and changed ends' cones of the patched
+# synthesis hold 292 cells, 304 with the new flip-flops, fewer than the 458
+# by which the whole patched netlist outgrows release 1.2's, and the stage
+# touches and routes again 924 nets (build/vdiv_top_eco/patch/patch.rpt and
+# reports/eco_dbz.rpt)
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -47,4 +48,4 @@ max    = 456
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1010
+max    = 1016

@@ -39,24 +39,24 @@ max    = 1.000
 [frozen]
 start  = "build/1ghz/vdiv_top/final/vdiv_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_45744_", "_45745_", "_45746_",
+except = ["_46068_", "_46069_", "_46070_",
           "divide_beat$_SDFF_PP0_", "u_ring_crossing.status[3]$_DFF_P_",
           "u_ring_node.access_data[3]$_DFFE_PP_", "u_ring_node.request_data[3]$_SDFFE_PP0P_",
           "u_zero[*].u_check.zero_found$_DFF_P_"]
-reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on existing leaf nets, and removes the three cells of release 1.2's read value of STATUS bit 3 (two AO32 and an inverter), which the new read path leaves without loads; the filler taken out for new cells is not counted by placement and is listed in the stage's report"
+reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on existing leaf nets, and removes the three cells of release 1.2's read value of STATUS bit 3 (an OR2, an OA331 and an inverter), which the new read path leaves without loads; the filler taken out for new cells is not counted by placement and is listed in the stage's report"
 
-# the ECO's own targets: cells that the change needs, 304, are the cones of
-# the new and changed ends of the patched synthesis with the new flip-flops,
-# and the nets that it touches before routing are 919 (stage report of the
-# 900 MHz build, build/1ghz/vdiv_top_eco/reports/eco_dbz.rpt)
+# the ECO's own targets: the grade's patched synthesis has 288 cells more
+# than release 1.2's, fewer than the 308 of the new and changed ends' cones
+# with the new flip-flops, and the stage touches and routes again 934 nets
+# (build/1ghz/vdiv_top_eco/patch/patch.rpt and reports/eco_dbz.rpt)
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 456
+max    = 432
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1010
+max    = 1027

@@ -549,7 +549,8 @@ proc eco_trace_chains {{only ""}} {
 # The next element of a chain after a net: the scan input of a flop, a tile's
 # scan input or a scan_out port, reached directly or through buffers and
 # inverters, whichever is nearest. Returns its kind, the flop, tile or port,
-# and the first pin on the way to it.
+# and its pin. A new flop goes in right at that pin, because a buffer on
+# the way may drive functional loads of the flop before as well.
 proc eco_chain_step {net} {
     set queue [list [list $net "" 0]]
     set port ""
@@ -561,12 +562,11 @@ proc eco_chain_step {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            set way [expr {$first eq "" ? $iterm : $first}]
             if {[regexp {^SDFH} $master] && $pin eq "SI"} {
-                return [list flop $inst $way]
+                return [list flop $inst $iterm]
             }
             if {$master eq "vdiv_tile" && [string match scan_in* $pin]} {
-                return [list tile $inst $way]
+                return [list tile $inst $iterm]
             }
         }
         foreach bterm [$current getBTerms] {
@@ -671,9 +671,9 @@ proc eco_insert_in_chains {chains} {
             set where before
         } else {
             set downstream_iterm [lindex $downstream 1]
-            set member_net [[$member findITerm QN] getNet]
+            set link_net [$downstream_iterm getNet]
             eco_connect $downstream_iterm [[$inst findITerm QN] getNet]
-            eco_connect [$inst findITerm SI] $member_net
+            eco_connect [$inst findITerm SI] $link_net
             set where after
         }
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]

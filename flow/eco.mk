@@ -8,25 +8,31 @@
 ECO_COPY      := build/eco
 ECO_RTL       := $(ECO_COPY)/rtl
 ECO_TB        := $(ECO_COPY)/tb
-ECO_PATCHES   := eco/rtl.patch eco/tb.patch
-ECO_STAMP     := $(ECO_COPY)/applied.txt
+ECO_STAMP     := $(ECO_COPY)/rtl_applied.txt
+ECO_TB_STAMP  := $(ECO_COPY)/tb_applied.txt
 
 .PHONY: eco_copy eco_synth eco_patch
 
 # -----------------------------------------------------------------------------
 # Patched copies
 # -----------------------------------------------------------------------------
-eco_copy: $(ECO_STAMP)
+# The RTL and the testbench are copied and patched apart, so that a change of
+# the testbench leaves the ECO's layout as it is.
+eco_copy: $(ECO_STAMP) $(ECO_TB_STAMP)
 
-$(ECO_STAMP): $(call hashed,$(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) $(wildcard $(ECO_PATCHES)))
-	rm -rf $(ECO_RTL) $(ECO_TB)
+$(ECO_STAMP): $(call hashed,$(wildcard rtl/*.sv rtl/macros/*.sv) eco/rtl.patch)
+	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl $(ECO_RTL)
+	patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/rtl.patch
+	md5sum eco/rtl.patch > $@
+
+$(ECO_TB_STAMP): $(call hashed,$(wildcard tb/*.sv) eco/tb.patch)
+	rm -rf $(ECO_TB)
+	mkdir -p $(ECO_COPY)
 	cp -r tb $(ECO_TB)
-	for patch in $(wildcard $(ECO_PATCHES)); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; \
-	done
-	md5sum $(wildcard $(ECO_PATCHES)) > $@
+	patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/tb.patch
+	md5sum eco/tb.patch > $@
 
 # -----------------------------------------------------------------------------
 # Patched synthesis and the patch
@@ -121,7 +127,7 @@ ECO_CHECKS     := checks scan_shift_top reset_x_top crossing_unit handoff_timing
 
 .PHONY: eco_checks
 
-eco_checks: $(ECO_STAMP)
+eco_checks: $(ECO_STAMP) $(ECO_TB_STAMP)
 	@failed=""; \
 	for target in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || failed="$$failed $$target"; \

@@ -87,13 +87,14 @@ SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top
 
 SIGNOFF_FAILED := $(GRADE_BUILD)/signoff_failed.txt
 SIGNOFF_FLAGS  :=
+SIGNOFF_JOBS   := 6
 
 signoff:
 	mkdir -p $(GRADE_BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory tile_final top_final eco_final || echo layout >> $(SIGNOFF_FAILED)
-	signoff run $(TILE_SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
-	signoff run $(TOP_SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
-	signoff run $(TOP_ECO_SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || echo vdiv_top_eco >> $(SIGNOFF_FAILED)
+	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
+	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_top_eco >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_checks || echo eco_checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi

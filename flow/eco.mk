@@ -161,3 +161,35 @@ eco_equiv: $(ECO_OUT)/7_dbz.odb $(ECO_STAMP)
 	  $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_STAGE=7_dbz FLOW_EQUIV_NETLIST=$(ECO_OUT)/7_dbz_equiv.v)
 	$(call equiv_level,vdiv_top,$(ECO_EQUIV),$(ECO_EQUIV_RTL),\
 	  $(ECO_OUT)/7_dbz_equiv.v,$(ECO_EQUIV_LIBS),scan_out,scan_en: 0,$(ECO_OUT)/synth/hints)
+
+# -----------------------------------------------------------------------------
+# The ECO'd top against release 1.2's
+# -----------------------------------------------------------------------------
+# Both tops of both grades side by side, from their sign-off runs and the
+# layouts that they read, written by the release comparison. The comparison
+# names a level by its layout folder, so the ECO's folder is given to it
+# through a link named vdiv_top. BASE_SIGNOFF_900 and BASE_SIGNOFF_1GHZ hold
+# the sign-off folders of release 1.2's levels, ECO_SIGNOFF the ECO's, and
+# BASE_RUN, BASE_RUN_1GHZ, RUN, RUN_1GHZ and COMMIT name the runs.
+ECO_COMPARE        := $(BUILD)/eco_compare
+ECO_COMPARE_RECORD ?= runs/eco_against_1_2.rst
+BASE_SIGNOFF_900   ?= $(SIGNOFF_OUT)
+BASE_SIGNOFF_1GHZ  ?= $(SIGNOFF_OUT)
+ECO_SIGNOFF        ?= $(SIGNOFF_OUT)
+
+.PHONY: eco_compare
+
+eco_compare_missing = $(strip $(foreach variable,BASE_RUN BASE_RUN_1GHZ RUN RUN_1GHZ COMMIT,$(if $($(variable)),,$(variable))))
+
+eco_compare:
+	@if [ -n "$(eco_compare_missing)" ]; then echo "eco_compare: give $(eco_compare_missing)"; exit 1; fi
+	rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/900 $(ECO_COMPARE)/1ghz
+	ln -s $(abspath build/vdiv_top_eco) $(ECO_COMPARE)/900/vdiv_top
+	ln -s $(abspath build/1ghz/vdiv_top_eco) $(ECO_COMPARE)/1ghz/vdiv_top
+	$(release_compare) --release 1.2 32664ae --release 1.3 $(COMMIT) \
+	  --command "make eco_compare BASE_RUN=$(BASE_RUN) BASE_RUN_1GHZ=$(BASE_RUN_1GHZ) RUN=$(RUN) RUN_1GHZ=$(RUN_1GHZ) COMMIT=$(COMMIT)" \
+	  --out $(ECO_COMPARE_RECORD) \
+	  --level "900 MHz" $(BASE_RUN) $(BASE_SIGNOFF_900)/vdiv_tile build/vdiv_tile $(RUN) $(BASE_SIGNOFF_900)/vdiv_tile build/vdiv_tile \
+	  --level "900 MHz" $(BASE_RUN) $(BASE_SIGNOFF_900)/vdiv_top build/vdiv_top $(RUN) $(ECO_SIGNOFF)/vdiv_top_eco $(ECO_COMPARE)/900/vdiv_top \
+	  --level "1.0 GHz" $(BASE_RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_tile_1ghz build/1ghz/vdiv_tile $(RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_tile_1ghz build/1ghz/vdiv_tile \
+	  --level "1.0 GHz" $(BASE_RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_top_1ghz build/1ghz/vdiv_top $(RUN_1GHZ) $(ECO_SIGNOFF)/vdiv_top_eco_1ghz $(ECO_COMPARE)/1ghz/vdiv_top

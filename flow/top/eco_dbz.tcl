@@ -50,6 +50,7 @@ set eco_window_x    3.0
 set eco_window_rows 2
 set eco_displacement_limit 6.0
 set eco_clock_reach        30.0
+set eco_clock_near         3.0
 set eco_split_reach        20.0
 set eco_split_loads        3
 
@@ -69,7 +70,7 @@ set fill_back [eco_restore_fill $fill_out]
 # =============================================================================
 # Clock, scan enable and scan chains
 # =============================================================================
-set clock_taps [eco_clock_new_registers $eco_clock_reach]
+set clock_taps [eco_clock_new_registers $eco_clock_reach $eco_clock_near]
 eco_scan_enables $top_scan_enable
 set insertions [eco_insert_in_chains $chains_before]
 set chains_after [eco_trace_chains]

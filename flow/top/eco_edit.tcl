@@ -465,8 +465,10 @@ proc eco_nearest_net {inst nets} {
 # or the tree below its group's clock gate. Of the leaves within the reach,
 # the one with the latest arrival at SS is taken, because the lane flags
 # sample pin registers that are clocked late behind their gates. Where no
-# leaf lies within the reach, the nearest is taken.
-proc eco_clock_new_registers {reach_um} {
+# leaf lies within the reach, the nearest is taken. A tap farther than
+# near_um from the leaf's sinks gave clock pins 69 ps of slew at TT against
+# the 60 ps limit, so such a register moves to its leaf.
+proc eco_clock_new_registers {reach_um near_um} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set taps {}
     foreach entry $::eco_new_registers {
@@ -495,8 +497,33 @@ proc eco_clock_new_registers {reach_um} {
         }
         eco_connect [$inst findITerm CLK] $leaf
         lappend taps [list [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+
+        # A register far from its leaf's sinks moves next to the nearest of
+        # them, so that its clock pin sees the slew of the leaf's own sinks.
+        if {$distance > $near_um * $dbu} {
+            set target [eco_nearest_sink $inst $leaf]
+            $inst setLocation {*}$target
+            dict set ::eco_targets $inst $target
+        }
     }
     return $taps
+}
+
+proc eco_nearest_sink {inst net} {
+    lassign [eco_centre $inst] x y
+    set best ""
+    set best_distance inf
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+        set sink [$iterm getInst]
+        lassign [eco_centre $sink] sink_x sink_y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$distance < $best_distance} {
+            set best [$sink getLocation]
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # Clock arrival at SS at the first register or gate on a leaf net

@@ -351,3 +351,35 @@ FF        196.3 ps      54.5 ps
   static IR drop is 0.846% on VDD and 0.828% on VSS at the top and, with the
   tile's, 1.113% and 1.074% of the 3% (run ``signoff_1_2_1ghz``,
   ``runs/signoff_1_2.rst``), with the same bump points as in section 7.
+
+10 Release 1.3: divide-by-zero flag
+===================================
+
+Release 1.3 adds bit 3 of STATUS, ``divide_by_zero`` (``doc/interface.rst``,
+section 9.2). A DIVU, DIV, REMU or REM beat with an ``op_b`` element of zero
+in any lane at the beat's width sets it two ``clk`` edges after the beat is
+transferred. It is cleared by writing 1, set against a clear as bits 0 and 1
+are (section 11.6 of the interface), returned to 0 by a core reset and kept
+through a ring reset alone. In release 1.2 and earlier the bit reads 0.
+Results, cycle counts, latency, rate and every other register are unchanged.
+
+The bit is added by an ECO on the routed top of each grade, and the tile and
+its views are those of release 1.2 (``doc/spec.rst``, section 17). The
+hand-off views of the top come from the ECO's database and stand in
+``build/vdiv_top_eco/`` (``build/1ghz/vdiv_top_eco/`` for the 1.0 GHz grade),
+with the files of section 1.1 under the same names. ``make eco_final`` builds
+them, and ``make top_final`` still builds release 1.2's top in
+``build/vdiv_top/``.
+
+For the chip, release 1.3's top differs from release 1.2's in the following:
+
+* The LEF abstract is byte for byte that of release 1.2 in both grades, so
+  the outline, pins, pin order, supply pins and blockages are unchanged.
+* The netlist holds 12 more flip-flops: 8 lane flags, the divide-beat
+  register and ``status[3]`` on ``clk``, and bits 3 of the ring node's access
+  and request data registers on ``ring_clk``. Each is in a scan chain, and the
+  chains keep equal counts: every ``clk`` chain holds 1,541 top flip-flops
+  and 4,124 in all, and the ``ring_clk`` chain 123.
+* The Liberty and SDC views are written again from the ECO's database.
+  The port budgets and the clock arrivals at the port registers are those of
+  section 3 and 4, within the figures of the ECO's sign-off.

@@ -441,7 +441,7 @@ proc eco_distance {inst net} {
     lassign [eco_centre $inst] x y
     set best inf
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
         lassign [eco_centre [$iterm getInst]] other_x other_y
         set best [expr {min($best, abs($x - $other_x) + abs($y - $other_y))}]
     }
@@ -479,7 +479,7 @@ proc eco_clock_new_registers {reach_um near_um} {
         } else {
             set root [[[eco_inst $first] findITerm $second] getNet]
         }
-        set leaves [eco_leaf_nets $root]
+        set leaves [eco_register_leaves [eco_leaf_nets $root]]
         lassign [eco_nearest_net $inst $leaves] leaf distance
         if {$leaf eq "NULL"} {
             error "eco: no leaf net under [$root getName] for [$inst getName]"
@@ -498,15 +498,31 @@ proc eco_clock_new_registers {reach_um near_um} {
         eco_connect [$inst findITerm CLK] $leaf
         lappend taps [list [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
 
-        # A register far from its leaf's sinks moves next to the nearest of
-        # them, so that its clock pin sees the slew of the leaf's own sinks.
-        if {$distance > $near_um * $dbu} {
-            set target [eco_nearest_sink $inst $leaf]
+        # A register far from its leaf's flip-flops moves next to the nearest
+        # of them, so that its clock pin sees the slew of the leaf's own.
+        lassign [eco_nearest_sink $inst $leaf] target sink_distance
+        if {$sink_distance > $near_um * $dbu} {
             $inst setLocation {*}$target
             dict set ::eco_targets $inst $target
         }
     }
     return $taps
+}
+
+# Leaves that clock flip-flops, whose clock pins sign-off holds to the slew
+# limit. A leaf that drives only clock gates may spread far, and a register
+# hung on it saw 68 ps at TT.
+proc eco_register_leaves {leaves} {
+    set kept {}
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+                lappend kept $net
+                break
+            }
+        }
+    }
+    return $kept
 }
 
 proc eco_nearest_sink {inst net} {
@@ -516,6 +532,7 @@ proc eco_nearest_sink {inst net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
         set sink [$iterm getInst]
+        if {![regexp {^SDFH} [[$sink getMaster] getName]]} continue
         lassign [eco_centre $sink] sink_x sink_y
         set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
         if {$distance < $best_distance} {
@@ -523,16 +540,16 @@ proc eco_nearest_sink {inst net} {
             set best_distance $distance
         }
     }
-    return $best
+    return [list $best $best_distance]
 }
 
-# Clock arrival at SS at the first register or gate on a leaf net
+# Clock arrival at SS at the first flip-flop on a leaf net
 proc eco_leaf_arrival {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin ni {CLK}} continue
+        if {$pin ni {CLK} || ![regexp {^SDFH} [[$inst getMaster] getName]]} continue
         return [rise_arrival_ps [string map {\\ ""} [$inst getName]]/$pin SS]
     }
     return -1

@@ -53,7 +53,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/cases"
   ],
   "seconds": 10,
   "plusargs": [
@@ -67,7 +68,8 @@
    "+test=workload",
    "+test=credit_tag",
    "+test=reset_edges",
-   "+test=ring_full"
+   "+test=ring_full",
+   "+test=divide_by_zero"
   ],
   "timescale": "1ns/1ps"
  },

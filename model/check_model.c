@@ -16,6 +16,7 @@ typedef unsigned __int128 uwide_t;
 #define LANE_SAMPLES   200000
 #define SQUARE_SAMPLES 200000
 #define REPORT_LIMIT   10
+#define FLAG_SAMPLES   200000
 
 static const char *opcode_names[OPCODES] = {
     "DIVU", "DIV", "REMU", "REM", "SQRTU", "ILL5", "ILL6", "ILL7"
@@ -28,6 +29,7 @@ static const char *opcode_names[OPCODES] = {
 static uint64_t check_count;
 static uint64_t failure_count;
 static int plant_armed;
+static int plant_flag_armed;
 
 static uint64_t model_element(unsigned opcode, unsigned width, uint64_t a, uint64_t b)
 {
@@ -352,6 +354,171 @@ static void check_lanes(void)
 }
 
 /* -----------------------------------------------------------------------------
+ * Divide-by-zero flag
+ * ----------------------------------------------------------------------------- */
+
+static int model_flag(unsigned opcode, unsigned width, const uint64_t b[VDIV_LANES])
+{
+    int flag = vdiv_divide_by_zero(opcode, width, b);
+
+    /* The planted fault also inverts the first flag that is checked */
+    if (plant_flag_armed) {
+        plant_flag_armed = 0;
+        flag = !flag;
+    }
+    return flag;
+}
+
+/* An element is zero when every byte of it is zero */
+static int reference_flag(unsigned opcode, unsigned width, const uint64_t b[VDIV_LANES])
+{
+    unsigned bytes = vdiv_element_bits(width) / 8;
+
+    if (opcode > VDIV_OP_REM)
+        return 0;
+
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+        for (unsigned first = 0; first < 8; first += bytes) {
+            int zero = 1;
+            for (unsigned byte = first; byte < first + bytes; byte++)
+                if (((b[lane] >> (8 * byte)) & 0xffu) != 0)
+                    zero = 0;
+            if (zero)
+                return 1;
+        }
+    }
+    return 0;
+}
+
+static void compare_flag(const char *group, const char *name, unsigned opcode, unsigned width,
+                         const uint64_t b[VDIV_LANES], int got, int expected)
+{
+    check_count++;
+    if (got == expected)
+        return;
+
+    failure_count++;
+    if (failure_count <= REPORT_LIMIT) {
+        printf("FAIL %s %s %s int%u b=", group, name, opcode_names[opcode & 7u],
+               vdiv_element_bits(width));
+        for (int lane = VDIV_LANES - 1; lane >= 0; lane--)
+            printf("%016" PRIx64, b[lane]);
+        printf(" got=%d expected=%d\n", got, expected);
+    }
+}
+
+/* Every element nonzero, but with zero bytes wherever the width leaves room */
+static void fill_nonzero(unsigned width, uint64_t b[VDIV_LANES])
+{
+    unsigned bits = vdiv_element_bits(width);
+    unsigned bytes = bits / 8;
+
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+        b[lane] = 0;
+        for (unsigned element = 0; element < 64 / bits; element++) {
+            unsigned byte = (lane + element) % bytes;
+            b[lane] |= (UINT64_C(1) << (8 * byte)) << (element * bits);
+        }
+    }
+}
+
+/* Lane values whose zero elements depend on the width, set into lane 3 with
+   every other lane nonzero at all widths */
+static const struct {
+    uint64_t lane;
+    int zero[4];
+} width_cases[] = {
+    { UINT64_C(0x0101010101010001), { 1, 0, 0, 0 } },
+    { UINT64_C(0x0101010100000101), { 1, 1, 0, 0 } },
+    { UINT64_C(0x0000000001010101), { 1, 1, 1, 0 } },
+    { UINT64_C(0x0000000100000000), { 1, 1, 1, 0 } },
+    { UINT64_C(0x8000000000000000), { 1, 1, 1, 0 } },
+    { UINT64_C(0x8080808080808080), { 0, 0, 0, 0 } },
+    { UINT64_C(0x0000800000008000), { 1, 1, 0, 0 } },
+    { UINT64_C(0x0000000000000000), { 1, 1, 1, 1 } },
+};
+
+static void check_flag_directed(void)
+{
+    const char *group = "divide-by-zero cases";
+    uint64_t checks_before = check_count;
+    uint64_t failures_before = failure_count;
+    uint64_t b[VDIV_LANES];
+
+    for (unsigned width = VDIV_W_INT8; width <= VDIV_W_INT64; width++) {
+        unsigned bits = vdiv_element_bits(width);
+        unsigned elements = 64 / bits;
+        uint64_t mask = vdiv_element_mask(width);
+
+        for (unsigned opcode = 0; opcode < OPCODES; opcode++) {
+            int divides = opcode <= VDIV_OP_REM;
+
+            fill_nonzero(width, b);
+            compare_flag(group, "nonzero", opcode, width, b, model_flag(opcode, width, b), 0);
+
+            /* One zero element, in each lane and each element position */
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+                for (unsigned element = 0; element < elements; element++) {
+                    fill_nonzero(width, b);
+                    b[lane] &= ~(mask << (element * bits));
+                    compare_flag(group, lane == 0 ? "lane 0" : lane == 7 ? "lane 7" : "one zero",
+                                 opcode, width, b, model_flag(opcode, width, b), divides);
+                }
+            }
+
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+                b[lane] = 0;
+            compare_flag(group, "all zero", opcode, width, b, model_flag(opcode, width, b), divides);
+
+            /* MIN / -1 in every element: the divisor is -1, never zero */
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+                b[lane] = ~UINT64_C(0);
+            compare_flag(group, "MIN / -1", opcode, width, b, model_flag(opcode, width, b), 0);
+
+            for (unsigned index = 0; index < sizeof width_cases / sizeof width_cases[0]; index++) {
+                for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+                    b[lane] = UINT64_C(0x0101010101010101);
+                b[3] = width_cases[index].lane;
+                compare_flag(group, "width bounds", opcode, width, b, model_flag(opcode, width, b),
+                             divides && width_cases[index].zero[width]);
+            }
+        }
+    }
+
+    report_group(group, checks_before, failures_before);
+}
+
+/* Random divisors, each element zero with probability 1/64 */
+static void check_flag_random(void)
+{
+    const char *group = "divide-by-zero random";
+    uint64_t checks_before = check_count;
+    uint64_t failures_before = failure_count;
+    uint64_t b[VDIV_LANES];
+
+    for (unsigned sample = 0; sample < FLAG_SAMPLES; sample++) {
+        unsigned opcode = (unsigned)(random_next() % OPCODES);
+        unsigned width = (unsigned)(random_next() % 4);
+        unsigned bits = vdiv_element_bits(width);
+        uint64_t mask = vdiv_element_mask(width);
+
+        for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+            b[lane] = 0;
+            for (unsigned element = 0; element < 64 / bits; element++) {
+                uint64_t value = random_operand(width);
+                if (random_next() % 64 == 0)
+                    value = 0;
+                b[lane] |= (value & mask) << (element * bits);
+            }
+        }
+        compare_flag(group, "random", opcode, width, b, model_flag(opcode, width, b),
+                     reference_flag(opcode, width, b));
+    }
+
+    report_group(group, checks_before, failures_before);
+}
+
+/* -----------------------------------------------------------------------------
  * Main
  * ----------------------------------------------------------------------------- */
 
@@ -360,6 +527,7 @@ int main(int argc, char **argv)
     for (int i = 1; i < argc; i++) {
         if (strcmp(argv[i], "--plant") == 0) {
             plant_armed = 1;
+            plant_flag_armed = 1;
         } else {
             fprintf(stderr, "usage: %s [--plant]\n", argv[0]);
             return 2;
@@ -367,7 +535,7 @@ int main(int argc, char **argv)
     }
 
     if (plant_armed)
-        printf("planted fault: first checked result has bit 0 flipped\n");
+        printf("planted fault: first checked result has bit 0 flipped, first checked flag inverted\n");
 
     check_int8_exhaustive();
     check_int16_sqrt_exhaustive();
@@ -375,6 +543,8 @@ int main(int argc, char **argv)
     check_random();
     check_square_boundaries();
     check_lanes();
+    check_flag_directed();
+    check_flag_random();
 
     printf("%-22s %10" PRIu64 " checks %6" PRIu64 " failures\n", "total",
            check_count, failure_count);

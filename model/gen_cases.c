@@ -11,6 +11,7 @@
 #define MAX_PAIRS      4096
 #define RANDOM_BEATS   300
 #define WORKLOAD_BEATS 200
+#define LINE_DIGITS    386
 
 /* -----------------------------------------------------------------------------
  * Random source
@@ -217,10 +218,10 @@ static FILE *open_cases(const char *directory, const char *name)
     return out;
 }
 
-static void close_cases(FILE *out, const char *name)
+static void close_cases(FILE *out, const char *name, int digits)
 {
     fprintf(out, "f");
-    for (int digit = 1; digit < 386; digit++)
+    for (int digit = 1; digit < digits; digit++)
         fputc('0', out);
     fprintf(out, "\n");
 
@@ -411,7 +412,7 @@ static void write_directed(const char *directory)
             directed_mixed(out, opcode, width);
     }
 
-    close_cases(out, "directed.hex");
+    close_cases(out, "directed.hex", LINE_DIGITS);
 }
 
 /* -----------------------------------------------------------------------------
@@ -446,7 +447,7 @@ static void write_random(const char *directory)
         write_random_beat(out, opcode, random_below(4));
     }
 
-    close_cases(out, "random.hex");
+    close_cases(out, "random.hex", LINE_DIGITS);
 }
 
 static void write_workload(const char *directory)
@@ -458,18 +459,147 @@ static void write_workload(const char *directory)
     for (unsigned beat = 0; beat < WORKLOAD_BEATS; beat++)
         write_random_beat(out, random_below(4), VDIV_W_INT64);
 
-    close_cases(out, "workload.hex");
+    close_cases(out, "workload.hex", LINE_DIGITS);
+}
+
+/* -----------------------------------------------------------------------------
+ * Divide-by-zero vectors
+ * ----------------------------------------------------------------------------- */
+
+/* As write_beat, with the beat's STATUS.divide_by_zero as a first digit */
+static void write_flagged_beat(FILE *out, unsigned opcode, unsigned width,
+                               const uint64_t a[VDIV_LANES], const uint64_t b[VDIV_LANES])
+{
+    fprintf(out, "%x", vdiv_divide_by_zero(opcode, width, b));
+    write_beat(out, opcode, width, a, b);
+}
+
+static void random_dividends(unsigned width, uint64_t a[VDIV_LANES])
+{
+    unsigned bits = vdiv_element_bits(width);
+
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+        a[lane] = 0;
+        for (unsigned shift = 0; shift < 64; shift += bits)
+            a[lane] |= random_operand(width) << shift;
+    }
+}
+
+/* Every divisor nonzero, with zero bytes wherever the width leaves room */
+static void nonzero_divisors(unsigned width, uint64_t b[VDIV_LANES])
+{
+    unsigned bits = vdiv_element_bits(width);
+    unsigned bytes = bits / 8;
+
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+        b[lane] = 0;
+        for (unsigned element = 0; element < 64 / bits; element++) {
+            unsigned byte = (lane + element + random_below(bytes)) % bytes;
+            uint64_t value = (random_next() & 0xffu) | 1u;
+            b[lane] |= (value << (8 * byte)) << (element * bits);
+        }
+    }
+}
+
+/* Nonzero divisors with one zero element, in the given lane */
+static void one_zero_divisor(unsigned width, unsigned lane, unsigned element,
+                             uint64_t b[VDIV_LANES])
+{
+    unsigned bits = vdiv_element_bits(width);
+
+    nonzero_divisors(width, b);
+    b[lane] &= ~(vdiv_element_mask(width) << (element * bits));
+}
+
+/* Lane 3 values whose zero elements depend on the width */
+static const uint64_t width_bounds[] = {
+    UINT64_C(0x0101010101010001),
+    UINT64_C(0x0101010100000101),
+    UINT64_C(0x0000000001010101),
+    UINT64_C(0x8000000000000000)
+};
+
+static void write_zero(const char *directory)
+{
+    FILE *out = open_cases(directory, "zero.hex");
+    uint64_t a[VDIV_LANES];
+    uint64_t b[VDIV_LANES];
+
+    random_seed(UINT64_C(0x5644000000000004));
+
+    for (unsigned width = VDIV_W_INT8; width <= VDIV_W_INT64; width++) {
+        unsigned elements = 64 / vdiv_element_bits(width);
+
+        /* Each divide opcode with one zero element in lane 0 or lane 7, then
+           a beat with none */
+        for (unsigned opcode = VDIV_OP_DIVU; opcode <= VDIV_OP_REM; opcode++) {
+            unsigned lane = (opcode + width) % 2 ? 7 : 0;
+            unsigned element = lane == 0 ? 0 : elements - 1;
+            if (opcode == VDIV_OP_REMU)
+                element = random_below(elements);
+            random_dividends(width, a);
+            one_zero_divisor(width, lane, element, b);
+            write_flagged_beat(out, opcode, width, a, b);
+            random_dividends(width, a);
+            nonzero_divisors(width, b);
+            write_flagged_beat(out, opcode, width, a, b);
+        }
+
+        /* SQRTU and the illegal opcodes over zero divisors */
+        for (unsigned opcode = VDIV_OP_SQRTU; opcode <= 7; opcode++) {
+            random_dividends(width, a);
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+                b[lane] = 0;
+            write_flagged_beat(out, opcode, width, a, b);
+        }
+
+        /* MIN / -1 in every element */
+        for (unsigned opcode = VDIV_OP_DIV; opcode <= VDIV_OP_REM; opcode += 2) {
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+                a[lane] = 0;
+                for (unsigned element = 0; element < elements; element++)
+                    a[lane] |= sign_bit(width) << (element * vdiv_element_bits(width));
+                b[lane] = ~UINT64_C(0);
+            }
+            write_flagged_beat(out, opcode, width, a, b);
+        }
+
+        /* The same lane values at every width */
+        for (unsigned index = 0; index < sizeof width_bounds / sizeof width_bounds[0]; index++) {
+            random_dividends(width, a);
+            for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+                b[lane] = UINT64_C(0x0101010101010101);
+            b[3] = width_bounds[index];
+            write_flagged_beat(out, index % 4, width, a, b);
+        }
+    }
+
+    /* One zero element in each lane in turn, each followed by a beat with none */
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++) {
+        unsigned width = lane % 4;
+        unsigned elements = 64 / vdiv_element_bits(width);
+        random_dividends(width, a);
+        one_zero_divisor(width, lane, (lane * 5) % elements, b);
+        write_flagged_beat(out, (lane + 1) % 4, width, a, b);
+        random_dividends(width, a);
+        nonzero_divisors(width, b);
+        write_flagged_beat(out, lane % 4, width, a, b);
+    }
+
+    close_cases(out, "zero.hex", LINE_DIGITS + 1);
 }
 
 int main(int argc, char **argv)
 {
-    if (argc != 2) {
-        fprintf(stderr, "usage: %s OUTPUT_DIRECTORY\n", argv[0]);
+    if (argc != 2 && argc != 3) {
+        fprintf(stderr, "usage: %s OUTPUT_DIRECTORY [ECO_DIRECTORY]\n", argv[0]);
         return 2;
     }
 
     write_directed(argv[1]);
     write_random(argv[1]);
     write_workload(argv[1]);
+    if (argc == 3)
+        write_zero(argv[2]);
     return 0;
 }

@@ -44,3 +44,11 @@ model-check: $(MODEL_BUILD)/check_model
 	    echo "planted fault not detected (exit $$status)"; \
 	    exit 1; \
 	fi
+
+# Vectors of the divide-by-zero ECO of release 1.3, with the flag of each
+# beat. The files of tests/cases come out byte-identical beside them.
+.PHONY: eco-cases
+
+eco-cases: $(MODEL_BUILD)/gen_cases
+	mkdir -p eco/cases
+	$(MODEL_BUILD)/gen_cases $(MODEL_CASES) eco/cases

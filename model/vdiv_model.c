@@ -137,3 +137,23 @@ void vdiv_beat(unsigned opcode, unsigned width,
     for (unsigned lane = 0; lane < VDIV_LANES; lane++)
         result[lane] = vdiv_lane(opcode, width, a[lane], b[lane]);
 }
+
+/* -----------------------------------------------------------------------------
+ * Divide-by-zero flag
+ * ----------------------------------------------------------------------------- */
+
+int vdiv_divide_by_zero(unsigned opcode, unsigned width, const uint64_t b[VDIV_LANES])
+{
+    unsigned bits = vdiv_element_bits(width);
+    uint64_t mask = vdiv_element_mask(width);
+
+    if (opcode > VDIV_OP_REM)
+        return 0;
+
+    for (unsigned lane = 0; lane < VDIV_LANES; lane++)
+        for (unsigned shift = 0; shift < 64; shift += bits)
+            if (((b[lane] >> shift) & mask) == 0)
+                return 1;
+
+    return 0;
+}

@@ -38,4 +38,8 @@ void vdiv_beat(unsigned opcode, unsigned width,
                const uint64_t a[VDIV_LANES], const uint64_t b[VDIV_LANES],
                uint64_t result[VDIV_LANES]);
 
+/* STATUS.divide_by_zero of one beat: 1 when the opcode divides and any
+   element of any lane has a zero divisor at the beat's width */
+int vdiv_divide_by_zero(unsigned opcode, unsigned width, const uint64_t b[VDIV_LANES]);
+
 #endif

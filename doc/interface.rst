@@ -437,7 +437,9 @@ that edge is dropped with all other beats accepted and not yet sent, and no
 result of any of them appears after the reset. A result beat sampled with
 ``res_valid`` high at that edge was sent before the reset and is valid. Held
 credits are lost, STATUS, OPS_DONE and BUSY_CYCLES return to 0, and credit
-pulses are ignored while ``rst_n`` is sampled low.
+pulses are ignored while ``rst_n`` is sampled low. No beat dropped by the
+reset sets STATUS.divide_by_zero, even where its edge T+2 falls after the
+reset.
 
 The ring node, ID and CTRL keep working through a core reset. The clk domain
 sets "copy wanted" from its reset until a copy of CTRL arrives, and

@@ -1500,6 +1500,7 @@ New cells                  Placed beside                                 Region 
 =========================  ============================================  ==========================
 Lane check of lane i       lane i's ``op_b`` pin registers               pin strip under tile i,
                                                                          y 1 to 6
+Lane flag of lane i        the nearest flip-flops on a ``clk`` leaf      feeder strip, see 17.4
 ``divide_beat``            ``pin_meta`` and ``pin_valid``                x 213 to 217, y 1 to 25
 Combine                    ``divide_beat``                               x 213 to 217
 ``status[3]``, its clear   ``status[0]`` to ``status[2]``                x 216 to 218, y 74 to 92
@@ -1534,9 +1535,16 @@ Total                     about 330    about 5.3 mm
 --------------------------
 
 Ten new flip-flops (8 lane flags, ``divide_beat`` and ``status[3]``) are
-clocked by ``clk`` from the nearest leaf net of the existing tree that drives
-ungated sinks or clock gates. They are not gated, because the lane flags
-must follow ``pin_word`` at every edge. Only ``divide_beat`` and
+clocked by ``clk`` from leaf nets of the existing tree that clock
+flip-flops, and each stands beside the nearest flip-flop of its leaf. They
+are not gated, because the lane flags must follow ``pin_word`` at every
+edge. Of the leaves within 30 um the one with the latest arrival at SS is
+taken, since the pin registers that the lane flags sample are clocked late
+behind their gates. Along the pin strip the ungated leaves drive only clock
+gates, and a lane flag hung on such a leaf saw 68 ps of clock slew at TT
+against the 60 ps limit. The lane flags therefore stand in the feeder and
+collection strip, about 60 um north of their lanes' check logic, which
+stays at the pin strip. Only ``divide_beat`` and
 ``status[3]`` are reset, both by the registered core reset, as the
 rest of the clk domain. The two ring-side flip-flops take the leaf nets
 behind the clock gates of their register groups, and ``request_data[3]`` is

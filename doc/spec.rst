@@ -1439,8 +1439,9 @@ beat transferred at edge T sets it at edge T+2, which is at least 16 edges
 before the result of the beat is first sampled with ``res_valid`` high
 (section 4). For the set-against-clear rule of the interface (section 11.6)
 the setting event of a beat is the clk cycle that ends at edge T+2. A beat
-transferred at the first edge at which ``rst_n`` is sampled low is dropped
-(interface, section 10.1) and never sets the bit.
+dropped by a core reset (interface, section 10.1), such as one transferred
+at the first edge at which ``rst_n`` is sampled low or at the edge before
+it, never sets the bit.
 
 17.2 Logic and pipeline
 -----------------------

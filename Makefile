@@ -78,9 +78,9 @@ bench-eco: eco_copy
 # -----------------------------------------------------------------------------
 # Both levels from the RTL to GDS and views, with release 1.2's top and the
 # top after the divide-by-zero ECO, the whole sign-off of the tile and then of
-# both tops (which need the tile's pass on the same GDS), and the project's
-# own checks on release 1.2's top and on the ECO's. Every part runs; the
-# target fails if any part did.
+# both tops side by side (which need the tile's pass on the same GDS), and the
+# project's own checks on release 1.2's top and on the ECO's. Every part runs;
+# the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. GRADE
 # picks the speed grade's layouts and sign-off configurations.
 SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing port_paths
@@ -91,12 +91,16 @@ SIGNOFF_JOBS   := 6
 
 signoff:
 	mkdir -p $(GRADE_BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory tile_final top_final eco_final || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory tile_final top_final eco_copy eco_final || echo layout >> $(SIGNOFF_FAILED)
 	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
-	signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_top_eco >> $(SIGNOFF_FAILED)
+	( signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff_top.log 2>&1 \
+	    || echo vdiv_top >> $(SIGNOFF_FAILED) ) & \
+	( signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff_top_eco.log 2>&1 \
+	    || echo vdiv_top_eco >> $(SIGNOFF_FAILED) ) & \
+	wait; cat $(GRADE_BUILD)/signoff_top.log $(GRADE_BUILD)/signoff_top_eco.log
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_checks || echo eco_checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_equiv || echo eco_equiv >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # -----------------------------------------------------------------------------

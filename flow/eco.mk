@@ -165,31 +165,57 @@ eco_equiv: $(ECO_OUT)/7_dbz.odb $(ECO_STAMP)
 # -----------------------------------------------------------------------------
 # The ECO'd top against release 1.2's
 # -----------------------------------------------------------------------------
-# Both tops of both grades side by side, from their sign-off runs and the
-# layouts that they read, written by the release comparison. The comparison
-# names a level by its layout folder, so the ECO's folder is given to it
-# through a link named vdiv_top. BASE_SIGNOFF_900 and BASE_SIGNOFF_1GHZ hold
-# the sign-off folders of release 1.2's levels, ECO_SIGNOFF the ECO's, and
-# BASE_RUN, BASE_RUN_1GHZ, RUN, RUN_1GHZ and COMMIT name the runs.
-ECO_COMPARE        := $(BUILD)/eco_compare
+# Both tops of both grades side by side, from their sign-off reports and the
+# ECO stage's reports. BASE_SIGNOFF_900 and BASE_SIGNOFF_1GHZ hold the
+# sign-off folders of release 1.2's tops, ECO_SIGNOFF the ECO's, and BASE_RUN,
+# BASE_RUN_1GHZ, RUN, RUN_1GHZ and COMMIT name the runs.
 ECO_COMPARE_RECORD ?= runs/eco_against_1_2.rst
 BASE_SIGNOFF_900   ?= $(SIGNOFF_OUT)
 BASE_SIGNOFF_1GHZ  ?= $(SIGNOFF_OUT)
 ECO_SIGNOFF        ?= $(SIGNOFF_OUT)
+ECO_COMPARE_BAD    := $(CHECKS_BAD)/eco_compare
 
-.PHONY: eco_compare
+eco_compare_grades = \
+	--grade "900 MHz" $(1) $(BASE_SIGNOFF_900)/vdiv_top/report.json $(2) $(ECO_SIGNOFF)/vdiv_top_eco/report.json \
+	  build/vdiv_top_eco/reports/eco_dbz.rpt \
+	--grade "1.0 GHz" $(3) $(BASE_SIGNOFF_1GHZ)/vdiv_top_1ghz/report.json $(4) $(ECO_SIGNOFF)/vdiv_top_eco_1ghz/report.json \
+	  build/1ghz/vdiv_top_eco/reports/eco_dbz.rpt
 
 eco_compare_missing = $(strip $(foreach variable,BASE_RUN BASE_RUN_1GHZ RUN RUN_1GHZ COMMIT,$(if $($(variable)),,$(variable))))
 
+.PHONY: eco_compare eco_compare_bad
+
 eco_compare:
 	@if [ -n "$(eco_compare_missing)" ]; then echo "eco_compare: give $(eco_compare_missing)"; exit 1; fi
-	rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)/900 $(ECO_COMPARE)/1ghz
-	ln -s $(abspath build/vdiv_top_eco) $(ECO_COMPARE)/900/vdiv_top
-	ln -s $(abspath build/1ghz/vdiv_top_eco) $(ECO_COMPARE)/1ghz/vdiv_top
-	$(release_compare) --release 1.2 32664ae --release 1.3 $(COMMIT) \
+	$(PYTHON) scripts/eco_compare.py --commit $(COMMIT) --out $(ECO_COMPARE_RECORD) \
 	  --command "make eco_compare BASE_RUN=$(BASE_RUN) BASE_RUN_1GHZ=$(BASE_RUN_1GHZ) RUN=$(RUN) RUN_1GHZ=$(RUN_1GHZ) COMMIT=$(COMMIT)" \
-	  --out $(ECO_COMPARE_RECORD) \
-	  --level "900 MHz" $(BASE_RUN) $(BASE_SIGNOFF_900)/vdiv_tile build/vdiv_tile $(RUN) $(BASE_SIGNOFF_900)/vdiv_tile build/vdiv_tile \
-	  --level "900 MHz" $(BASE_RUN) $(BASE_SIGNOFF_900)/vdiv_top build/vdiv_top $(RUN) $(ECO_SIGNOFF)/vdiv_top_eco $(ECO_COMPARE)/900/vdiv_top \
-	  --level "1.0 GHz" $(BASE_RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_tile_1ghz build/1ghz/vdiv_tile $(RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_tile_1ghz build/1ghz/vdiv_tile \
-	  --level "1.0 GHz" $(BASE_RUN_1GHZ) $(BASE_SIGNOFF_1GHZ)/vdiv_top_1ghz build/1ghz/vdiv_top $(RUN_1GHZ) $(ECO_SIGNOFF)/vdiv_top_eco_1ghz $(ECO_COMPARE)/1ghz/vdiv_top
+	  $(call eco_compare_grades,$(BASE_RUN),$(RUN),$(BASE_RUN_1GHZ),$(RUN_1GHZ))
+
+# The ECO's 900 MHz report with its ir check taken out, and then the stage
+# report without its hold cells. Neither may give a record.
+eco_compare_bad:
+	rm -rf $(ECO_COMPARE_BAD) && mkdir -p $(ECO_COMPARE_BAD)
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ECO_SIGNOFF)/vdiv_top_eco/report.json $(ECO_COMPARE_BAD)/report.json
+	$(call expect_fail,eco_compare_ir,$(PYTHON) scripts/eco_compare.py --commit bad --out $(ECO_COMPARE_BAD)/bad.rst \
+	  --grade bad base $(BASE_SIGNOFF_900)/vdiv_top/report.json bad $(ECO_COMPARE_BAD)/report.json \
+	  build/vdiv_top_eco/reports/eco_dbz.rpt,has no ir check)
+	grep -v '^hold_cells' build/vdiv_top_eco/reports/eco_dbz.rpt > $(ECO_COMPARE_BAD)/eco_dbz.rpt
+	$(call expect_fail,eco_compare_stage,$(PYTHON) scripts/eco_compare.py --commit bad --out $(ECO_COMPARE_BAD)/bad.rst \
+	  --grade bad base $(BASE_SIGNOFF_900)/vdiv_top/report.json bad $(ECO_SIGNOFF)/vdiv_top_eco/report.json \
+	  $(ECO_COMPARE_BAD)/eco_dbz.rpt,gives no hold_cells)
+	test ! -e $(ECO_COMPARE_BAD)/bad.rst
+
+# -----------------------------------------------------------------------------
+# Closing note of the ECO'd top
+# -----------------------------------------------------------------------------
+# The top's one-page note of release 1.3 comes from the ECO's sign-off and
+# its own checks, in place of release 1.2's top.
+.PHONY: eco_closing_note
+
+eco_closing_note:
+	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then \
+	  echo "eco_closing_note: give RUN=<sign-off run> and COMMIT=<its commit>"; exit 1; fi
+	$(closing_note) --level vdiv_top --report $(CLOSING_SIGNOFF)/vdiv_top_eco$(GRADE_SUFFIX)/report.json \
+	  --tile-report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json --checks $(GRADE_BUILD)/checks_eco \
+	  --out $(CLOSING_DOC)/closing_vdiv_top$(GRADE_SUFFIX).rst

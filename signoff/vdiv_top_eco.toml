@@ -36,7 +36,7 @@ reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on exis
 # the ECO's own targets: the new and changed ends' cones of the patched
 # synthesis hold 292 cells, 304 with the new flip-flops, fewer than the 458
 # by which the whole patched netlist outgrows release 1.2's, and the stage
-# touches and routes again 910 nets (build/vdiv_top_eco/patch/patch.rpt and
+# touches and routes again 906 nets (build/vdiv_top_eco/patch/patch.rpt and
 # reports/eco_dbz.rpt)
 [[goal]]
 figure = "cells_moved"
@@ -48,4 +48,4 @@ max    = 456
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1001
+max    = 996

@@ -47,7 +47,7 @@ reason = "the ECO adds 12 flip-flops, which join the clock tree as sinks on exis
 
 # the ECO's own targets: the grade's patched synthesis has 288 cells more
 # than release 1.2's, fewer than the 308 of the new and changed ends' cones
-# with the new flip-flops, and the stage touches and routes again 922 nets
+# with the new flip-flops, and the stage touches and routes again 920 nets
 # (build/1ghz/vdiv_top_eco/patch/patch.rpt and reports/eco_dbz.rpt)
 [[goal]]
 figure = "cells_moved"
@@ -59,4 +59,4 @@ max    = 432
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1014
+max    = 1012

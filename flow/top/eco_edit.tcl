@@ -280,7 +280,7 @@ proc eco_legalize_near {window_um rows limit_um} {
 
     # A free site on each side of a new cell eases the router's way into its
     # pins. Without it the router ripped up and routed again 235 nets beside
-    # the 922 that the ECO touched at 1.0 GHz, and 97 with it; two sites
+    # the 922 that the ECO touched at 1.0 GHz, and 129 with it; two sites
     # gave 146.
     set_placement_padding -instances [lmap inst $::eco_new_insts {get_cells [string map {\\ ""} [$inst getName]]}] -left 1 -right 1
     detailed_placement

@@ -348,38 +348,39 @@ below.
 ======  ========  ====================================  ====================================  ==============================  ==========
 ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
 ======  ========  ====================================  ====================================  ==============================  ==========
-DR-21   medium    The bound on ``nets_rerouted`` was    The bound is 1.1 times the nets that  The ECO configurations' goals   planned
-                  the count in the stage's own report   the patch touches, counted by the
-                  of the routed result, so a stage      stage before it routes, and is
-                  that rerouted 5,000 nets would still  written into the configurations.
-                  meet it.
-DR-22   medium    Release 1.2 reads only bits 0 to 2    Confirmed: release 1.2's netlist      ``test=ring_regs`` and          planned
-                  of a request's data in the clk        has no bit 3 of ``access_data`` or    ``test=divide_by_zero`` (W1C
+DR-21   medium    The bound on ``nets_rerouted`` was    The bound is 1.1 times the nets that  The ECO configurations' goals   recorded
+                  the count in the stage's own report   the stage touches, and is written     (runs ``signoff_1_3_eco`` and
+                  of the routed result, so a stage      into the configurations. Met at 900   ``signoff_1_3_eco_1ghz``),
+                  that rerouted 5,000 nets would still  MHz. At 1.0 GHz the router's rip-up   ``signoff/pending``
+                  meet it.                              of untouched nets exceeds it
+                                                        (section 17.7 of the specification).
+DR-22   medium    Release 1.2 reads only bits 0 to 2    Confirmed: release 1.2's netlist has  ``test=ring_regs`` and          passed
+                  of a request's data in the clk        no bit 3 of ``access_data`` or        ``test=divide_by_zero`` (W1C
                   domain, so synthesis may have left    ``request_data``. The ECO adds both   of 0x8), the ECO's crossing
                   out bit 3 of the ring node's data     on ``ring_clk`` behind their groups'  and equivalence checks
                   registers. A W1C of 0x8 would then    clock gates, in the ``ring_clk``
                   never clear bit 3.                    chain (121 to 123), section 17.2.
-DR-23   medium    Only sign-off and the equivalence     The scan-shift simulation runs        ``make eco_checks``             planned
-                  check (scan_en at 0) were planned     through every chain of the ECO's
+DR-23   medium    Only sign-off and the equivalence     The scan-shift simulation runs        ``make eco_checks``, ``make     passed
+                  check (scan_en at 0) were planned     through every chain of the ECO's      eco_equiv``
                   for the ECO's netlist, so a new       netlist with the stage's chain
                   flip-flop whose scan input came from  lengths, and the four-state
                   its own output would pass.            simulation and the project's own
-                                                        checks run on the patched design
-                                                        and the ECO's layout.
-DR-24   low       Each new flip-flop going to the       The new flip-flops are dealt to the   The stage's report              planned
-                  flip-flop of its chain nearest to     chains in x order as the stitch       (``runs/eco_dbz.rst``), the
-                  it cannot give equal chains: chain 7  does, and each goes in after the      scan-shift simulation
+                                                        checks run on the patched design and
+                                                        the ECO's layout.
+DR-24   low       Each new flip-flop going to the       The new flip-flops are dealt to the   The stage's report              passed
+                  flip-flop of its chain nearest to it  chains in x order as the stitch       (``runs/eco_dbz.rst``), the
+                  cannot give equal chains: chain 7     does, and each goes in after the      scan-shift simulation
                   needs two, and its flip-flops lie     nearest flip-flop of its chain. The
                   far east of the centre.               scan wire is counted in 17.3.
-DR-25   low       Hold was to be repaired on new paths  Any path that misses hold, new or     The ECO sign-off at FF in both  planned
+DR-25   low       Hold was to be repaired on new paths  Any path that misses hold, new or     The ECO sign-off at FF in both  passed
                   only, but 512 start nets are          rerouted, gets delay cells in free    grades
                   rerouted, and the pin-to-staging      sites. No start cell is moved or
                   paths keep only about 1 ps of hold.   resized (``cells_resized`` and
                                                         ``cells_moved`` in the report).
-DR-26   low       The interface document listed STATUS  Interface sections 9.2 and 11.6 give  ``test=divide_by_zero``         planned
-                  bits 0 to 2 only and said unlisted    bit 3, its release and the edge at
-                  bits read 0, so a testbench written   which it is set.
-                  from it would expect bit 3 at 0.
+DR-26   low       The interface document listed STATUS  Interface sections 9.2, 10.1 and      ``test=divide_by_zero``         passed
+                  bits 0 to 2 only and said unlisted    11.6 give bit 3, its release, the
+                  bits read 0, so a testbench written   edge at which it is set and the
+                  from it would expect bit 3 at 0.      beats that a core reset drops.
 DR-27   low       STATUS grows to four bits, the        Not met: bit 3 has no enable, and     ``make eco_patch`` (no new      passed
                   threshold at which synthesis infers   the patched synthesis infers no new   clock gate; the patch script
                   a clock gate, which would gate bit 3  clock gate.                           stops on any new register that

@@ -13,7 +13,7 @@ Runs eco_dbz: the divide-by-zero ECO on release 1.2's routed top
 (``flow/top/eco_dbz.tcl``, section 17.5 of the specification) on release
 1.2's routed top of each grade, ``build/vdiv_top/6_eco.odb``, rebuilt from
 the frozen scripts with its DEF byte for byte that of release 1.2. The
-figures below are those of the stage as committed in ff1c3dd, whose layouts
+figures below are those of the stage as committed in 40ba3f1, whose layouts
 the record sign-offs (``runs/signoff_1_3.rst``) read. Each stage run takes
 about two minutes on four threads.
 
@@ -76,6 +76,10 @@ Sign-off hold -0.4 ps on a new scan link    The stage's timer read +2.6 ps      
 Clock slew 68 to 70 ps at new flops (TT,    New flops on leaves up to 28 um away, and     Only leaves that clock flip-flops, and the
 limit 60 ps)                                leaves along the pin strip drive only clock   new flop beside the nearest of them
                                             gates and spread far
+1.0 GHz: 1,157 nets rerouted against the    The router ripped up and routed again 235     A free site on each side of new cells:
+bound of 1,014                              untouched nets while it cleared its own       1,049 against 1,012 (two sites: 1,065);
+                                            violations (177 after its first pass)         untouched nets held by dont-touch during
+                                                                                          routing: no change (1,157)
 ==========================================  ============================================  ==========================================
 
 3 Figures of the committed stage
@@ -89,14 +93,14 @@ Figure                                 900 MHz          1.0 GHz
 =====================================  ===============  ===============
 Patched synthesis, cells over 1.2      458              288
 Cells of the changed cones             292 + 12 flops   296 + 12 flops
-Cells added (no filler)                331              345
-Of them hold delay cells               3                1
+Cells added (no filler)                327              343
+Of them hold delay cells               2                2
 Start cells removed                    3                3
 Start cells moved or resized           0                0
-Filler taken out, added                1,277, 156       1,285, 147
-Nets touched and routed again          910              922
-New cell displacement, max and mean    7.85, 1.30 um    5.70, 1.32 um
-Worst new path, setup at SS            +199.6 ps        +59.3 ps
+Filler taken out, added                1,347, 377       1,365, 362
+Nets touched and routed again          906              920
+New cell displacement, max and mean    7.90, 1.56 um    8.01, 1.65 um
+Worst new path, setup at SS            +242.1 ps        +133.7 ps
 Worst setup at SS, whole top           +150 ps          +56 ps
 Electrical misses                      0                0
 LEF abstract against release 1.2       equal            equal
@@ -114,6 +118,26 @@ Chain    Top flip-flops before            Top flip-flops after
 7        1,539                            1,541
 8        121                              123
 =======  ===============================  ===============================
+
+The clock arrival of each new register at SS and FF, from the stage's report,
+is listed below, in ps.
+
+===============================  ===============  ===============
+Register                         900 MHz          1.0 GHz
+===============================  ===============  ===============
+``divide_beat``                  338.0, 190.9     330.3, 184.8
+``u_ring_crossing.status[3]``    342.0, 197.4     334.7, 186.9
+``u_ring_node.access_data[3]``   106.1, 58.7      109.4, 59.3
+``u_ring_node.request_data[3]``  108.7, 60.8      108.1, 58.8
+``u_zero[0]``                    324.5, 187.9     323.2, 183.5
+``u_zero[1]``                    325.3, 188.8     330.2, 181.8
+``u_zero[2]``                    337.4, 191.5     330.7, 182.3
+``u_zero[3]``                    337.4, 191.5     328.4, 185.2
+``u_zero[4]``                    337.3, 191.9     323.2, 181.3
+``u_zero[5]``                    337.3, 191.9     323.1, 181.2
+``u_zero[6]``                    337.3, 191.8     327.0, 179.5
+``u_zero[7]``                    330.4, 188.6     340.6, 193.8
+===============================  ===============  ===============
 
 The equivalence checker proved the routed netlist of each grade equal to
 the patched RTL, with ``scan_en`` held at 0 and the tiles and SRAMs compared
@@ -133,5 +157,5 @@ feeder strip about 60 um north of their check logic, and not at the pin
 strip as the reviewed plan had them (specification, section 17.4). A new
 clock buffer at the pin strip would have kept them there, at the cost of a
 new cell in the frozen clock tree. The scan link of lane 6's flag runs to
-the east end of the band (about 90 um), because chain 7 takes both lane 6's
-and lane 7's flags to stay balanced.
+the east end of the band (133 um at 900 MHz, 90 um at 1.0 GHz), because
+chain 7 takes two new flip-flops to stay balanced.

@@ -90,6 +90,22 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 67     top release 1.2, 900 MHz      release     0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``release_1_2.rst``
 68     tile release 1.2, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_2.rst``
 69     top release 1.2, 1.0 GHz      release     0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``release_1_2.rst``
+70     top ECO, netlist update       ECO         --           --      --      --        --    12,439 registers changed kind    ``eco_dbz.rst``
+71     top ECO 1.0 GHz, first place  ECO         -230         -844    0       --        0     386 cells added, not kept        ``eco_dbz.rst``
+72     top ECO 900 MHz, subset       sign-off    0 (+150)     0       -0.4    --        --    --                               ``eco_dbz.rst``
+73     top ECO 1.0 GHz, subset       sign-off    0            0       --      --        --    equiv, rtl fail                  ``eco_dbz.rst``
+74     top ECO, both, subsets        sign-off    0            0       --      --        --    clock slew 69, 70 ps             ``eco_dbz.rst``
+75     top ECO 900 MHz, ff1c3dd      sign-off    0 (+157.4)   0       +2.0    --        0     331 cells added                  ``signoff_1_3.rst``
+76     top ECO 1.0 GHz, ff1c3dd      sign-off    0 (+61.3)    0       +2.0    --        0     1,157 nets rerouted              ``signoff_1_3.rst``
+77     tile record 1.3, 900 MHz      sign-off    0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``signoff_1_3.rst``
+78     top 1.2 record 1.3, 900 MHz   sign-off    0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``signoff_1_3.rst``
+79     tile record 1.3, 1.0 GHz      sign-off    0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``signoff_1_3.rst``
+80     top 1.2 record 1.3, 1.0 GHz   sign-off    0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``signoff_1_3.rst``
+81     top ECO 1.0 GHz, nets held    ECO         0 (+56)      0       +3      --        0     1,157 nets rerouted, not kept    ``eco_dbz.rst``
+82     top ECO 1.0 GHz, 1-site pad   ECO         0 (+56)      0       +3      --        0     1,049 nets rerouted              ``eco_dbz.rst``
+83     top ECO 1.0 GHz, 2-site pad   ECO         0 (+58)      0       +3      --        0     1,065 nets rerouted, not kept    ``eco_dbz.rst``
+84     top ECO record, 900 MHz       sign-off    0 (+157.4)   0       +2.0    --        0     327 cells added, 6,679.4 um2     ``signoff_1_3.rst``
+85     top ECO record, 1.0 GHz       sign-off    0 (+62.0)    0       +2.7    --        0     1,049 nets rerouted, open        ``signoff_1_3.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -136,3 +152,14 @@ release 1.2 from clean checkouts of 010447d (1.0 GHz) and c6e6661
 (900 MHz). Runs 66 to 69 ran from two clean checkouts of the release commit
 32664ae with the release bars (``release_1_2`` and ``release_1_2_1ghz``);
 their layouts are those of runs 62 to 65 again.
+
+Runs 70 to 85 are those of the divide-by-zero ECO of release 1.3 on
+release 1.2's routed top. Runs 70 to 74 are ECO stages and sign-off subsets
+that found the faults listed in ``runs/eco_dbz.rst``, and runs 75 and 76 the
+first record runs of the ECO's configurations, on commit ff1c3dd. Runs 77
+to 80 signed off the unchanged tile and release 1.2's top again with the
+record check writing their rows, from clones of 7b09ef7 whose build folders
+were copies of release 1.2's release builds. Runs 81 to 83 are scratch ECO
+stages at 1.0 GHz that tried to bring the rerouted nets under their bound.
+Runs 84 and 85 are the record runs of the ECO's configurations on commit
+40ba3f1.

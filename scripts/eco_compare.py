@@ -33,7 +33,7 @@ def read_report(path, design):
         raise Error(f"cannot read {path}: {error}")
     if report.get("top") != design:
         raise Error(f"{path} is the report of {report.get('top')}, not of {design}")
-    if report.get("verdict") not in ("PASS", "FAIL"):
+    if report.get("verdict") not in ("PASS", "OPEN", "FAIL"):
         raise Error(f"{path} gives no sign-off verdict")
     return report
 

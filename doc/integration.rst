@@ -380,6 +380,14 @@ For the chip, release 1.3's top differs from release 1.2's in the following:
   and request data registers on ``ring_clk``. Each is in a scan chain, and the
   chains keep equal counts: every ``clk`` chain holds 1,541 top flip-flops
   and 4,124 in all, and the ``ring_clk`` chain 123.
-* The Liberty and SDC views are written again from the ECO's database.
-  The port budgets and the clock arrivals at the port registers are those of
-  section 3 and 4, within the figures of the ECO's sign-off.
+* The Liberty and SDC views are written again from the ECO's database. The
+  port budgets are those of section 4. The port registers lie within 21.0 ps
+  of their mean clock arrival at 900 MHz and 44.5 ps at 1.0 GHz (runs
+  ``signoff_1_3_eco`` and ``signoff_1_3_eco_1ghz``).
+* The top's worst slacks are +157.4 ps for setup at SS and +2.0 ps for hold
+  at FF at 900 MHz, and +62.0 ps and +2.7 ps at 1.0 GHz. The workload power
+  of the whole unit is 51.06 mW and 56.34 mW, and the top's static IR drop
+  0.843% and 0.846% on its worse rail.
+* At 1.0 GHz the ECO'd top is not signed off: its sign-off is open on the
+  ECO's own bound of rerouted nets (``doc/spec.rst``, section 17.7). Every
+  check of the design itself passed.

@@ -1645,3 +1645,40 @@ patched RTL in functional mode. Scan is checked by the scan-shift
 simulation through every chain of the ECO's netlist, and reset by the
 four-state simulation of the patched RTL, and the project's own checks of
 section 13 run on the ECO's layout.
+
+17.7 Results
+------------
+
+The ECO stage and the record sign-offs of both grades ran on commit 40ba3f1
+(runs ``signoff_1_3_eco`` and ``signoff_1_3_eco_1ghz``, ``runs/eco_dbz.rst``
+and ``runs/signoff_1_3.rst``). The ECO's targets and margins are set against
+their bounds below.
+
+==============================================  ==========================  ==========================
+Target                                          900 MHz                     1.0 GHz
+==============================================  ==========================  ==========================
+Cells moved                                     0, met                      0, met
+Cells added, at most 1.5 times those needed     327 of 456, met             343 of 432, met
+Nets rerouted, at most 1.1 times those touched  990 of 996, met             1,049 of 1,012, missed
+Setup at SS, at least +30 ps                    +157.4 ps, met              +62.0 ps, met
+Hold at FF, at least 0                          +2.0 ps, met                +2.7 ps, met
+Port-register skew                              21.0 of 55.5 ps, met        44.5 of 50 ps, met
+IR drop of the top, within 2%                   0.843%, met                 0.846%, met
+Sign-off                                        SIGNOFF PASS                SIGNOFF OPEN on the bound
+                                                                            of rerouted nets
+==============================================  ==========================  ==========================
+
+The router rips up and routes again nets beside the ones that the stage
+touches while it clears its own violations. At 1.0 GHz the stage as first
+built let it reroute 1,157 nets against a bound of 1,014, holding every
+untouched net by dont-touch during routing changed nothing, and a free site
+beside each new cell brought the count to 1,049, which the stage keeps (two
+sites gave 1,065). The miss stands in ``signoff/pending``.
+
+The equivalence checker proves the routed netlist of each grade equal to
+the patched RTL. The patched testbench passes all twelve runs on the
+patched RTL, with every line and branch covered and the mutant scores of
+release 1.2 (29 of 30, 19 of 20 in control), and each of 14 broken copies of
+the patched RTL fails it. The unpatched testbench passes on release 1.2's
+RTL. The LEF abstract of the ECO'd top is byte for byte that of release 1.2
+in both grades.

@@ -13,6 +13,62 @@ dispatch, tag tracking and a configuration ring node.
 
 ![vdiv_top layout](runs/pictures/vdiv_top.png)
 
+The picture is the 900 MHz top after the divide-by-zero ECO of release 1.3
+(run `signoff_1_3_eco`).
+
+## Release 1.3
+
+Release 1.3 adds bit 3 of STATUS, `divide_by_zero`, which a DIVU, DIV, REMU
+or REM beat with a zero divisor element in any lane sets (`doc/interface.rst`,
+sections 9.2, 10.1 and 11.6). It is made as a functional ECO on the routed
+top of each grade (`doc/spec.rst`, section 17): `rtl/`, `tb/`, the tile and
+release 1.2's flow scripts are unchanged, and `make top_final` still builds
+release 1.2's top. The RTL and testbench changes are patches in `eco/` that
+make applies to copies in `build/eco/`. `scripts/eco_patch.py` sets the
+patched synthesis against release 1.2's netlist by function and writes the
+cones of the new and changed ends (12 new registers, one changed end), and
+`flow/top/eco_dbz.tcl` adds them to release 1.2's routed top with every start
+cell locked, clocks the new registers from leaves of the existing tree,
+deals them into the scan chains in x order and routes the touched nets again
+(`runs/eco_dbz.rst`). `make eco_final` builds the ECO'd top's GDS and views in
+`build/vdiv_top_eco/`, and `make signoff` builds and signs off the tile,
+release 1.2's top and the ECO'd top of a grade, with the project's own checks
+on both tops and the equivalence of the ECO's netlist with the patched RTL.
+
+The figures below come from the record runs of commit 40ba3f1: the ECO's
+configurations `signoff/vdiv_top_eco.toml` and `signoff/vdiv_top_eco_1ghz.toml`
+with `--record` (runs `signoff_1_3_eco` and `signoff_1_3_eco_1ghz`), and
+`make signoff SIGNOFF_FLAGS=--record` for the unchanged tile and release 1.2
+top of both grades (runs `signoff_1_3` and `signoff_1_3_1ghz`), with every own
+check (`runs/signoff_1_3.rst`). `runs/eco_against_1_2.rst` sets the ECO'd tops
+beside release 1.2's.
+
+The ECO's targets and the margins of the top are set against their bounds
+below, with release 1.2's top (runs `signoff_1_3` and `signoff_1_3_1ghz`)
+in parentheses.
+
+| Target | Bound | 900 MHz | 1.0 GHz |
+|---|---|---|---|
+| Start cells moved | 0 | 0, met | 0, met |
+| Cells added | 1.5 times the cells the change needs (304 at 900 MHz, 288 at 1.0 GHz) | 327 of 456, met | 343 of 432, met |
+| Nets rerouted | 1.1 times the nets the stage touches (906, 920) | 990 of 996, met | 1,049 of 1,012, **missed** |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | met | met |
+| Setup at SS | at least +30 ps | +157.4 ps (+157.4) | +62.0 ps (+60.8) |
+| Hold at FF | at least 0 | +2.0 ps (+1.3) | +2.7 ps (+2.3) |
+| Flat timing, setup / hold | at least +30 / 0 ps | @FLAT900@ | @FLAT1G@ |
+| Port-register skew | 55.5 ps, 50 ps | 21.0 ps (21.2) | 44.5 ps (44.7) |
+| Static IR drop of the top, VDD / VSS | 2% | 0.676 / 0.843% | 0.846 / 0.830% |
+| Workload power, whole unit | | 51.06 mW (51.00) | 56.34 mW (56.27) |
+| Top cell area | | 6,679.39 um2 (6,644.57) | 6,710.24 um2 (6,674.45) |
+| Sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on the rerouted-net bound alone |
+
+The 1.0 GHz configuration is therefore not signed off: the router rips up
+and routes again untouched nets while it clears its own violations, and three
+attempts (the stage as first built, untouched nets held by dont-touch, a free
+site beside each new cell) left 1,157, 1,157 and 1,049 nets against the
+bound. The miss stands in `signoff/pending`, and release 1.3 has not been
+made from a clean checkout with the release bars (see Status).
+
 ## Release 1.2
 
 Release 1.2 is commit 32664ae. It recovers power and area in both grades
@@ -148,6 +204,19 @@ typical-only view and are estimates.
 
 Closed:
 
+- The divide-by-zero flag of release 1.3 at 900 MHz: the ECO'd top ends in
+  SIGNOFF PASS with every ECO target met (run `signoff_1_3_eco`). At both
+  grades the ECO keeps release 1.2's tile, its views, the top's ports, pins,
+  pin order, outline, placement and clock tree (sign-off's frozen check, with
+  the 12 new flip-flops and the three removed cells of the old read path as
+  its exceptions), the LEF abstract is byte for byte release 1.2's, the
+  equivalence checker proves the routed netlists equal to the patched RTL
+  (`make eco_equiv`), and the scan-shift simulation loads and unloads all
+  nine chains of the ECO's netlists, 33,115 flip-flops, with every clk chain
+  at 4,124 (`make eco_checks`). The patched testbench passes all twelve runs
+  with every line and branch covered, and each of 14 broken copies of the
+  patched RTL fails it; the C model gives each beat's flag
+  (`make model-check`).
 - Power and area recovery (release 1.2): every aim met at both grades, with
   the margins kept, as in the table of release 1.2 above. The breakdown of
   release 1.1 (`make breakdown_record`, `runs/breakdown_1_1.rst`) names each
@@ -194,6 +263,26 @@ Closed:
 
 Open:
 
+- Release 1.3 is not made. At 1.0 GHz the ECO'd top's sign-off is OPEN on
+  its bound of rerouted nets alone (1,049 against 1,012, three attempts, in
+  `signoff/pending`), so no clean checkout with the release bars has been
+  run for release 1.3, and the tag of the last release stays `v1.2`.
+- The lane flags of the ECO stand beside the flip-flops of their clock
+  leaves, about 60 um north of their check logic at the pin strip, and not at
+  the pin strip as the reviewed plan had them: the ungated leaves along the
+  pin strip drive only clock gates, and a flop hung on one saw 68 ps of clock
+  slew against 60 ps (`doc/spec.rst`, section 17.4). Lane 6's scan link runs
+  133 um at 900 MHz.
+- The ECO removes three cells of release 1.2's read value of STATUS bit 3,
+  which its new read path leaves without loads, under the frozen check's
+  exceptions.
+- The simulator merges the eight lane-check instances in coverage, so the
+  width of each lane is not measured apart: lanes 0 and 7 are tested at
+  every width and lanes 1 to 6 at one each. The sign-off mutant draw hit the
+  new logic twice, and both were caught; the broken copies are the fuller
+  evidence. The testbench's exact check of a clear against a setting event
+  rests on the crossing's timing in simulation, which the interface leaves
+  free inside the clear's window.
 - The bounded proof of the tile's four dividend-shift fill mutants (29, 90,
   92 and 102) leaves 5 of 16 tasks of mutant 29 undecided, and 90, 92 and
   102 have not been run, so `make mutant_proof_fill` fails. It stands in
@@ -227,11 +316,13 @@ Open:
 
 The test command is `bash .ci/run`, which runs `make ci`: the C model's
 self-check, the testbench through sign-off at both levels (lock, design,
-bench, mutants), the tile's flow through placement with its floorplan and
+bench, mutants), the patched testbench on the patched RTL of the ECO (lock,
+design, bench; its mutants run in the ECO's whole sign-off), the tile's flow through placement with its floorplan and
 scan check and the equivalence of the placed netlist with the RTL, the
 early sign-off of both levels, and the top's flow through the clock tree with
 its worst port hold before repair. `make signoff` builds both levels from the RTL
-to GDS with their views and runs the whole sign-off and the project's own
+to GDS with their views, the ECO'd top with its, and runs the whole sign-off of
+the tile, release 1.2's top and the ECO'd top and the project's own
 checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off
 command. Other targets are listed by `make help`.
 
@@ -244,6 +335,15 @@ command. Other targets are listed by `make help`.
 from their sign-off folders, `make release_compare` sets two releases side
 by side, and `make tile_power` estimates the tile's workload power at a
 layout stage from a sign-off activity file.
+
+The divide-by-zero ECO of release 1.3 has its own targets: `make eco_copy`
+applies the patches of `eco/` to copies of `rtl/` and `tb/` in `build/eco/`,
+`make eco_route` runs the ECO stage on release 1.2's routed top, `make
+eco_final` writes the ECO'd top's GDS, picture and views into
+`build/vdiv_top_eco/`, `make eco_equiv` proves its netlist equal to the
+patched RTL, `make eco_checks` runs the project's own checks on it, and
+`make eco_compare` sets it beside release 1.2's top. `signoff/vdiv_top_eco.toml`
+and `signoff/vdiv_top_eco_1ghz.toml` sign it off.
 
 The hand-off views are built by `make tile_final top_final` (or
 `make tile_views top_views` once the layouts exist) into
@@ -266,6 +366,7 @@ ASAP7 platform are used where they are installed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM macro's behavioral model in `rtl/macros/` |
 | `tb/` | the self-checking top testbench and a testbench of the tile alone |
+| `eco/` | the divide-by-zero ECO's RTL and testbench patches, its design file and vectors |
 | `model/` | C reference model, vector generator and its self-check |
 | `tests/cases/` | vector files written by the model, and the mutant patches and harnesses of the proofs |
 | `constraints/` | SDC of each level and mode |

@@ -210,12 +210,14 @@ eco_compare_bad:
 # Closing note of the ECO'd top
 # -----------------------------------------------------------------------------
 # The top's one-page note of release 1.3 comes from the ECO's sign-off and
-# its own checks, in place of release 1.2's top.
+# its own checks, in place of release 1.2's top. The note is only written
+# from a run that ended in SIGNOFF PASS.
 .PHONY: eco_closing_note
 
 eco_closing_note:
 	@if [ -z "$(RUN)" ] || [ -z "$(COMMIT)" ]; then \
 	  echo "eco_closing_note: give RUN=<sign-off run> and COMMIT=<its commit>"; exit 1; fi
-	$(closing_note) --level vdiv_top --report $(CLOSING_SIGNOFF)/vdiv_top_eco$(GRADE_SUFFIX)/report.json \
+	$(closing_note) --level vdiv_top --config vdiv_top_eco$(GRADE_SUFFIX) \
+	  --report $(CLOSING_SIGNOFF)/vdiv_top_eco$(GRADE_SUFFIX)/report.json \
 	  --tile-report $(CLOSING_SIGNOFF)/vdiv_tile$(GRADE_SUFFIX)/report.json --checks $(GRADE_BUILD)/checks_eco \
 	  --out $(CLOSING_DOC)/closing_vdiv_top$(GRADE_SUFFIX).rst

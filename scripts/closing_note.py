@@ -592,7 +592,7 @@ def clock_text(report):
 def build(arguments):
     level = arguments.level
     grade = arguments.grade
-    report = Report(arguments.report, level + grade)
+    report = Report(arguments.report, arguments.config or level + grade)
     tile = None
     if level == "vdiv_top":
         tile_path = arguments.tile_report or os.path.join(os.path.dirname(os.path.dirname(arguments.report)),
@@ -746,6 +746,8 @@ def main():
     parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--grade", default="", choices=("", "_1ghz"),
                         help="suffix of the speed grade's sign-off configurations")
+    parser.add_argument("--config", default="",
+                        help="name of the sign-off configuration, when it is not the level's with the grade's suffix")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tile-report")
     parser.add_argument("--checks", required=True)

@@ -55,7 +55,7 @@ in parentheses.
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | met | met |
 | Setup at SS | at least +30 ps | +157.4 ps (+157.4) | +62.0 ps (+60.8) |
 | Hold at FF | at least 0 | +2.0 ps (+1.3) | +2.7 ps (+2.3) |
-| Flat timing, setup / hold | at least +30 / 0 ps | @FLAT900@ | @FLAT1G@ |
+| Flat timing, setup / hold | at least +30 / 0 ps | +44.5 / +2.0 ps (+44.5 / +1.0) | +50.1 / +3.0 ps (+50.1 / +3.1) |
 | Port-register skew | 55.5 ps, 50 ps | 21.0 ps (21.2) | 44.5 ps (44.7) |
 | Static IR drop of the top, VDD / VSS | 2% | 0.676 / 0.843% | 0.846 / 0.830% |
 | Workload power, whole unit | | 51.06 mW (51.00) | 56.34 mW (56.27) |
@@ -267,6 +267,11 @@ Open:
   its bound of rerouted nets alone (1,049 against 1,012, three attempts, in
   `signoff/pending`), so no clean checkout with the release bars has been
   run for release 1.3, and the tag of the last release stays `v1.2`.
+- The top's 900 MHz closing note (`doc/closing_vdiv_top.rst`), picture and
+  report excerpts come from the ECO'd top (run `signoff_1_3_eco`). The
+  1.0 GHz closing note stays that of release 1.2's top, because the note is
+  written only from a run that ended in SIGNOFF PASS; the 1.0 GHz picture
+  and excerpts are of the ECO'd top.
 - The lane flags of the ECO stand beside the flip-flops of their clock
   leaves, about 60 um north of their check logic at the pin strip, and not at
   the pin strip as the reviewed plan had them: the ungated leaves along the

@@ -22,14 +22,10 @@ about two minutes on four threads.
 
 The router's netlist update, given release 1.2's own synthesized netlist
 on release 1.2's routed database, reported 12,439 registers changing kind
-and 21,998 nets with other pins. It takes every register back to the
-synthesized DFFHQN, and so undoes scan. The stage therefore edits the
-database itself from a patch.
-
-.. code-block:: text
-
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 0 go, 12439 change their kind ...
-   [INFO ECO-0023] Of 389564 cells 13078 go and 12736 come; 286 pins of cells that stay change nets; 21998 nets have other pins.
+and 21,998 nets with other pins (13,078 of 389,564 cells going and 12,736
+coming). It takes every register back to the synthesized DFFHQN, and so
+undoes scan. The stage therefore edits the database itself from a patch.
+The router's own lines are kept in ``tools/eco_log_excerpts.txt``.
 
 A first patch compared the two synthesized netlists by the structure of
 each register's cone. The patched synthesis restructures logic far from the
@@ -140,14 +136,11 @@ Register                         900 MHz          1.0 GHz
 ===============================  ===============  ===============
 
 The equivalence checker proved the routed netlist of each grade equal to
-the patched RTL, with ``scan_en`` held at 0 and the tiles and SRAMs compared
-at their pins (``make eco_equiv``):
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-   ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 14
+the patched RTL, with ``scan_en`` held at 0 and the 14 macros (tiles and
+SRAMs) compared at their pins (``make eco_equiv``). With two clocks its
+control rule is off, so glitches on clocks and resets are not looked for
+there; the sign-off's crossing check covers the crossings. Its verdict
+lines are kept in ``tools/eco_log_excerpts.txt``.
 
 4 What was not done
 ===================

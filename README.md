@@ -256,10 +256,11 @@ Closed:
   mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
   The RTL did not change in release 1.2, so the benches and mutants are
   those of release 1.1.
-- CI: a dry run of `bash .ci/run` from a fresh checkout of the release
-  commit 32664ae, with an empty HOME, passed all 14 steps in 16.2 minutes
-  on 15 cores after the release runs, with the lock check passing in both
-  bench steps (17.9 minutes for release 1.1).
+- CI: a dry run of `bash .ci/run` from a fresh checkout of 9f2d830, with
+  an empty HOME, passed all 15 steps in 17.0 minutes on 15 cores, the
+  patched testbench on the patched RTL (`bench-eco`) included, with the lock
+  check passing in all three bench steps (16.2 minutes for the 14 steps of
+  release 1.2's commit 32664ae).
 
 Open:
 

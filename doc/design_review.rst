@@ -336,9 +336,9 @@ The runs behind these rows are listed below.
 ==================================
 
 The plan of the ECO of release 1.3 (section 17 of the specification) was
-reviewed before the patch was written, by a reviewer who got only the
-specification, the interface document and that plan. The reviewer worked
-through it a beat meeting a STATUS clear in each position against the clear's
+reviewed before the patch was written, with only the specification, the
+interface document and that plan as its input. The review worked through
+it a beat meeting a STATUS clear in each position against the clear's
 window, beats at and around a core reset, a beat held while ``op_ready`` is
 low, int8 against int64, a zero divisor only in lane 0 or lane 7, and scan
 shift across the new registers. No fault was found in the function, the

@@ -66,9 +66,9 @@ $(ECO_PATCH): $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_OUT)/6_eco.odb $(call hashed,s
 eco_route: $(ECO_OUT)/7_dbz.odb
 
 $(ECO_OUT)/7_dbz.odb: $(ECO_PATCH) $(TOP_OUT)/6_eco.odb \
-                      $(call hashed,flow/top/eco_dbz.tcl flow/top/eco_edit.tcl $(TOP_PROCS))
+                      $(call hashed,flow/top/eco_dbz.tcl flow/top/eco_edit.tcl flow/top/eco_held_route.tcl $(TOP_PROCS))
 	$(call pnr_stage,flow/top/eco_dbz.tcl,$(ECO_OUT)/logs/7_dbz.log,\
-	  $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_ECO_START=$(TOP_OUT) FLOW_ECO_PATCH=$(ECO_PATCH))
+	  $(TOP_ENV) FLOW_OUT=$(ECO_OUT) FLOW_ECO_START=$(TOP_OUT) FLOW_ECO_PATCH=$(ECO_PATCH) FLOW_ECO_ROUTER="$(PNR)")
 
 # -----------------------------------------------------------------------------
 # GDS, picture and hand-off views of the ECO'd top

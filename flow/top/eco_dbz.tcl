@@ -95,22 +95,88 @@ lappend fill_back {*}[eco_restore_fill $fill_out]
 # =============================================================================
 # Routing, timing and hold
 # =============================================================================
-# The touched nets are routed again from scratch. Ends that then miss hold get
-# delay cells, and their nets are routed again, for up to three rounds.
+# The touched nets are routed again from scratch, in a session of their own
+# that holds every other net (eco_held_route.tcl), since the router here
+# rips up and moves untouched neighbours whatever their wire type or
+# dont-touch. Where that session leaves violations, the nets within a micron
+# of them are set free in the next try. Ends that then miss hold get delay
+# cells, and their nets are routed again, for up to three rounds.
+set eco_route_round 0
+set eco_route_tries 5
+set eco_route_window 1.0
+set eco_moved_nets [dict create]
+set eco_routed_at [dict create]
 proc eco_route_touched {} {
+    set out [flow_env FLOW_OUT]
+    set round [incr ::eco_route_round]
+
+    # Legalization can move a new cell of an earlier round, whose nets are
+    # then routed again too.
+    foreach inst $::eco_new_insts {
+        set name [$inst getName]
+        set location [$inst getLocation]
+        if {[dict exists $::eco_routed_at $name] && [dict get $::eco_routed_at $name] ne $location} {
+            foreach iterm [$inst getITerms] {
+                eco_touch [$iterm getNet]
+            }
+        }
+        dict set ::eco_routed_at $name $location
+    }
+    set names {}
     foreach net [eco_touched_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        lappend names [$net getName]
     }
     global_route -end_incremental
-    detailed_route \
-        -output_drc [report_file eco_dbz_drc.rpt] \
-        -bottom_routing_layer [lindex $::top_signal_layers 0] \
-        -top_routing_layer [lindex $::top_signal_layers 1]
+    write_def $out/7_dbz_route.def
+    write_guides $out/7_dbz_route.guide
+    set names_file [open $out/7_dbz_route.nets w]
+    puts $names_file [join $names \n]
+    close $names_file
+
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {round($::eco_route_window * $units)}]
+    set windows {}
+    for {set try 1} {$try <= $::eco_route_tries} {incr try} {
+        set windows_file [open $out/7_dbz_route.windows w]
+        puts $windows_file [join $windows \n]
+        close $windows_file
+        set drc [report_file eco_dbz_drc_${round}_$try.rpt]
+        exec env FLOW_ECO_ROUTE_IN=$out/7_dbz_route.def FLOW_ECO_ROUTE_NETS=$out/7_dbz_route.nets \
+            FLOW_ECO_ROUTE_GUIDES=$out/7_dbz_route.guide FLOW_ECO_ROUTE_WINDOWS=$out/7_dbz_route.windows \
+            FLOW_ECO_ROUTE_OUT=$out/7_dbz_route.txt FLOW_ECO_ROUTE_DRC=$drc \
+            {*}[flow_env FLOW_ECO_ROUTER] -log $out/logs/7_dbz_route_${round}_$try.log \
+            flow/top/eco_held_route.tcl > /dev/null
+        set report [open $drc]
+        set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+        close $report
+        puts "eco: round $round try $try left [expr {[llength $boxes] / 5}] routing violations"
+        if {![llength $boxes]} break
+        foreach {match x1 y1 x2 y2} $boxes {
+            lappend windows [list [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+                [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
+        }
+    }
+    if {[llength $boxes]} {
+        error "eco: round $round left routing violations after $::eco_route_tries tries, in $drc"
+    }
+
+    set loaded [eco_load_routes $out/7_dbz_route.txt]
+    foreach name $names {
+        if {![dict exists $loaded $name]} {
+            error "eco: round $round has no route for touched net $name"
+        }
+    }
+    foreach name [dict keys $loaded] {
+        if {$name ni $names} {
+            dict set ::eco_moved_nets $name 1
+        }
+    }
     extract_parasitics -ext_model_file [flow_env FLOW_PLATFORM]/rcx_patterns.rules
-    write_spef [flow_env FLOW_OUT]/7_dbz.spef
-    read_spef [flow_env FLOW_OUT]/7_dbz.spef
+    write_spef $out/7_dbz.spef
+    read_spef $out/7_dbz.spef
 }
 
 # A round repairs setup on the extracted routes, sizing new cells and

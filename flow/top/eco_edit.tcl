@@ -900,6 +900,106 @@ proc eco_touched_nets {} {
     return $nets
 }
 
+# -----------------------------------------------------------------------------
+# Routes from the held-net session
+# -----------------------------------------------------------------------------
+proc eco_layer_rule {layer rule} {
+    set ndr [[ord::get_db_block] findNonDefaultRule $rule]
+    if {$ndr eq "NULL"} {
+        error "eco: no routing rule $rule in the database"
+    }
+    return [$ndr getLayerRule [[ord::get_db_tech] findLayer $layer]]
+}
+
+# Junction numbers are those of the routing session's wires, so each is
+# mapped to the number that the encoder gives the same step here.
+proc eco_load_routes {path} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set encoder [odb::dbWireEncoder]
+    set loaded [dict create]
+    set routes [open $path]
+    while {[gets $routes line] >= 0} {
+        lassign $line name steps
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: routed net $name is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set loaded $name 1
+        if {![llength $steps]} continue
+        set junctions [dict create]
+        $encoder begin [odb::dbWire_create $net]
+        foreach step $steps {
+            set args [lrange $step 1 end]
+            switch [lindex $step 0] {
+                path {
+                    lassign $args layer type rule
+                    if {$rule eq ""} {
+                        $encoder newPath [$tech findLayer $layer] $type
+                    } else {
+                        $encoder newPath [$tech findLayer $layer] $type [eco_layer_rule $layer $rule]
+                    }
+                }
+                junction {
+                    lassign $args junction layer type rule
+                    if {$rule eq ""} {
+                        $encoder newPath [dict get $junctions $junction] $type
+                    } else {
+                        $encoder newPath [dict get $junctions $junction] $type [eco_layer_rule $layer $rule]
+                    }
+                }
+                short {
+                    lassign $args junction layer type rule
+                    $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
+                }
+                virtual {
+                    lassign $args junction layer type rule
+                    $encoder newPathVirtualWire [dict get $junctions $junction] [$tech findLayer $layer] $type
+                }
+                point {
+                    lassign $args junction x y
+                    dict set junctions $junction [$encoder addPoint $x $y]
+                }
+                point_ext {
+                    lassign $args junction x y extension
+                    dict set junctions $junction [$encoder addPoint $x $y $extension]
+                }
+                tech_via {
+                    lassign $args junction via
+                    dict set junctions $junction [$encoder addTechVia [$tech findVia $via]]
+                }
+                via {
+                    lassign $args junction via
+                    set block_via [$block findVia $via]
+                    if {$block_via eq "NULL"} {
+                        error "eco: net $name uses via $via, which the database lacks"
+                    }
+                    dict set junctions $junction [$encoder addVia $block_via]
+                }
+                rect {
+                    $encoder addRect {*}$args
+                }
+                iterm {
+                    lassign $args inst_name pin
+                    $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $args 0]]
+                }
+                default {
+                    error "eco: net $name has an unknown wire step $step"
+                }
+            }
+        }
+        $encoder end
+    }
+    close $routes
+    return $loaded
+}
+
 proc eco_write_report {path start_cells chains_before chains_after removed fill_out fill_back taps insertions touched hold_cells} {
     set block [ord::get_db_block]
     set added 0
@@ -940,6 +1040,7 @@ proc eco_write_report {path start_cells chains_before chains_after removed fill_
     puts $report [format "%-32s %8.2f" new_cell_displacement_max_um [tcl::mathfunc::max 0 {*}$moves]]
     puts $report [format "%-32s %8.2f" new_cell_displacement_mean_um [expr {[tcl::mathop::+ 0 {*}$moves] / max(1, [llength $moves])}]]
     puts $report [format "%-32s %8d" nets_touched $touched]
+    puts $report [format "%-32s %8d" nets_moved_by_router [dict size $::eco_moved_nets]]
     for {set chain 0} {$chain < 9} {incr chain} {
         puts $report [format "%-32s %8d %8d" scan_chain${chain}_top_flops_before_after \
             [llength [lindex $chains_before $chain]] [llength [lindex $chains_after $chain]]]

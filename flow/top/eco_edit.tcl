@@ -765,8 +765,10 @@ proc eco_unguard {guarded} {
 
 # A start net that gained new loads far from its driver, or more than a few,
 # hands them to a buffer of their own beside the driver, so that its own
-# loads keep their timing and only new nets need the repairs. Returns the
-# buffers added.
+# loads keep their timing and only new nets need the repairs. Scan inputs
+# count as loads too: a flag's scan link runs up to 133 um, and unbuffered
+# it broke the slew limit at 900 MHz once its route was held to the free
+# tracks. Returns the buffers added.
 proc eco_split_new_loads {reach_um most_loads} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -781,7 +783,7 @@ proc eco_split_new_loads {reach_um most_loads} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             } elseif {[$iterm isInputSignal] && [eco_is_new [$iterm getInst]] &&
-                      [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+                      [[$iterm getMTerm] getName] ni {CLK SE}} {
                 lappend new_loads $iterm
             }
         }

@@ -1587,14 +1587,21 @@ The stage runs on each grade's routed top after the routed repair stage
 5. Connect the new flip-flops' clock pins to the nearest leaf nets, their
    scan enables to the nearest ``scan_en`` buffer net and their scan inputs
    into the chains.
-6. Route the new and changed nets by incremental global and detailed routing,
-   with every other wire kept.
+6. Route the new and changed nets by incremental global routing, and then
+   by detailed routing in a session of their own from the DEF, in which
+   every other net is made special and its wiring turned into special wires
+   that the router must keep. Nets whose M1 or M2 metal lies over a touched
+   pin stay free, as do nets within a micron of any violation that a try
+   leaves, for up to five tries. The wiring of the touched nets, and of the
+   free nets that the router changed, is copied back into the database.
 7. Time the result at SS and FF with extracted parasitics. A path that
-   misses hold, new or rerouted, gets delay cells in free sites. No start
-   cell is moved or resized.
+   misses hold, new or rerouted, gets delay cells in free sites, and their
+   nets, with those of any new cell that legalization moved, are routed
+   again as in step 6. No start cell is moved or resized.
 8. Fill the free sites again and write the database, DEF, netlist and a
-   report of the cells added, removed and resized, the nets rerouted, the
-   chain lengths before and after and the clock arrival of each new register.
+   report of the cells added, removed and resized, the nets touched, the
+   free nets that the router moved, the chain lengths before and after and
+   the clock arrival of each new register.
 
 17.6 Sign-off of the ECO and its targets
 ----------------------------------------
@@ -1634,8 +1641,10 @@ cones found in step 2 with the new flip-flops. Synthesis restructures logic
 far from the change, so either count can be the smaller one. The nets that
 the stage touches are the new nets and the start nets that gain or lose a
 pin, counted as it edits them, hold cells included, and they are the nets
-that it routes again. The bounds are written into each grade's
-configuration from that grade's reports.
+that it routes again. Neighbours that the router moves count among the
+rerouted nets, but not in the base of the bound. The bounds were written
+into each grade's configuration from that grade's first reports (906 and
+920 nets touched) and are kept.
 
 The margins of the top stay as in section 16. Setup at SS keeps at least
 +30 ps at the top and in flat timing, hold at FF is at least 0, the port

@@ -13,9 +13,9 @@ Runs eco_dbz: the divide-by-zero ECO on release 1.2's routed top
 (``flow/top/eco_dbz.tcl``, section 17.5 of the specification) on release
 1.2's routed top of each grade, ``build/vdiv_top/6_eco.odb``, rebuilt from
 the frozen scripts with its DEF byte for byte that of release 1.2. The
-figures below are those of the stage as committed in 40ba3f1, whose layouts
-the record sign-offs (``runs/signoff_1_3.rst``) read. Each stage run takes
-about two minutes on four threads.
+figures below are those of the stage as committed in 08368ad, whose layouts
+the record sign-offs of ``runs/signoff_1_3.rst`` read (section 4 there).
+Each stage run takes about two minutes on four threads.
 
 2 What the first runs showed
 ============================
@@ -75,8 +75,37 @@ limit 60 ps)                                leaves along the pin strip drive onl
 1.0 GHz: 1,157 nets rerouted against the    The router ripped up and routed again 235     A free site on each side of new cells:
 bound of 1,014                              untouched nets while it cleared its own       1,049 against 1,012 (two sites: 1,065);
                                             violations (177 after its first pass)         untouched nets held by dont-touch during
-                                                                                          routing: no change (1,157)
+                                                                                          routing: no change (1,157); see below
+900 MHz sign-off: slew 334 ps at lane 6's   Scan inputs were left out of the split of     Scan inputs split like other new loads
+flag scan input (limit 320 ps)              far new loads, and the 133 um link off a
+                                            start flop's output took other layers
+                                            once its neighbours were held
+900 MHz: 1,004 nets rerouted against 996    Every net within 0.2 um of a touched pin      Only nets with M1 or M2 metal over a
+                                            on M1 to M3 was left free (10,041 nets),      touched pin left free (2,035 nets, 34
+                                            and the router moved 92 of them               moved); M1 to M3 without the margin
+                                                                                          freed 3,291 and moved 38
 ==========================================  ============================================  ==========================================
+
+The fourth attempt at the rerouted nets holds the neighbours by making them
+special. Before detailed routing, the stage writes its database as a DEF,
+with the touched nets unwired and their global routes as guides, and
+``flow/top/eco_held_route.tcl`` reads it in a session of its own. There
+every other net is made special and its wiring is turned into special wires,
+which the router must keep, so that only the touched nets and the few free
+ones can be routed. The wiring of the touched nets, and of the free nets
+that the router changed, is written out as the wire decoder's steps and
+encoded again into the stage's database. A try that leaves violations is
+repeated with the nets within a micron of them set free, up to five times.
+The first try was clean in every round at both grades. The conversion is
+made from a DEF because, made on a database read back from a checkpoint, it
+stops the router. In the first round at 900 MHz the session held 35,567
+nets with 730,034 shapes, left 2,035 free, routed the 907 touched nets in
+5.4 s and changed 34 of the free ones.
+
+The held wiring makes some new routes longer than the router's own choice.
+The worst new path at SS keeps +167.8 ps at 900 MHz and +81.2 ps at
+1.0 GHz, where the stage as committed in 40ba3f1 kept +242.1 and +133.7 ps,
+and 900 MHz needs four hold cells where it needed two.
 
 3 Figures of the committed stage
 ================================
@@ -89,15 +118,17 @@ Figure                                 900 MHz          1.0 GHz
 =====================================  ===============  ===============
 Patched synthesis, cells over 1.2      458              288
 Cells of the changed cones             292 + 12 flops   296 + 12 flops
-Cells added (no filler)                327              343
-Of them hold delay cells               2                2
+Cells added (no filler)                335              349
+Of them hold delay cells               4                2
 Start cells removed                    3                3
 Start cells moved or resized           0                0
-Filler taken out, added                1,347, 377       1,365, 362
-Nets touched and routed again          906              920
-New cell displacement, max and mean    7.90, 1.56 um    8.01, 1.65 um
-Worst new path, setup at SS            +242.1 ps        +133.7 ps
-Worst setup at SS, whole top           +150 ps          +56 ps
+Filler taken out, added                1,353, 383       1,370, 366
+Nets touched and routed again          916              926
+Free neighbours moved by the router    34               26
+New cell displacement, max and mean    7.90, 1.54 um    8.01, 1.63 um
+Worst new path, setup at SS            +167.8 ps        +81.2 ps
+Worst new path, hold at FF             +3.8 ps          +7.1 ps
+Worst setup at SS, whole top           +150 ps          +58 ps
 Electrical misses                      0                0
 LEF abstract against release 1.2       equal            equal
 =====================================  ===============  ===============
@@ -121,18 +152,18 @@ is listed below, in ps.
 ===============================  ===============  ===============
 Register                         900 MHz          1.0 GHz
 ===============================  ===============  ===============
-``divide_beat``                  338.0, 190.9     330.3, 184.8
-``u_ring_crossing.status[3]``    342.0, 197.4     334.7, 186.9
-``u_ring_node.access_data[3]``   106.1, 58.7      109.4, 59.3
-``u_ring_node.request_data[3]``  108.7, 60.8      108.1, 58.8
-``u_zero[0]``                    324.5, 187.9     323.2, 183.5
-``u_zero[1]``                    325.3, 188.8     330.2, 181.8
-``u_zero[2]``                    337.4, 191.5     330.7, 182.3
-``u_zero[3]``                    337.4, 191.5     328.4, 185.2
-``u_zero[4]``                    337.3, 191.9     323.2, 181.3
-``u_zero[5]``                    337.3, 191.9     323.1, 181.2
-``u_zero[6]``                    337.3, 191.8     327.0, 179.5
-``u_zero[7]``                    330.4, 188.6     340.6, 193.8
+``divide_beat``                  339.4, 191.7     331.1, 185.2
+``u_ring_crossing.status[3]``    346.1, 199.8     334.9, 186.8
+``u_ring_node.access_data[3]``   106.1, 58.7      109.5, 59.4
+``u_ring_node.request_data[3]``  109.0, 60.9      108.4, 59.0
+``u_zero[0]``                    326.4, 188.8     323.8, 183.8
+``u_zero[1]``                    327.2, 189.6     331.5, 182.4
+``u_zero[2]``                    339.0, 192.1     331.7, 182.6
+``u_zero[3]``                    339.0, 192.1     329.0, 185.4
+``u_zero[4]``                    338.3, 192.3     326.5, 184.2
+``u_zero[5]``                    338.2, 192.2     326.4, 184.2
+``u_zero[6]``                    338.2, 192.2     327.5, 179.8
+``u_zero[7]``                    334.1, 190.4     342.4, 195.2
 ===============================  ===============  ===============
 
 The equivalence checker proved the routed netlist of each grade equal to
@@ -151,4 +182,5 @@ strip as the reviewed plan had them (specification, section 17.4). A new
 clock buffer at the pin strip would have kept them there, at the cost of a
 new cell in the frozen clock tree. The scan link of lane 6's flag runs to
 the east end of the band (133 um at 900 MHz, 90 um at 1.0 GHz), because
-chain 7 takes two new flip-flops to stay balanced.
+chain 7 takes two new flip-flops to stay balanced. That link now runs
+through a buffer beside the start flip-flop that drives it.

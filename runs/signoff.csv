@@ -71,35 +71,35 @@ vdiv_top_eco,bench_engines_per_tile,3
 vdiv_top_eco,bench_int64_cycles_per_beat,12
 vdiv_top_eco,bench_int64_latency_cycles,46
 vdiv_top_eco,bench_int8_latency_cycles,18
-vdiv_top_eco,cell_area_um2,6679.39
+vdiv_top_eco,cell_area_um2,6680.05
 vdiv_top_eco,core_area_um2,71966.9
 vdiv_top_eco,die_area_um2,73264.5
 vdiv_top_eco,excepted_endpoints,332
 vdiv_top_eco,exceptions,10
-vdiv_top_eco,hold_slack_ns,0.001957
+vdiv_top_eco,hold_slack_ns,0.001635
 vdiv_top_eco,int64_rate_engine_cycles,36
 vdiv_top_eco,max_delays_ns,11.111
 vdiv_top_eco,period_ns,1.111
-vdiv_top_eco,power_mw,51.0609
+vdiv_top_eco,power_mw,51.084
 vdiv_top_eco,setup_slack_ns,0.157443
 vdiv_top_eco,synth_cells,28991
 vdiv_top_eco,timed_endpoints,57070
-vdiv_top_eco,wire_length_um,447890
+vdiv_top_eco,wire_length_um,448341
 vdiv_top_eco_1ghz,bench_engines_per_tile,3
 vdiv_top_eco_1ghz,bench_int64_cycles_per_beat,12
 vdiv_top_eco_1ghz,bench_int64_latency_cycles,46
 vdiv_top_eco_1ghz,bench_int8_latency_cycles,18
-vdiv_top_eco_1ghz,cell_area_um2,6710.24
+vdiv_top_eco_1ghz,cell_area_um2,6710.63
 vdiv_top_eco_1ghz,core_area_um2,71966.9
 vdiv_top_eco_1ghz,die_area_um2,73264.5
 vdiv_top_eco_1ghz,excepted_endpoints,332
 vdiv_top_eco_1ghz,exceptions,10
-vdiv_top_eco_1ghz,hold_slack_ns,0.002678
+vdiv_top_eco_1ghz,hold_slack_ns,0.002187
 vdiv_top_eco_1ghz,int64_rate_engine_cycles,36
 vdiv_top_eco_1ghz,max_delays_ns,11
 vdiv_top_eco_1ghz,period_ns,1
-vdiv_top_eco_1ghz,power_mw,56.3427
-vdiv_top_eco_1ghz,setup_slack_ns,0.062006
+vdiv_top_eco_1ghz,power_mw,56.3655
+vdiv_top_eco_1ghz,setup_slack_ns,0.063797
 vdiv_top_eco_1ghz,synth_cells,28994
 vdiv_top_eco_1ghz,timed_endpoints,57070
-vdiv_top_eco_1ghz,wire_length_um,452166
+vdiv_top_eco_1ghz,wire_length_um,452526

@@ -348,11 +348,11 @@ below.
 ======  ========  ====================================  ====================================  ==============================  ==========
 ID      Severity  Failing case                          Fix, or reason for none               Covered by                      Status
 ======  ========  ====================================  ====================================  ==============================  ==========
-DR-21   medium    The bound on ``nets_rerouted`` was    The bound is 1.1 times the nets that  The ECO configurations' goals   recorded
-                  the count in the stage's own report   the stage touches, and is written     (runs ``signoff_1_3_eco`` and
-                  of the routed result, so a stage      into the configurations. Met at 900   ``signoff_1_3_eco_1ghz``),
-                  that rerouted 5,000 nets would still  MHz. At 1.0 GHz the router's rip-up   ``signoff/pending``
-                  meet it.                              of untouched nets exceeds it
+DR-21   medium    The bound on ``nets_rerouted`` was    The bound is 1.1 times the nets that  The ECO configurations' goals   passed
+                  the count in the stage's own report   the stage touches, and is written     (runs ``eco_held`` and
+                  of the routed result, so a stage      into the configurations. Met at both  ``eco_held_1ghz_2``)
+                  that rerouted 5,000 nets would still  grades once the stage held the
+                  meet it.                              untouched nets as special wiring
                                                         (section 17.7 of the specification).
 DR-22   medium    Release 1.2 reads only bits 0 to 2    Confirmed: release 1.2's netlist has  ``test=ring_regs`` and          passed
                   of a request's data in the clk        no bit 3 of ``access_data`` or        ``test=divide_by_zero`` (W1C

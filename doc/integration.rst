@@ -381,13 +381,15 @@ For the chip, release 1.3's top differs from release 1.2's in the following:
   chains keep equal counts: every ``clk`` chain holds 1,541 top flip-flops
   and 4,124 in all, and the ``ring_clk`` chain 123.
 * The Liberty and SDC views are written again from the ECO's database. The
-  port budgets are those of section 4. The port registers lie within 21.0 ps
-  of their mean clock arrival at 900 MHz and 44.5 ps at 1.0 GHz (runs
-  ``signoff_1_3_eco`` and ``signoff_1_3_eco_1ghz``).
-* The top's worst slacks are +157.4 ps for setup at SS and +2.0 ps for hold
-  at FF at 900 MHz, and +62.0 ps and +2.7 ps at 1.0 GHz. The workload power
-  of the whole unit is 51.06 mW and 56.34 mW, and the top's static IR drop
-  0.843% and 0.846% on its worse rail.
-* At 1.0 GHz the ECO'd top is not signed off: its sign-off is open on the
-  ECO's own bound of rerouted nets (``doc/spec.rst``, section 17.7). Every
-  check of the design itself passed.
+  port budgets are those of section 4. The port registers lie within 20.8 ps
+  of their mean clock arrival at 900 MHz and 44.3 ps at 1.0 GHz (runs
+  ``eco_held`` and ``eco_held_1ghz``).
+* The top's worst slacks are +157.4 ps for setup at SS and +1.6 ps for hold
+  at FF at 900 MHz, and +63.8 ps and +2.2 ps at 1.0 GHz. The workload power
+  of the whole unit is 51.08 mW and 56.37 mW, and the top's static IR drop
+  0.842% and 0.847% on its worse rail.
+* The ECO'd top of both grades is signed off. Release 1.3 is commit 50a4aa1,
+  built and signed off with the release bars from two clean checkouts (runs
+  ``release_1_3`` and ``release_1_3_1ghz``, ``runs/release_1_3.rst``); the
+  hand-off views of the top are those of the ``vdiv_top_eco`` build of a
+  grade, and its LEF abstract is release 1.2's byte for byte.

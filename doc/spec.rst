@@ -1658,31 +1658,34 @@ section 13 run on the ECO's layout.
 17.7 Results
 ------------
 
-The ECO stage and the record sign-offs of both grades ran on commit 40ba3f1
-(runs ``signoff_1_3_eco`` and ``signoff_1_3_eco_1ghz``, ``runs/eco_dbz.rst``
-and ``runs/signoff_1_3.rst``). The ECO's targets and margins are set against
+The ECO stage and the record sign-offs of both grades ran on commit 08368ad
+(runs ``eco_held`` and ``eco_held_1ghz``, ``runs/eco_dbz.rst`` and
+``runs/signoff_1_3.rst``). The ECO's targets and margins are set against
 their bounds below.
 
 ==============================================  ==========================  ==========================
 Target                                          900 MHz                     1.0 GHz
 ==============================================  ==========================  ==========================
 Cells moved                                     0, met                      0, met
-Cells added, at most 1.5 times those needed     327 of 456, met             343 of 432, met
-Nets rerouted, at most 1.1 times those touched  990 of 996, met             1,049 of 1,012, missed
-Setup at SS, at least +30 ps                    +157.4 ps, met              +62.0 ps, met
-Hold at FF, at least 0                          +2.0 ps, met                +2.7 ps, met
-Port-register skew                              21.0 of 55.5 ps, met        44.5 of 50 ps, met
-IR drop of the top, within 2%                   0.843%, met                 0.846%, met
-Sign-off                                        SIGNOFF PASS                SIGNOFF OPEN on the bound
-                                                                            of rerouted nets
+Cells added, at most 1.5 times those needed     335 of 456, met             349 of 432, met
+Nets rerouted, at most 1.1 times those touched  950 of 996, met             952 of 1,012, met
+Setup at SS, at least +30 ps                    +157.4 ps, met              +63.8 ps, met
+Hold at FF, at least 0                          +1.6 ps, met                +2.2 ps, met
+Port-register skew                              20.8 of 55.5 ps, met        44.3 of 50 ps, met
+IR drop of the top, within 2%                   0.842%, met                 0.847%, met
+Sign-off, record and release                    SIGNOFF PASS, met           SIGNOFF PASS, met
 ==============================================  ==========================  ==========================
 
 The router rips up and routes again nets beside the ones that the stage
-touches while it clears its own violations. At 1.0 GHz the stage as first
-built let it reroute 1,157 nets against a bound of 1,014, holding every
-untouched net by dont-touch during routing changed nothing, and a free site
-beside each new cell brought the count to 1,049, which the stage keeps (two
-sites gave 1,065). The miss stands in ``signoff/pending``.
+touches while it clears its own violations, and dont-touch on them does
+not stop it. Three attempts that let it do so missed the bound
+at 1.0 GHz: the stage as first built (1,157 nets against 1,014), untouched
+nets held by dont-touch (1,157), and a free site beside each new cell
+(1,049 against 1,012). The fourth, in step 6, holds every other net as
+special wiring and meets the bound at both grades, with 34 and 26 free
+neighbours moved. The held wiring makes some new routes longer, so the
+worst new path keeps +167.8 ps at 900 MHz and +81.2 ps at 1.0 GHz, where it
+kept +242.1 and +133.7 ps.
 
 The equivalence checker proves the routed netlist of each grade equal to
 the patched RTL. The patched testbench passes all twelve runs on the
@@ -1691,3 +1694,8 @@ release 1.2 (29 of 30, 19 of 20 in control), and each of 14 broken copies of
 the patched RTL fails it. The unpatched testbench passes on release 1.2's
 RTL. The LEF abstract of the ECO'd top is byte for byte that of release 1.2
 in both grades.
+
+Release 1.3 is commit 50a4aa1. From two clean checkouts of it, ``make
+signoff`` with the release bars built the tile, release 1.2's top and the
+ECO'd top of each grade and signed off all three with the project's own
+checks, the ECO's checks and the equivalence proof (``runs/release_1_3.rst``).

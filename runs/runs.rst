@@ -106,6 +106,20 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 83     top ECO 1.0 GHz, 2-site pad   ECO         0 (+58)      0       +3      --        0     1,065 nets rerouted, not kept    ``eco_dbz.rst``
 84     top ECO record, 900 MHz       sign-off    0 (+157.4)   0       +2.0    --        0     327 cells added, 6,679.4 um2     ``signoff_1_3.rst``
 85     top ECO record, 1.0 GHz       sign-off    0 (+62.0)    0       +2.7    --        0     1,049 nets rerouted, open        ``signoff_1_3.rst``
+86     top ECO 900 MHz, held nets    ECO         0 (+150)     0       0       --        0     987 nets rerouted                ``eco_dbz.rst``
+87     top ECO 1.0 GHz, held nets    ECO         0 (+55)      0       +3      --        0     994 nets rerouted                ``eco_dbz.rst``
+88     top ECO 900 MHz, 86 record    sign-off    --           --      --      --        --    slew 334 ps, stopped             ``signoff_1_3.rst``
+89     top ECO 900 MHz, SI split     ECO         0 (+150)     0       0       --        0     1,004 nets rerouted, not kept    ``eco_dbz.rst``
+90     top ECO 900 MHz, M1-M3 pins   ECO         0 (+150)     0       0       --        0     960 nets rerouted, not kept      ``eco_dbz.rst``
+91     top ECO record, 900 MHz       sign-off    0 (+157.4)   0       +1.6    --        0     335 cells added, 950 nets        ``signoff_1_3.rst``
+92     top ECO record, 1.0 GHz       sign-off    0 (+63.8)    0       +2.2    --        0     349 cells added, 952 nets        ``signoff_1_3.rst``
+93     top ECO record 2, 1.0 GHz     sign-off    0 (+63.8)    0       +2.2    --        0     349 cells added, 952 nets        ``signoff_1_3.rst``
+94     tile release 1.3, 900 MHz     release     0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``release_1_3.rst``
+95     top 1.2 release 1.3, 900 MHz  release     0 (+157.4)   0       +1.3    --        0     6,644.6 um2 of top cells         ``release_1_3.rst``
+96     top ECO release 1.3, 900 MHz  release     0 (+157.4)   0       +1.6    --        0     335 cells added, 950 nets        ``release_1_3.rst``
+97     tile release 1.3, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_3.rst``
+98     top 1.2 release 1.3, 1.0 GHz  release     0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``release_1_3.rst``
+99     top ECO release 1.3, 1.0 GHz  release     0 (+63.8)    0       +2.2    --        0     349 cells added, 952 nets        ``release_1_3.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -153,7 +167,7 @@ release 1.2 from clean checkouts of 010447d (1.0 GHz) and c6e6661
 32664ae with the release bars (``release_1_2`` and ``release_1_2_1ghz``);
 their layouts are those of runs 62 to 65 again.
 
-Runs 70 to 85 are those of the divide-by-zero ECO of release 1.3 on
+Runs 70 to 99 are those of the divide-by-zero ECO of release 1.3 on
 release 1.2's routed top. Runs 70 to 74 are ECO stages and sign-off subsets
 that found the faults listed in ``runs/eco_dbz.rst``, and runs 75 and 76 the
 first record runs of the ECO's configurations, on commit ff1c3dd. Runs 77
@@ -162,4 +176,15 @@ record check writing their rows, from clones of 7b09ef7 whose build folders
 were copies of release 1.2's release builds. Runs 81 to 83 are scratch ECO
 stages at 1.0 GHz that tried to bring the rerouted nets under their bound.
 Runs 84 and 85 are the record runs of the ECO's configurations on commit
-40ba3f1.
+40ba3f1. Runs 86 to 90 are ECO stages and a stopped sign-off of the stage
+that holds untouched nets as special wiring, and runs 91 and 92 its record
+runs on commit 08368ad (``eco_held`` and ``eco_held_1ghz``); run 92 failed
+only on the pending row of the bound that it met. Run 93 signed off the
+1.0 GHz ECO again with that row removed (``eco_held_1ghz_2``), on commit
+eb6955a, whose design, flow and configurations are those of 50a4aa1. Runs
+94 to 99 ran from two clean checkouts of the release commit 50a4aa1 with the
+release bars (``release_1_3`` and ``release_1_3_1ghz``); their tile and
+release 1.2 top are those of runs 66 to 69 again, and their ECO'd tops those
+of runs 91 and 93. Run 95 is the second ``make signoff`` of its checkout,
+after the kernel stopped the first sign-off of that top for lack of memory
+(``release_1_3.rst``).

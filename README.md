@@ -14,60 +14,75 @@ dispatch, tag tracking and a configuration ring node.
 ![vdiv_top layout](runs/pictures/vdiv_top.png)
 
 The picture is the 900 MHz top after the divide-by-zero ECO of release 1.3
-(run `signoff_1_3_eco`).
+(run `release_1_3`).
 
 ## Release 1.3
 
-Release 1.3 adds bit 3 of STATUS, `divide_by_zero`, which a DIVU, DIV, REMU
-or REM beat with a zero divisor element in any lane sets (`doc/interface.rst`,
-sections 9.2, 10.1 and 11.6). It is made as a functional ECO on the routed
-top of each grade (`doc/spec.rst`, section 17): `rtl/`, `tb/`, the tile and
-release 1.2's flow scripts are unchanged, and `make top_final` still builds
-release 1.2's top. The RTL and testbench changes are patches in `eco/` that
-make applies to copies in `build/eco/`. `scripts/eco_patch.py` sets the
-patched synthesis against release 1.2's netlist by function and writes the
-cones of the new and changed ends (12 new registers, one changed end), and
-`flow/top/eco_dbz.tcl` adds them to release 1.2's routed top with every start
-cell locked, clocks the new registers from leaves of the existing tree,
-deals them into the scan chains in x order and routes the touched nets again
-(`runs/eco_dbz.rst`). `make eco_final` builds the ECO'd top's GDS and views in
-`build/vdiv_top_eco/`, and `make signoff` builds and signs off the tile,
+Release 1.3 is commit 50a4aa1 (tag `v1.3`). It adds bit 3 of STATUS,
+`divide_by_zero`, which a DIVU, DIV, REMU or REM beat with a zero divisor
+element in any lane sets (`doc/interface.rst`, sections 9.2, 10.1 and 11.6). It is made as a
+functional ECO on the routed top of each grade (`doc/spec.rst`, section 17):
+`rtl/`, `tb/`, the tile and release 1.2's flow scripts are unchanged, and
+`make top_final` still builds release 1.2's top. The RTL and testbench
+changes are patches in `eco/` that make applies to copies in `build/eco/`.
+`scripts/eco_patch.py` sets the patched synthesis against release 1.2's
+netlist by function and writes the cones of the new and changed ends (12 new
+registers, one changed end), and `flow/top/eco_dbz.tcl` adds them to release
+1.2's routed top with every start cell locked, clocks the new registers from
+leaves of the existing tree and deals them into the scan chains in x order.
+The touched nets are then routed in a session of their own
+(`flow/top/eco_held_route.tcl`) in which every other net is held as special
+wiring, because the router otherwise rips up untouched neighbours
+(`runs/eco_dbz.rst`). `make eco_final` builds the ECO'd top's GDS and views
+in `build/vdiv_top_eco/`, and `make signoff` builds and signs off the tile,
 release 1.2's top and the ECO'd top of a grade, with the project's own checks
 on both tops and the equivalence of the ECO's netlist with the patched RTL.
 
-The figures below come from the record runs of commit 40ba3f1: the ECO's
-configurations `signoff/vdiv_top_eco.toml` and `signoff/vdiv_top_eco_1ghz.toml`
-with `--record` (runs `signoff_1_3_eco` and `signoff_1_3_eco_1ghz`), and
-`make signoff SIGNOFF_FLAGS=--record` for the unchanged tile and release 1.2
-top of both grades (runs `signoff_1_3` and `signoff_1_3_1ghz`), with every own
-check (`runs/signoff_1_3.rst`). `runs/eco_against_1_2.rst` sets the ECO'd tops
-beside release 1.2's.
+Release 1.3 was made from two clean checkouts of 50a4aa1 with empty build
+folders, one per grade, by `make signoff SIGNOFF_FLAGS=--release` (and
+`GRADE=1ghz`), which builds every layout from the RTL and signs off the
+tile, release 1.2's top and the ECO'd top with the release bars
+(`runs/release_1_3.rst`, runs `release_1_3` and `release_1_3_1ghz`). All six
+sign-offs ended in SIGNOFF PASS, with the lock, record and frozen checks,
+and every own check, every check of the ECO'd top and the equivalence of its
+routed netlist with the patched RTL passed. At 900 MHz the first `make
+signoff` lost the sign-off of release 1.2's top to the kernel's
+out-of-memory stop, and was run again in the same checkout, where it built
+nothing and passed whole. The layouts of the tile and of release 1.2's top
+are byte for byte those of release 1.2, and the ECO stage's reports give the
+record runs' figures. The ECO's record runs (`runs/signoff_1_3.rst`) are
+`eco_held` (900 MHz, commit 08368ad) and `eco_held_1ghz_2` (1.0 GHz, a
+checkout whose design and flow are those of 50a4aa1), and
+`runs/eco_against_1_2.rst` sets the ECO'd tops beside release 1.2's.
 
 The ECO's targets and the margins of the top are set against their bounds
-below, with release 1.2's top (runs `signoff_1_3` and `signoff_1_3_1ghz`)
-in parentheses.
+below, from the record runs of the ECO (runs `eco_held` and
+`eco_held_1ghz_2`), with release 1.2's top (runs `signoff_1_3` and
+`signoff_1_3_1ghz`) in parentheses.
 
 | Target | Bound | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | Start cells moved | 0 | 0, met | 0, met |
-| Cells added | 1.5 times the cells the change needs (304 at 900 MHz, 288 at 1.0 GHz) | 327 of 456, met | 343 of 432, met |
-| Nets rerouted | 1.1 times the nets the stage touches (906, 920) | 990 of 996, met | 1,049 of 1,012, **missed** |
+| Cells added | 1.5 times the cells the change needs (304 at 900 MHz, 288 at 1.0 GHz) | 335 of 456, met | 349 of 432, met |
+| Nets rerouted | 1.1 times the nets the stage first touched (906, 920) | 950 of 996, met | 952 of 1,012, met |
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | met | met |
-| Setup at SS | at least +30 ps | +157.4 ps (+157.4) | +62.0 ps (+60.8) |
-| Hold at FF | at least 0 | +2.0 ps (+1.3) | +2.7 ps (+2.3) |
-| Flat timing, setup / hold | at least +30 / 0 ps | +44.5 / +2.0 ps (+44.5 / +1.0) | +50.1 / +3.0 ps (+50.1 / +3.1) |
-| Port-register skew | 55.5 ps, 50 ps | 21.0 ps (21.2) | 44.5 ps (44.7) |
-| Static IR drop of the top, VDD / VSS | 2% | 0.676 / 0.843% | 0.846 / 0.830% |
-| Workload power, whole unit | | 51.06 mW (51.00) | 56.34 mW (56.27) |
-| Top cell area | | 6,679.39 um2 (6,644.57) | 6,710.24 um2 (6,674.45) |
-| Sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN on the rerouted-net bound alone |
+| Setup at SS | at least +30 ps | +157.4 ps (+157.4) | +63.8 ps (+60.8) |
+| Hold at FF | at least 0 | +1.6 ps (+1.3) | +2.2 ps (+2.3) |
+| Flat timing, setup / hold | at least +30 / 0 ps | +44.5 / +1.6 ps (+44.5 / +1.0) | +50.1 / +3.1 ps (+50.1 / +3.1) |
+| Port-register skew | 55.5 ps, 50 ps | 20.8 ps (21.2) | 44.3 ps (44.7) |
+| Static IR drop of the top, VDD / VSS | 2% | 0.675 / 0.842% | 0.847 / 0.831% |
+| Workload power, whole unit | | 51.08 mW (51.00) | 56.37 mW (56.27) |
+| Top cell area | | 6,680.05 um2 (6,644.57) | 6,710.63 um2 (6,674.45) |
+| Sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The 1.0 GHz configuration is therefore not signed off: the router rips up
-and routes again untouched nets while it clears its own violations, and three
-attempts (the stage as first built, untouched nets held by dont-touch, a free
-site beside each new cell) left 1,157, 1,157 and 1,049 nets against the
-bound. The miss stands in `signoff/pending`, and release 1.3 has not been
-made from a clean checkout with the release bars (see Status).
+The rerouted-net bound took four attempts at 1.0 GHz. While the router
+could move untouched nets, the stage as first built, the same with those
+nets held by dont-touch, and a free site beside each new cell left 1,157,
+1,157 and 1,049 nets against the bound. Holding them as special wiring, with
+only the nets over touched pins left free, brought both grades under it.
+The held wiring costs the new paths some setup margin (+167.8 ps at 900 MHz
+and +81.2 ps at 1.0 GHz, from +242.1 and +133.7 ps), which leaves the top's
+worst paths those of release 1.2.
 
 ## Release 1.2
 
@@ -204,19 +219,19 @@ typical-only view and are estimates.
 
 Closed:
 
-- The divide-by-zero flag of release 1.3 at 900 MHz: the ECO'd top ends in
-  SIGNOFF PASS with every ECO target met (run `signoff_1_3_eco`). At both
-  grades the ECO keeps release 1.2's tile, its views, the top's ports, pins,
-  pin order, outline, placement and clock tree (sign-off's frozen check, with
-  the 12 new flip-flops and the three removed cells of the old read path as
-  its exceptions), the LEF abstract is byte for byte release 1.2's, the
-  equivalence checker proves the routed netlists equal to the patched RTL
-  (`make eco_equiv`), and the scan-shift simulation loads and unloads all
-  nine chains of the ECO's netlists, 33,115 flip-flops, with every clk chain
-  at 4,124 (`make eco_checks`). The patched testbench passes all twelve runs
-  with every line and branch covered, and each of 14 broken copies of the
-  patched RTL fails it; the C model gives each beat's flag
-  (`make model-check`).
+- The divide-by-zero flag of release 1.3 at both grades: the ECO'd tops end
+  in SIGNOFF PASS with every ECO target met (runs `eco_held` and
+  `eco_held_1ghz_2`, and the release runs). The ECO keeps release 1.2's tile,
+  its views, the top's ports, pins, pin order, outline, placement and clock
+  tree (sign-off's frozen check, with the 12 new flip-flops and the three
+  removed cells of the old read path as its exceptions), the LEF abstract is
+  byte for byte release 1.2's, the equivalence checker proves the routed
+  netlists equal to the patched RTL (`make eco_equiv`), and the scan-shift
+  simulation loads and unloads all nine chains of the ECO's netlists, 33,115
+  flip-flops, with every clk chain at 4,124 (`make eco_checks`). The patched
+  testbench passes all twelve runs with every line and branch covered, and
+  each of 14 broken copies of the patched RTL fails it; the C model gives
+  each beat's flag (`make model-check`).
 - Power and area recovery (release 1.2): every aim met at both grades, with
   the margins kept, as in the table of release 1.2 above. The breakdown of
   release 1.1 (`make breakdown_record`, `runs/breakdown_1_1.rst`) names each
@@ -256,29 +271,27 @@ Closed:
   mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
   The RTL did not change in release 1.2, so the benches and mutants are
   those of release 1.1.
-- CI: a dry run of `bash .ci/run` from a fresh checkout of 9f2d830, with
-  an empty HOME, passed all 15 steps in 17.0 minutes on 15 cores, the
-  patched testbench on the patched RTL (`bench-eco`) included, with the lock
-  check passing in all three bench steps (16.2 minutes for the 14 steps of
-  release 1.2's commit 32664ae).
+- CI: a dry run of `bash .ci/run` from a fresh checkout of the release
+  commit 50a4aa1, with an empty HOME, passed all 15 steps in 19.6 minutes
+  on 15 cores, the patched testbench on the patched RTL (`bench-eco`)
+  included, with the lock check passing in all three bench steps
+  (`runs/release_1_3.rst`). It is under the 20-minute aim with 0.4 minutes
+  in hand; the dry run of 9f2d830 took 17.0 minutes for the same steps.
 
 Open:
 
-- Release 1.3 is not made. At 1.0 GHz the ECO'd top's sign-off is OPEN on
-  its bound of rerouted nets alone (1,049 against 1,012, three attempts, in
-  `signoff/pending`), so no clean checkout with the release bars has been
-  run for release 1.3, and the tag of the last release stays `v1.2`.
-- The top's 900 MHz closing note (`doc/closing_vdiv_top.rst`), picture and
-  report excerpts come from the ECO'd top (run `signoff_1_3_eco`). The
-  1.0 GHz closing note stays that of release 1.2's top, because the note is
-  written only from a run that ended in SIGNOFF PASS; the 1.0 GHz picture
-  and excerpts are of the ECO'd top.
 - The lane flags of the ECO stand beside the flip-flops of their clock
   leaves, about 60 um north of their check logic at the pin strip, and not at
   the pin strip as the reviewed plan had them: the ungated leaves along the
   pin strip drive only clock gates, and a flop hung on one saw 68 ps of clock
   slew against 60 ps (`doc/spec.rst`, section 17.4). Lane 6's scan link runs
-  133 um at 900 MHz.
+  133 um at 900 MHz, through a buffer beside the start flip-flop that
+  drives it.
+- The ECO's routes are made in a separate session and copied into the
+  stage's database step by step from the wire decoder. The router's own
+  check in that session found no violation in any try, and sign-off's metal
+  trace and DRC passed, but the DRC samples windows, so the copied wiring is
+  checked by the deck only where a window falls.
 - The ECO removes three cells of release 1.2's read value of STATUS bit 3,
   which its new read path leaves without loads, under the frozen check's
   exceptions.
@@ -298,14 +311,15 @@ Open:
   not decide them and its benches cannot look inside the design.
   `make operand_queue` reached the state of top mutant 101 in only 2 of its
   200,000 cycles, which is thin evidence, and no proof decided it.
-- The top's hold keeps little in hand: +1.3 ps at sign-off and +1.0 ps in
-  flat timing at 900 MHz, +2.3 ps and +3.1 ps at 1.0 GHz. The worst ends lie
-  between band registers on differently gated branches and at the SRAM
-  write data. The repairs now keep 3 ps, because with 1 ps sign-off read
-  -0.4 ps on a ring input.
-- At 1.0 GHz the top's port-register skew is 44.7 ps against its bound of
-  50 ps, where release 1.1 had 21.6 ps. With the leaner top tree an
-  operand pin register of slice 3 is clocked 44.7 ps ahead of the mean.
+- The top's hold keeps little in hand: the ECO'd top has +1.6 ps at
+  sign-off and +1.6 ps in flat timing at 900 MHz, +2.2 ps and +3.1 ps at
+  1.0 GHz. The worst ends lie between band registers on differently gated
+  branches and at the SRAM write data. The repairs keep 3 ps, because with
+  1 ps sign-off read -0.4 ps on a ring input.
+- At 1.0 GHz the ECO'd top's port-register skew is 44.3 ps against its
+  bound of 50 ps (release 1.2's top 44.7 ps, release 1.1 21.6 ps). With the
+  leaner top tree an operand pin register of slice 3 is clocked 44.3 ps
+  ahead of the mean.
 - The tile keeps its padded hold repair (6 ps), because hold inside the
   top's flat timing reads 4 to 6 ps worse than the tile alone.
 - The top's port buffers and its operand inputs' hold delay cells were

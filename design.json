@@ -15,6 +15,7 @@
   "rtl/vdiv_result_queue.sv",
   "rtl/vdiv_dispatch.sv",
   "rtl/vdiv_feeder.sv",
+  "rtl/vdiv_zero_check.sv",
   "rtl/vdiv_ring_crossing.sv",
   "rtl/vdiv_ring_node.sv",
   "rtl/vdiv_top.sv"
@@ -47,12 +48,13 @@
  "bench": {
   "top": "vdiv_tb",
   "files": [
-   "tb/vdiv_ref_pkg.sv",
-   "tb/vdiv_tb.sv"
+   "build/bench/tb/vdiv_ref_pkg.sv",
+   "build/bench/tb/vdiv_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/cases"
   ],
   "seconds": 10,
   "plusargs": [
@@ -66,7 +68,8 @@
    "+test=workload",
    "+test=credit_tag",
    "+test=reset_edges",
-   "+test=ring_full"
+   "+test=ring_full",
+   "+test=divide_by_zero"
   ],
   "timescale": "1ns/1ps"
  },

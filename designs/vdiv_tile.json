@@ -32,16 +32,18 @@
    "rtl/vdiv_result_queue.sv",
    "rtl/vdiv_dispatch.sv",
    "rtl/vdiv_feeder.sv",
+   "rtl/vdiv_zero_check.sv",
    "rtl/vdiv_ring_crossing.sv",
    "rtl/vdiv_ring_node.sv",
    "rtl/vdiv_top.sv",
    "rtl/macros/fakeram7_64x256.sv",
-   "tb/vdiv_ref_pkg.sv",
-   "tb/vdiv_tb.sv"
+   "build/bench/tb/vdiv_ref_pkg.sv",
+   "build/bench/tb/vdiv_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/cases"
   ],
   "seconds": 10,
   "instance": "dut.u_lane[0].u_tile",
@@ -56,7 +58,8 @@
    "+test=workload",
    "+test=credit_tag",
    "+test=reset_edges",
-   "+test=ring_full"
+   "+test=ring_full",
+   "+test=divide_by_zero"
   ],
   "timescale": "1ns/1ps"
  },

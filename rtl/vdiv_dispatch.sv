@@ -53,7 +53,10 @@ module vdiv_dispatch
   logic [SLOTS-1:0]       slot_valid;
   logic [6:0]             slot_tag [SLOTS];
   logic [SLOTS-1:0]       exit_mark;
-  logic [127:0]           in_flight;
+  logic [7:0]             tag_count [128];
+  logic [7:0]             accept_count;
+  logic [7:0]             result_count;
+  logic                   tag_meet;
 
   // ---------------------------------------------------------------------------
   // Engine choice
@@ -186,18 +189,28 @@ module vdiv_dispatch
   // ---------------------------------------------------------------------------
   // Tag tracking
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_flight <= '0;
-    end else begin
-      if (res_valid)
-        in_flight[res_tag] <= 1'b0;
-      if (accept_valid)
-        in_flight[accept_tag] <= 1'b1;
+  // Each tag counts its beats in flight, from acceptance until the edge at
+  // which the result is sent, so that one result leaves its tag in flight
+  // while other beats still hold it. At most 128 beats are in flight (64
+  // accepted and not dispatched, 64 dispatched and not sent), so a count of
+  // eight bits never wraps. A beat accepted in the cycle in which a result
+  // with its tag is sent leaves that count as it is.
+  assign accept_count = tag_count[accept_tag];
+  assign result_count = tag_count[res_tag];
+  assign tag_meet     = accept_valid & res_valid & (accept_tag == res_tag);
+
+  for (genvar tag = 0; tag < 128; tag++) begin : u_tag
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        tag_count[tag] <= '0;
+      else if (accept_valid && !tag_meet && accept_tag == 7'(tag))
+        tag_count[tag] <= accept_count + 8'd1;
+      else if (res_valid && !tag_meet && res_tag == 7'(tag))
+        tag_count[tag] <= result_count - 8'd1;
     end
   end
 
-  assign duplicate_event = accept_valid & in_flight[accept_tag];
+  assign duplicate_event = accept_valid & (accept_count != 8'd0);
   assign illegal_event   = accept_valid & (accept_opcode > OP_SQRTU);
 
 endmodule

@@ -18,6 +18,7 @@ module vdiv_operand_queue (
   // Accepted beat
   output logic        accept_valid,
   output logic [2:0]  accept_opcode,
+  output logic [1:0]  accept_width,
   output logic [6:0]  accept_tag,
 
   // Dispatch candidate
@@ -123,6 +124,7 @@ module vdiv_operand_queue (
 
   assign accept_valid  = pin_valid;
   assign accept_opcode = pin_meta.opcode;
+  assign accept_width  = pin_meta.width;
   assign accept_tag    = pin_meta.tag;
   assign pin_enable    = op_ready;
 

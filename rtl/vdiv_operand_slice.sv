@@ -23,7 +23,8 @@ module vdiv_operand_slice (
   input  logic [1:0]   dispatch_source,
 
   output logic [127:0] dispatch_a,
-  output logic [127:0] dispatch_b
+  output logic [127:0] dispatch_b,
+  output logic [127:0] pin_b
 );
 
   localparam logic [1:0] FROM_SRAM    = 2'd0;
@@ -57,6 +58,8 @@ module vdiv_operand_slice (
   always_ff @(posedge pin_clk) begin
     pin_word <= {op_b, op_a};
   end
+
+  assign pin_b = pin_word[255:128];
 
   // ---------------------------------------------------------------------------
   // Staging buffer

@@ -27,6 +27,7 @@ module vdiv_ring_crossing
   input  logic                   illegal_event,
   input  logic                   duplicate_event,
   input  logic                   overflow_event,
+  input  logic                   divide_by_zero_event,
   input  logic                   result_sent,
   input  logic                   any_busy
 );
@@ -45,12 +46,11 @@ module vdiv_ring_crossing
   logic        request_armed;
   logic        take;
   logic        apply;
-  logic        response_load;
   logic        copy_request;
   logic        clear_status;
-  logic [2:0]  status;
-  logic [2:0]  status_set;
-  logic [2:0]  status_clear;
+  logic [3:0]  status;
+  logic [3:0]  status_set;
+  logic [3:0]  status_clear;
   logic [31:0] ops_done;
   logic [31:0] busy_cycles;
   logic [31:0] read_value;
@@ -58,14 +58,20 @@ module vdiv_ring_crossing
   // ---------------------------------------------------------------------------
   // Handshake
   // ---------------------------------------------------------------------------
+  // The handshake keeps running through a core reset, so that an access that
+  // meets the reset is answered within the bound of the ring: the request
+  // synchronizer and the acknowledge have no core reset. After a ring reset
+  // the request is low, and they are low again within three clk edges, well
+  // inside the three ring_clk cycles for which the ring side then waits.
   vdiv_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_seen)
   );
 
-  // The synchronizer shows its own reset value for two edges after a reset
+  // The synchronizer shows the request line of two edges before, so the line
+  // is judged from the third edge after a core reset on
   always_ff @(posedge clk) begin
     if (!rst_n)
       settle <= '0;
@@ -73,9 +79,9 @@ module vdiv_ring_crossing
       settle <= {settle[0], 1'b1};
   end
 
-  // A request that was already up when the reset ended may have been acted on
-  // before it, so it is only answered, with no copy and no clear. A request is
-  // acted on once the request line has been seen low after the reset.
+  // A request that was already up when the reset ended was raised before it,
+  // so it is only answered, with no copy and no clear. A request is acted on
+  // once the request line has been seen low after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_armed <= 1'b0;
@@ -88,9 +94,7 @@ module vdiv_ring_crossing
   assign copy_request = (request_op == REQUEST_COPY) | (request_op == REQUEST_RESET_COPY);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      acknowledge <= 1'b0;
-    else if (take)
+    if (take)
       acknowledge <= 1'b1;
     else if (!request_seen)
       acknowledge <= 1'b0;
@@ -99,26 +103,25 @@ module vdiv_ring_crossing
   // ---------------------------------------------------------------------------
   // Response
   // ---------------------------------------------------------------------------
-  // The response keeps no reset and is not loaded in reset. A request answered
-  // before a reset and taken again after it keeps its first answer, because
-  // the ring side may be sampling that answer on an acknowledge seen before
-  // the reset. Any other request taken unarmed gets error 3, since the reset
-  // has set copy_wanted.
+  // Each request is taken once and answered from the registers as they are
+  // at the edge of the take. rst_n here is the registered core reset, one
+  // edge behind the pin, so an access taken at the first edge at which the
+  // pin is sampled low gets its normal answer, and one taken at any later
+  // edge of the reset gets error 3. A copy or a clear taken in a core reset,
+  // or taken unarmed after it, has no effect.
   always_comb begin
     case (request_address)
-      ADDRESS_STATUS: read_value = {29'd0, status};
+      ADDRESS_STATUS: read_value = {28'd0, status};
       ADDRESS_OPS:    read_value = ops_done;
       ADDRESS_BUSY:   read_value = busy_cycles;
       default:        read_value = 32'd0;
     endcase
   end
 
-  assign response_load = take & rst_n & (request_armed | (response_sequence != request_sequence));
-
   always_ff @(posedge clk) begin
-    if (response_load) begin
+    if (take) begin
       response_sequence <= request_sequence;
-      response_error    <= copy_wanted & ~copy_request;
+      response_error    <= (copy_wanted | ~rst_n) & ~copy_request;
       response_data     <= (request_op == REQUEST_READ) ? read_value : 32'd0;
     end
   end
@@ -127,8 +130,9 @@ module vdiv_ring_crossing
   // Engine mask copy
   // ---------------------------------------------------------------------------
   // Only a reset copy, which the ring side starts after seeing copy_wanted,
-  // clears it. A plain copy taken while copy_wanted is set is applied, and
-  // copy_wanted stays set until the ring side has seen it.
+  // clears it, and only when it was raised after the core reset ended. A
+  // plain copy taken while copy_wanted is set is applied, and copy_wanted
+  // stays set until the ring side has seen it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_wanted <= 1'b1;
@@ -146,8 +150,8 @@ module vdiv_ring_crossing
   // A setting event in the same cycle as the clear wins
   assign clear_status = apply & (request_op == REQUEST_W1C) & ~copy_wanted
                       & (request_address == ADDRESS_STATUS);
-  assign status_clear = clear_status ? request_data[2:0] : 3'b000;
-  assign status_set   = {overflow_event, duplicate_event, illegal_event};
+  assign status_clear = clear_status ? request_data[3:0] : 4'b0000;
+  assign status_set   = {divide_by_zero_event, overflow_event, duplicate_event, illegal_event};
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -48,6 +48,7 @@ module vdiv_top
 
   logic                   accept_valid;
   logic [2:0]             accept_opcode;
+  logic [1:0]             accept_width;
   logic [6:0]             accept_tag;
   logic                   candidate_valid;
   logic [2:0]             candidate_opcode;
@@ -95,6 +96,10 @@ module vdiv_top
   logic                   illegal_event;
   logic                   duplicate_event;
   logic                   overflow_event;
+  logic [127:0]           pin_b [PAIRS];
+  logic [LANES-1:0]       zero_found;
+  logic                   divide_beat;
+  logic                   divide_by_zero_event;
 
   logic                   request;
   logic [1:0]             request_op;
@@ -130,6 +135,7 @@ module vdiv_top
     .copy_wanted        (copy_wanted),
     .accept_valid       (accept_valid),
     .accept_opcode      (accept_opcode),
+    .accept_width       (accept_width),
     .accept_tag         (accept_tag),
     .candidate_valid    (candidate_valid),
     .candidate_opcode   (candidate_opcode),
@@ -167,9 +173,33 @@ module vdiv_top
       .dispatch_load      (dispatch_load),
       .dispatch_source    (dispatch_source),
       .dispatch_a         (dispatch_a[pair]),
-      .dispatch_b         (dispatch_b[pair])
+      .dispatch_b         (dispatch_b[pair]),
+      .pin_b              (pin_b[pair])
     );
   end
+
+  // ---------------------------------------------------------------------------
+  // Divide by zero
+  // ---------------------------------------------------------------------------
+  // Each lane looks at its divisor in the pin register, and the lane flags
+  // meet the beat's opcode one edge later on their way to STATUS.
+  for (genvar lane = 0; lane < LANES; lane++) begin : u_zero
+    vdiv_zero_check u_check (
+      .clk        (clk),
+      .width      (accept_width),
+      .divisor    (pin_b[lane/2][64*(lane%2) +: 64]),
+      .zero_found (zero_found[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      divide_beat <= 1'b0;
+    else
+      divide_beat <= accept_valid & (accept_opcode <= OP_REM);
+  end
+
+  assign divide_by_zero_event = divide_beat & (|zero_found);
 
   // ---------------------------------------------------------------------------
   // Dispatch
@@ -319,6 +349,7 @@ module vdiv_top
     .illegal_event     (illegal_event),
     .duplicate_event   (duplicate_event),
     .overflow_event    (overflow_event),
+    .divide_by_zero_event (divide_by_zero_event),
     .result_sent       (res_valid),
     .any_busy          (any_busy)
   );

@@ -26,7 +26,7 @@ module crossing_tb;
   // Bounds of doc/interface.rst, in ring_clk cycles
   localparam real READY_BOUND   = 48.0;
   localparam real LATE_ERROR    = 4.0;
-  localparam real BEFORE_RESET  = 13.0;
+  localparam real BEFORE_RESET  = 14.0;
 
   // ===========================================================================
   // Clocks

@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 BUILD       := build
 LEVELS      := vdiv_tile vdiv_top
 
-.PHONY: all help ci bench early signoff clean bench-tile bench-top bench-eco early-tile early-top
+.PHONY: all help ci bench early signoff clean bench-tile bench-top early-tile early-top
 
 all: help
 
@@ -45,7 +45,6 @@ include sim/sim.mk
 include scripts/checks.mk
 -include flow/tile.mk
 -include flow/top.mk
--include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Testbench through sign-off
@@ -55,32 +54,40 @@ BENCH_CHECKS  := lock,design,bench,mutants
 
 bench: bench-tile bench-top
 
+# The top testbench in tb/ is frozen, and the tests added since are a patch
+# in eco/. The top's bench reads a patched copy in the build folder.
+BENCH_COPY  := $(BUILD)/bench
+BENCH_STAMP := $(BENCH_COPY)/tb_applied.txt
+
+.PHONY: bench_copy
+
+bench_copy: $(BENCH_STAMP)
+
+$(BENCH_STAMP): $(call hashed,$(wildcard tb/*.sv) eco/tb.patch)
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)
+	cp -r tb $(BENCH_COPY)/tb
+	patch -p1 --no-backup-if-mismatch -d $(BENCH_COPY) < eco/tb.patch
+	md5sum eco/tb.patch > $@
+
 # The top's mutants take the longest, so it gets the larger share of the
 # cores that the flow lane leaves.
 BENCH_JOBS_TILE := 4
 BENCH_JOBS_TOP  := 9
 
-bench-tile:
+bench-tile: bench_copy
 	signoff run signoff/vdiv_tile.toml -j $(BENCH_JOBS_TILE) --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_tile
 
-bench-top:
+bench-top: bench_copy
 	signoff run signoff/vdiv_top.toml -j $(BENCH_JOBS_TOP) --only $(BENCH_CHECKS) --out $(CI_OUT)/bench_top
-
-# The patched testbench on the patched RTL of the divide-by-zero ECO. Its
-# mutants run in the ECO's whole sign-off, outside CI.
-BENCH_ECO_CHECKS := lock,design,bench
-
-bench-eco: eco_copy
-	signoff run signoff/vdiv_top_eco.toml -j $(BENCH_JOBS_TILE) --only $(BENCH_ECO_CHECKS) --out $(CI_OUT)/bench_eco
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
-# Both levels from the RTL to GDS and views, with release 1.2's top and the
-# top after the divide-by-zero ECO, the whole sign-off of the tile and then of
-# both tops side by side (which need the tile's pass on the same GDS), and the
-# project's own checks on release 1.2's top and on the ECO's. Every part runs;
-# the target fails if any part did.
+# Both levels from the RTL to GDS and views, the whole sign-off of the tile
+# and then of the top (which needs the tile's pass on the same GDS), the
+# project's own checks, and the equivalence of the routed top with the RTL.
+# Every part runs; the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. GRADE
 # picks the speed grade's layouts and sign-off configurations.
 SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing port_paths
@@ -91,16 +98,11 @@ SIGNOFF_JOBS   := 6
 
 signoff:
 	mkdir -p $(GRADE_BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory tile_final top_final eco_copy eco_final || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory tile_final top_final bench_copy || echo layout >> $(SIGNOFF_FAILED)
 	signoff run $(TILE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_tile >> $(SIGNOFF_FAILED)
-	( signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff_top.log 2>&1 \
-	    || echo vdiv_top >> $(SIGNOFF_FAILED) ) & \
-	( signoff run $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff_top_eco.log 2>&1 \
-	    || echo vdiv_top_eco >> $(SIGNOFF_FAILED) ) & \
-	wait; cat $(GRADE_BUILD)/signoff_top.log $(GRADE_BUILD)/signoff_top_eco.log
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo vdiv_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || echo checks >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco_checks || echo eco_checks >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco_equiv || echo eco_equiv >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory top_equiv || echo top_equiv >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # -----------------------------------------------------------------------------
@@ -122,7 +124,7 @@ early-top: $(TOP_OUT)/3_place.odb tile_views
 # failed; each step's log is printed after the lanes end, and the last line
 # counts the steps.
 CI_LANE_QUICK := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad
-CI_LANE_BENCH := bench-tile bench-eco bench-top
+CI_LANE_BENCH := bench-tile bench-top
 CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top top_cts_summary
 CI_LOGS       := $(CI_OUT)/logs
 
@@ -138,7 +140,7 @@ ci:
 	    done; \
 	}; \
 	run_lane $(CI_LANE_QUICK) $(CI_LANE_FLOW) & \
-	run_lane bench-tile bench-eco & \
+	run_lane bench-tile & \
 	run_lane bench-top & \
 	wait; \
 	passed=0; failed=0; failures=""; \

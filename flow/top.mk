@@ -188,3 +188,27 @@ top_signoff: top_final
 top_cts_summary: $(TOP_OUT)/4_cts.odb
 	cat $(TOP_OUT)/reports/cts.rpt
 	grep -m 1 -B 4 "slack (" $(TOP_OUT)/reports/cts_port_hold.rpt
+
+# -----------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# -----------------------------------------------------------------------------
+# The routed netlist, with scan_en held at 0 and the scan outputs off both
+# sides, against the RTL. The tile's own RTL is left out, so that the tiles
+# and SRAMs are boxes from their Liberty views on both sides.
+TOP_EQUIV     := $(TOP_OUT)/equiv
+TOP_EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,$(VT_LIST) $(SWAP_VT),$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+                 $(abspath $(TOP_MACRO_LIBS))
+TOP_EQUIV_RTL := $(addprefix rtl/,vdiv_pkg.sv vdiv_clock_gate.sv vdiv_sync.sv vdiv_sram_64x256.sv \
+                   vdiv_operand_slice.sv vdiv_operand_queue.sv vdiv_result_slice.sv vdiv_result_queue.sv \
+                   vdiv_dispatch.sv vdiv_feeder.sv vdiv_zero_check.sv vdiv_ring_crossing.sv vdiv_ring_node.sv vdiv_top.sv)
+
+.PHONY: top_equiv
+
+top_equiv: EQUIV_CLOCKS := 'clk', 'ring_clk'
+top_equiv: EQUIV_TWO_CLOCKS := 1
+
+top_equiv: $(TOP_OUT)/6_eco.odb
+	$(call pnr_stage,flow/top/equiv_netlist.tcl,$(TOP_OUT)/logs/equiv_netlist.log,\
+	  $(TOP_ENV) FLOW_STAGE=6_eco FLOW_EQUIV_NETLIST=$(TOP_OUT)/6_eco_equiv.v)
+	$(call equiv_level,vdiv_top,$(TOP_EQUIV),$(TOP_EQUIV_RTL),\
+	  $(TOP_OUT)/6_eco_equiv.v,$(TOP_EQUIV_LIBS),scan_out,scan_en: 0,$(TOP_OUT)/synth/hints)

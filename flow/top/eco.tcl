@@ -13,12 +13,16 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $top_signal_layers -]
 read_spef $out/[flow_env FLOW_ROUTED 5_route].spef
 
+# Hold counts as missed below the repair margin, because sign-off's
+# extraction reads some ends up to 3 ps worse than the routing stage's: a
+# route left at +0.0 ps read -0.05 ps at FF in sign-off.
 proc routed_misses {} {
+    global top_hold_margin
     set misses {}
     if {[worst_slack -max] < 0} {
         lappend misses setup
     }
-    if {[worst_slack -min] < 0} {
+    if {[worst_slack -min] < $top_hold_margin} {
         lappend misses hold
     }
     with_output_to_variable electrical {
@@ -46,7 +50,8 @@ set hold_buffers 0
 # =============================================================================
 # Repair round
 # =============================================================================
-# A routed design that meets every check is written out as it was read.
+# A routed design that meets every check, with the hold margin in hand, is
+# written out as it was read.
 if {[llength $before]} {
     remove_fillers
     set start [cell_states]

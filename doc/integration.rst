@@ -14,10 +14,12 @@ copies of the hardened lane tile ``vdiv_tile``, six ``fakeram7_64x256`` macros
 and the top logic. It is placed beside the vector register file partition,
 with its operand, result and credit pins facing that partition on its south
 edge. Its behaviour at the ports is specified in ``doc/interface.rst`` and
-its plan in ``doc/spec.rst``. The whole record sign-offs of release 1.2 at
-900 MHz, of the tile and of the top (runs ``signoff_1_2``), both ended in
-SIGNOFF PASS. Every figure below names the run that measured it, as listed
-in ``runs/runs.rst``.
+its plan in ``doc/spec.rst``. The whole record sign-offs of release 1.4, of
+the tile and of the top at both grades (runs ``signoff_1_4`` and
+``signoff_1_4_1ghz``), all ended in SIGNOFF PASS. The tile is that of release
+1.2, so its figures below from run ``signoff_1_2`` still hold. Every figure
+below names the run that measured it, as listed in ``runs/runs.rst``, and
+section 10 lists where the top of release 1.4 differs from release 1.2's.
 
 1.1 Views
 ---------
@@ -42,7 +44,8 @@ SDC       ``build/<level>/views/<level>_<mode>_<corner>.sdc``     func and shift
 
 The top's GDS holds the tile's GDS. The kit ships no layout of
 ``fakeram7_64x256``, so the six SRAM cells of that GDS are empty. The
-netlists are copies of the ones that the ECO stage writes into ``final/``. The
+netlists are copies of the ones that the routed repair stage writes into
+``final/``. The
 top's netlist instantiates ``vdiv_tile`` and ``fakeram7_64x256`` as cells, and
 neither netlist holds tap or filler cells.
 
@@ -133,18 +136,19 @@ given in ``doc/interface.rst``, section 10. ``rst_n`` has an input budget of
 
 The port budgets count from the mean clock arrival at the unit's port
 registers, measured from the ``clk`` pin on the routed top. It is listed
-below for each corner (run ``signoff_1_2``). The port registers lie within
-21.2 ps of it (port register skew, run ``signoff_1_2``). The farthest is
-``u_operand[0].u_slice.u_head[0].word[173]``, which follows ``scan_in[0]`` on
-scan chain 0 and is clocked after the mean arrival at every corner.
+below for each corner and grade (runs ``signoff_1_4`` and
+``signoff_1_4_1ghz``). The port registers lie within 23.5 ps of it at
+900 MHz and 33.3 ps at 1.0 GHz (port register skew). The farthest at
+900 MHz is ``u_operand[0].u_slice.u_staging[0].word[60]``, which is clocked
+after the mean arrival at every corner.
 
-========  ============
-Corner    Mean arrival
-========  ============
-SS        346.9 ps
-TT        252.3 ps
-FF        199.4 ps
-========  ============
+========  ============  ============
+Corner    900 MHz       1.0 GHz
+========  ============  ============
+SS        355.9 ps      328.7 ps
+TT        257.6 ps      239.5 ps
+FF        202.4 ps      189.3 ps
+========  ============  ============
 
 This arrival is a condition on the partitions that drive the operand and
 credit inputs and receive the result outputs. Their own port registers must
@@ -193,22 +197,22 @@ SDFH passes its scan input on inverted, so the data at a chain's output is
 inverted when its length is odd.
 
 The chain lengths are listed below, as measured by the scan-shift simulation
-of the record build of release 1.2 (run ``signoff_1_2``), which loaded and
-unloaded all nine chains, 33,103 flip-flops in all. The top's share of each
+of the record build of release 1.4 (run ``signoff_1_4``), which loaded and
+unloaded all nine chains, 34,011 flip-flops in all. The top's share of each
 ``clk`` chain is cut from the band at equal counts (run ``route_top_4``).
 
 =======  ============  ==============  ===============  ==========
 Chain    Clock         Top flip-flops  Tile flip-flops  Length
 =======  ============  ==============  ===============  ==========
-0        ``clk``       1,540           2,583            4,123
-1        ``clk``       1,540           2,583            4,123
-2        ``clk``       1,540           2,583            4,123
-3        ``clk``       1,539           2,583            4,122
-4        ``clk``       1,540           2,583            4,123
-5        ``clk``       1,540           2,583            4,123
-6        ``clk``       1,540           2,583            4,123
-7        ``clk``       1,539           2,583            4,122
-8        ``ring_clk``  121                              121
+0        ``clk``       1,653           2,583            4,236
+1        ``clk``       1,653           2,583            4,236
+2        ``clk``       1,653           2,583            4,236
+3        ``clk``       1,653           2,583            4,236
+4        ``clk``       1,653           2,583            4,236
+5        ``clk``       1,653           2,583            4,236
+6        ``clk``       1,653           2,583            4,236
+7        ``clk``       1,653           2,583            4,236
+8        ``ring_clk``  123                              123
 =======  ============  ==============  ===============  ==========
 
 ``scan_en`` must be 0 in func mode. It is the test enable of every clock gate,
@@ -352,44 +356,40 @@ FF        196.3 ps      54.5 ps
   tile's, 1.113% and 1.074% of the 3% (run ``signoff_1_2_1ghz``,
   ``runs/signoff_1_2.rst``), with the same bump points as in section 7.
 
-10 Release 1.3: divide-by-zero flag
-===================================
+10 Releases 1.3 and 1.4
+=======================
 
-Release 1.3 adds bit 3 of STATUS, ``divide_by_zero`` (``doc/interface.rst``,
+Release 1.3 added bit 3 of STATUS, ``divide_by_zero`` (``doc/interface.rst``,
 section 9.2). A DIVU, DIV, REMU or REM beat with an ``op_b`` element of zero
 in any lane at the beat's width sets it two ``clk`` edges after the beat is
 transferred. It is cleared by writing 1, set against a clear as bits 0 and 1
 are (section 11.6 of the interface), returned to 0 by a core reset and kept
 through a ring reset alone. In release 1.2 and earlier the bit reads 0.
-Results, cycle counts, latency, rate and every other register are unchanged.
+Release 1.3 made it as an ECO on release 1.2's routed top (commit 50a4aa1).
 
-The bit is added by an ECO on the routed top of each grade, and the tile and
-its views are those of release 1.2 (``doc/spec.rst``, section 17). The
-hand-off views of the top come from the ECO's database and stand in
-``build/vdiv_top_eco/`` (``build/1ghz/vdiv_top_eco/`` for the 1.0 GHz grade),
-with the files of section 1.1 under the same names. ``make eco_final`` builds
-them, and ``make top_final`` still builds release 1.2's top in
-``build/vdiv_top/``.
+Release 1.4 mends two faults at the top's ports. A beat whose tag is still
+held by another beat in flight now sets STATUS.duplicate_tag also after a
+third beat of that tag has returned, and an access to STATUS, OPS_DONE or
+BUSY_CYCLES that meets a core reset is answered within the bounds of
+interface section 8.2 while the core is still in reset, with ID and CTRL
+served throughout (interface sections 8.4, 10.1 and 11.4). The top is laid
+out from the RTL, which holds the divide-by-zero logic, and its views come
+from ``make top_final`` in ``build/vdiv_top/`` again. For the chip, the top
+of release 1.4 differs from release 1.3's in the following:
 
-For the chip, release 1.3's top differs from release 1.2's in the following:
-
-* The LEF abstract is byte for byte that of release 1.2 in both grades, so
-  the outline, pins, pin order, supply pins and blockages are unchanged.
-* The netlist holds 12 more flip-flops: 8 lane flags, the divide-beat
-  register and ``status[3]`` on ``clk``, and bits 3 of the ring node's access
-  and request data registers on ``ring_clk``. Each is in a scan chain, and the
-  chains keep equal counts: every ``clk`` chain holds 1,541 top flip-flops
-  and 4,124 in all, and the ``ring_clk`` chain 123.
-* The Liberty and SDC views are written again from the ECO's database. The
-  port budgets are those of section 4. The port registers lie within 20.8 ps
-  of their mean clock arrival at 900 MHz and 44.3 ps at 1.0 GHz (runs
-  ``eco_held`` and ``eco_held_1ghz``).
-* The top's worst slacks are +157.4 ps for setup at SS and +1.6 ps for hold
-  at FF at 900 MHz, and +63.8 ps and +2.2 ps at 1.0 GHz. The workload power
-  of the whole unit is 51.08 mW and 56.37 mW, and the top's static IR drop
-  0.842% and 0.847% on its worse rail.
-* The ECO'd top of both grades is signed off. Release 1.3 is commit 50a4aa1,
-  built and signed off with the release bars from two clean checkouts (runs
-  ``release_1_3`` and ``release_1_3_1ghz``, ``runs/release_1_3.rst``); the
-  hand-off views of the top are those of the ``vdiv_top_eco`` build of a
-  grade, and its LEF abstract is release 1.2's byte for byte.
+* The LEF abstract is byte for byte that of releases 1.2 and 1.3 in both
+  grades, so the outline, pins, pin order, supply pins and blockages are
+  unchanged. The tile and its views are release 1.2's.
+* The netlist holds 13,347 flip-flops of the top's own (12,451 in release
+  1.3), most of them the tag counts, and every ``clk`` chain holds 1,653 top
+  flip-flops and 4,236 in all (section 5).
+* The port registers' mean clock arrival moved by up to 9 ps at 900 MHz
+  (interface section 12 gives the new figures), and they lie within 23.5 ps of
+  it at 900 MHz and 33.3 ps at 1.0 GHz (runs ``signoff_1_4`` and
+  ``signoff_1_4_1ghz``).
+* The top's worst slacks are +100.0 ps for setup at SS and +2.4 ps for hold
+  at FF at 900 MHz, and +64.0 ps and +2.2 ps at 1.0 GHz. Flat timing of the
+  whole unit gives +44.5 and +3.4 ps at 900 MHz and +50.2 and +3.3 ps at
+  1.0 GHz. The workload power of the whole unit is 51.50 mW and 56.92 mW, and
+  the top's static IR drop 0.603% and 0.866% on its worse rail, 0.843% and
+  1.113% with the tile's.

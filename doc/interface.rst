@@ -125,18 +125,20 @@ not depend on ``op_valid`` and can fall in any cycle. Nothing is taken at an
 edge at which ``op_ready`` is sampled low, and the sender may change or
 withdraw a beat that has not been transferred.
 
-``op_ready`` is low in the following cases:
+``op_ready`` is low only in the following cases:
 
-* after the first edge at which ``rst_n`` is sampled low, until the copy of
-  CTRL has reached the core after the reset (section 10.1),
+* after the first edge at which ``rst_n`` is sampled low, until at most two
+  ``clk`` edges after the copy of CTRL has reached the core after the reset
+  (section 10.1),
 * while the staging buffer of the operand queue holds a beat, which happens
   when an incoming beat meets a read of the operand SRAMs,
 * when the beats accepted but not yet dispatched would otherwise exceed 64.
 
 The unit holds at most 64 beats that are accepted and not yet dispatched, and
-at most 64 results that are dispatched and not yet sent. With no credit
-granted and ``op_valid`` held high, exactly 128 beats are accepted, and
-``op_ready`` then stays low until a credit arrives.
+at most 64 results that are dispatched and not yet sent. A result whose
+``res_valid`` is sampled high at edge s frees its room for a dispatch at edge
+s+1. With no credit granted and ``op_valid`` held high, exactly 128 beats are
+accepted, and ``op_ready`` then stays low until a credit arrives.
 
 4.2 Result link
 ---------------
@@ -145,15 +147,21 @@ A result beat is sent in each cycle in which ``res_valid`` is high, one beat a
 cycle at most, and beats may follow each other in consecutive cycles. The
 receiver must take all beats, because the unit sends only against a credit
 that it holds. ``res_data`` and ``res_tag`` hold their values while
-``res_valid`` is low.
+``res_valid`` is low, except at the first edge at which ``rst_n`` is sampled
+low, at which they may change once.
 
 Each edge at which ``res_credit`` is sampled high returns one credit, so a
 pulse of k cycles returns k credits. A credit is counted only when ``rst_n`` is
-also sampled high at that edge. The credit counter resets to 0 and holds at most 64. Each beat sent uses
-one credit. A credit returned in the same cycle as a send is counted. A
-credit that would take the counter above 64 and is not used by a send in that
-cycle is dropped and sets STATUS.credit_overflow. After each core reset the
-receiver grants its buffer depth (at most 64) by pulses.
+also sampled high at that edge. The credit counter resets to 0 and holds at
+most 64. Each beat sent uses one credit, which the counter takes when the
+result is loaded into the output register. A credit sampled high at edge c
+therefore meets the send whose ``res_valid`` is first sampled high at edge
+c+3, or at edge c+2 when the result bypasses the result SRAM (section 11.2),
+and is counted together with it. A credit that would take the counter above
+64 and meets no send is dropped and sets STATUS.credit_overflow. If c is the
+edge of the last credit, at most 64 beats are sampled with ``res_valid`` high
+after edge c+3. After each core reset the receiver grants its buffer depth
+(at most 64) by pulses.
 
 4.3 Result order
 ----------------
@@ -206,7 +214,7 @@ DIVU, DIV, REMU, REM     int8       8     18         4           2.67        2
 DIVU, DIV, REMU, REM     int16      12    22         6           4           3
 DIVU, DIV, REMU, REM     int32      20    30         10          6.67        5
 DIVU, DIV, REMU, REM     int64      36    46         18          12          9
-SQRTU                    int8       6     16         3           2           1.55
+SQRTU                    int8       6     16         3           2           1.56
 SQRTU                    int16      8     18         4           2.67        2
 SQRTU                    int32      12    22         6           4           3
 SQRTU                    int64      20    30         10          6.67        5
@@ -215,15 +223,20 @@ illegal (5 to 7)         any        8     18         4           2.67        2
 
 A dispatch waits while no enabled engine is free, while the cycle in which its
 result would leave the tiles is taken by an earlier dispatch, or while the
-result queue has no room. A stream therefore runs at the rates above only when
-credits are returned fast enough and all engines are enabled. In a mixed
-stream a beat can wait one or more cycles for a free exit cycle.
+result queue has no room. With four engines it can also wait while its beat
+passes through the operand SRAM. A beat that is transferred while the SRAM or
+the staging buffer holds a beat, an SRAM read is in flight or both head
+entries are full is dispatched no earlier than the third edge after its
+transfer, and at most 4 edges later than the other three conditions alone
+would allow. A stream therefore runs at the rates above only when credits are
+returned fast enough and all engines are enabled. In a mixed stream a beat
+can wait one or more cycles for a free exit cycle.
 
 The operand SRAMs are single-port, and a beat that meets a read waits in the
 staging buffer with ``op_ready`` low (section 11.1). With four engines an int8
-SQRTU stream is bound by this and not by the engines, and runs at 1.55 cycles
-a beat instead of 1.5. Every other entry of the table is 2 cycles a beat or
-more, and the engines bind it.
+SQRTU stream is bound by this and not by the engines, and runs at 14 cycles
+for 9 beats (1.56 cycles a beat) instead of 1.5. Every other entry of the
+table is 2 cycles a beat or more, and the engines bind it.
 
 7 Configuration ring packet
 ===========================
@@ -283,8 +296,10 @@ An access to ID or CTRL is ready at once, and so is an error answer of checks
 1 to 3 of section 8.3. An access to STATUS, OPS_DONE or
 BUSY_CYCLES crosses to the clk domain, and its answer must be ready within 16
 ``ring_clk`` cycles of the request being taken, or 32 cycles when it waits
-behind a CTRL copy. These bounds assume the clocks of section 1. Only one
-access crosses at a time, and a CTRL copy that is due goes first.
+behind a CTRL copy. These bounds assume the clocks of section 1. They also
+hold for an access that meets a core reset, however long the reset, so a core
+reset never holds the node busy beyond them (section 10.1). Only one access
+crosses at a time, and a CTRL copy that is due goes first.
 
 8.3 Checks and their order
 --------------------------
@@ -295,7 +310,8 @@ gives the answer:
 1. An address above 0x04, or a write to ID, OPS_DONE or BUSY_CYCLES, gives
    error 4.
 2. An access to STATUS, OPS_DONE or BUSY_CYCLES while the ring side sees
-   "copy wanted" gives error 3 at once.
+   "copy wanted" gives error 3 at once. Section 10.1 gives when the ring side
+   sees it.
 3. A CTRL write whose bits [NUM_ENGINES-1:0] are all zero gives error 2 and
    leaves CTRL unchanged.
 4. Otherwise the access is made.
@@ -309,10 +325,12 @@ does not take the request.
 The accesses to STATUS, OPS_DONE and BUSY_CYCLES and the copies of CTRL share
 one request and acknowledge channel to the clk domain, which carries one of
 them at a time. A request is raised at a ``ring_clk`` edge, and the clk side
-reads or writes its register at the third ``clk`` edge after it. The answer of an
-access is ready 3 ``ring_clk`` cycles after the request was raised, and the
-channel can raise its next request 7 cycles after it. An access taken while the
-channel is idle is raised at the next edge.
+takes it and reads or writes its register at the third ``clk`` edge after it.
+The answer of an access is ready 3 ``ring_clk`` cycles after the request was
+raised, and the channel can raise its next request 7 cycles after it. An
+access taken while the channel is idle is raised at the next edge. The clk
+side takes and answers requests in the same way while the core is in reset,
+so these times also hold through a core reset.
 
 A CTRL copy is due after each accepted CTRL write, after a ring reset ends, and
 while the ring side sees "copy wanted". The kind of copy is chosen when it is
@@ -327,7 +345,9 @@ reset copy     while the ring side sees "copy wanted"           engine_mask load
 
 Only a reset copy clears "copy wanted", and only when it was raised after the
 core reset ended, so ``op_ready`` rises after a core reset only once a copy
-made after that reset has arrived.
+made after that reset has arrived. A copy that the clk side takes while the
+core is in reset, or one that was already raised when the core reset ended,
+is answered and has no effect.
 
 After a ring reset the node raises no request for 3 ``ring_clk`` cycles. If r
 is the first edge at which ``ring_rst_n`` is sampled high, the copy is raised
@@ -343,7 +363,7 @@ Channel when the access is taken                                   Register read
 idle                                                               2 ring_clk cycles
 releasing the previous access                                      4 ring_clk cycles
 one CTRL copy under way or due, or in the wait after a ring reset  11 ring_clk cycles
-a CTRL copy under way and a second one due                         13 ring_clk cycles
+a CTRL copy under way and a second one due                         14 ring_clk cycles
 =================================================================  ======================
 
 The figures hold for the clocks of section 1 in simulation. In silicon each
@@ -441,30 +461,42 @@ pulses are ignored while ``rst_n`` is sampled low. No beat dropped by the
 reset sets STATUS.divide_by_zero, even where its edge T+2 falls after the
 reset.
 
-The ring node, ID and CTRL keep working through a core reset. The clk domain
-sets "copy wanted" from its reset until a copy of CTRL arrives, and
-``op_ready`` stays low until then. With ``ring_rst_n`` high throughout,
-``op_ready`` must rise within 48 ``ring_clk`` cycles of the first edge at
-which ``rst_n`` is sampled high again. After a one-cycle core reset that finds
-the channel of section 8.4 idle, the bound is 6 ``ring_clk`` cycles, because
-the reset copy is then raised within 3 ``ring_clk`` cycles of that edge and
-read at the third ``clk`` edge after it. While the ring is in reset, ``op_ready``
-stays low until the ring reset has ended and the copy has arrived. A core reset of one
-cycle has the same effects.
+The ring node, ID and CTRL keep working through a core reset, and accesses to
+ID and CTRL are answered as usual throughout it. The clk domain sets "copy
+wanted" from its reset until a copy of CTRL arrives, and ``op_ready`` rises
+within two ``clk`` edges after the copy has arrived. With ``ring_rst_n`` high
+throughout, ``op_ready`` must rise within 48 ``ring_clk`` cycles of the first
+edge at which ``rst_n`` is sampled high again. After a one-cycle core reset
+that finds the channel of section 8.4 idle, the bound is 6 ``ring_clk``
+cycles, because the reset copy is then raised within 3 ``ring_clk`` cycles of
+that edge (4 in silicon) and read at the third ``clk`` edge after it (the
+fourth in silicon). During a ring reset no copy arrives, so ``op_ready``
+rises only after the ring reset has ended, unless the copy arrived before the
+ring reset began. A core reset of one cycle has the same effects.
 
 At the first edge after a core reset, ``op_ready`` is still low, so no beat is
 transferred, and a credit sampled at that edge is counted. An access to
 STATUS, OPS_DONE or BUSY_CYCLES that is taken from the start of the core reset
 until ``op_ready`` first rises after it gets error 3. One taken within 4
-``ring_clk`` cycles after that rise may still get error 3.
+``ring_clk`` cycles after that rise may still get error 3. The ring side sees
+"copy wanted" within 3 ``ring_clk`` cycles of the first edge at which
+``rst_n`` is sampled low, or of the end of a ring reset if that is later (4 in
+silicon), and from then on answers such an access with error 3 at once. An
+access taken before then crosses to the core, unless it still waits for the
+channel when the ring side sees "copy wanted", in which case it also gets
+error 3 at once.
 
-An access taken before a core reset has its register read at one ``clk`` edge,
-within the time given in section 8.4. If that edge comes no later than the
-first edge at which ``rst_n`` is sampled low, the access gets its normal
-answer, with the value from before the reset, even when the answer leaves
-after the reset. Otherwise it gets error 3. An access taken more than 13
-``ring_clk`` cycles before the reset therefore gets its normal answer, and one
-taken within 13 cycles before it gets either its normal answer or error 3.
+An access that crosses has its register read at one ``clk`` edge, within the
+time given in section 8.4, whether or not the core is in reset. If that edge
+comes no later than the first edge at which ``rst_n`` is sampled low, the
+access gets its normal answer, with the value from before the reset.
+Otherwise it gets error 3. Either answer is ready within the bounds of
+section 8.2, during the reset or after it, however long the reset. An access
+taken more than 14 ``ring_clk`` cycles before the reset (18 in silicon)
+therefore gets its normal answer, and one taken within 14 cycles before it
+(18 in silicon) gets either its normal answer or error 3. A STATUS clear or a
+CTRL copy that the clk side takes while the core is in reset has no effect.
+The bounds of 48, 6 and 4 ``ring_clk`` cycles above hold in silicon as well.
 
 10.2 Ring reset alone
 ---------------------
@@ -519,27 +551,30 @@ lowest-numbered one is taken.
 11.4 Tags
 ---------
 
-A tag is in flight from the edge at which its beat is transferred until the
-first edge at which its result is sampled with ``res_valid`` high. A beat
-transferred with a tag that is in flight sets STATUS.duplicate_tag and is
-processed normally, so both results are returned with that tag. When the new
-transfer and the sample edge of the old result are less than two edges apart, the order is
-free and the bit may or may not be set.
+A beat is in flight from the edge at which it is transferred until the first
+edge at which its result is sampled with ``res_valid`` high, and a tag is in
+flight while any beat that carries it is in flight. A beat transferred with a
+tag that is in flight sets STATUS.duplicate_tag and is processed normally, so
+both results are returned with that tag. When only one beat holds the tag and
+the new transfer and the sample edge of that beat's result are less than two
+edges apart, the order is free and the bit may or may not be set.
 
 11.5 Credits
 ------------
 
-A credit that meets a send in the same cycle, and a credit at the limit of
-64, are decided by the rules of section 4.2. A credit is therefore dropped,
-and STATUS.credit_overflow set, only when the counter holds 64, no beat is
-sent in that cycle and ``rst_n`` is sampled high.
+A credit that meets a send, and a credit at the limit of 64, are decided by
+the rules of section 4.2. A credit is therefore dropped, and
+STATUS.credit_overflow set, only when ``rst_n`` is sampled high at the edge
+of the credit, the counter holds 64 and the credit meets no send.
 
 11.6 STATUS set against clear
 -----------------------------
 
 A setting event in the same clk cycle as a clear leaves the bit set. The
-setting event of divide_by_zero is the clk cycle that ends at the second
-edge after the beat's transfer. Because a
+setting event of illegal and duplicate_tag is the clk cycle that ends at the
+first edge after the beat's transfer, that of divide_by_zero the cycle that
+ends at the second edge after it, and that of credit_overflow the cycle that
+ends at the first edge after the credit is sampled. Because a
 clear is applied in one clk cycle between the edge at which the write is taken
 and the edge at which its answer is placed, an event in that window may leave
 the bit either way. An event after the answer has left always leaves the bit
@@ -553,7 +588,8 @@ waits behind a CTRL copy, is answered busy (error 1) in its own slot. A request
 that meets a ready answer waiting for its slot carries the answer away and is
 taken (section 8.2). A CTRL copy and an access do not cross at the same time. The
 copy goes first, and the access waits. A CTRL write during a core reset is
-accepted, and its copy is taken by the core after the reset.
+accepted, and its value reaches the core with the reset copy that follows the
+reset.
 
 12 Port timing
 ==============
@@ -584,19 +620,20 @@ is clocked by ``ring_clk``, so its ports take the ring budget, and
 ``scan_en`` also takes 2,500 ps at the ``ring_clk`` registers.
 
 The mean clock arrival that these budgets count from is measured on the
-routed top by the sign-off of release 1.2 (run ``signoff_1_2``), from the
-``clk`` pin to the clock pins of the port registers. It is a condition on the partition that drives the
+routed top by the sign-off of release 1.4 (runs ``signoff_1_4`` and
+``signoff_1_4_1ghz``), from the ``clk`` pin to the clock pins of the port
+registers. It is a condition on the partition that drives the
 operand and credit inputs and receives the outputs: that partition must launch
 and capture against a clock that reaches the unit's port registers at the
 arrival below, or the chip's clock tree must make up the difference.
 
-==========  ==============
-Corner      Mean arrival
-==========  ==============
-SS          346.9 ps
-TT          252.3 ps
-FF          199.4 ps
-==========  ==============
+==========  ==============  ==============
+Corner      900 MHz         1.0 GHz
+==========  ==============  ==============
+SS          355.9 ps        328.7 ps
+TT          257.6 ps        239.5 ps
+FF          202.4 ps        189.3 ps
+==========  ==============  ==============
 
 A source clocked earlier than this arrival by a time d needs d of added hold
 delay on its own side, since the unit's inputs meet hold only at a minimum

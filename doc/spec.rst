@@ -42,8 +42,8 @@ Item                Estimate    Planned     Size bound   Synthesized  Run or sou
 ==================  ==========  ==========  ===========  ===========  ===================================
 Cells per tile      23,000      23,000      34,500       21,128       ``signoff_tile_5``
 Tiles               8           8                        8            one per lane
-Top logic cells     13,000      31,000      46,500       31,211       ``signoff_top_5``
-All cells           197,000                              200,235      8 x 21,128 + 31,211
+Top logic cells     13,000      31,000      46,500       32,300       ``signoff_1_4``
+All cells           197,000                              201,324      8 x 21,128 + 32,300
 ``NUM_ENGINES``     3           3                        3            ``synthesis_first``
 SRAM macros         6           6                        6            ``fakeram7_64x256``, 33.25 x 46.8 um
 ==================  ==========  ==========  ===========  ===========  ===================================
@@ -61,8 +61,9 @@ cells and 11,400 registers (run ``synthesis_first``), well above the
 estimate of 13,000 cells and the 19,000 that a count of the planned
 registers had suggested (DR-9). The planned size of the top was therefore
 corrected to 31,000 cells, which count the queue staging and head registers
-that the estimate had left out. The top of the current RTL has 31,211 cells
-of its own (run ``signoff_top_5``). The cell counts of this section are from
+that the estimate had left out. The top of the current RTL has 32,300 cells
+of its own and 13,347 registers (run ``signoff_1_4``), of which the tag
+counts of section 6.2 take 1,024. The cell counts of this section are from
 synthesis at SS, and the top's count rests on the tile's Liberty view.
 
 Both outlines were fixed at RTL freeze and stand in the locked limits as
@@ -246,9 +247,10 @@ engines (``FIGURE int64_cycles_per_beat``, run ``signoff_top_5``).
 The short operations can be bound by the operand queue instead of the
 engines. The operand SRAMs are single-port, and a beat that meets a read
 waits in the staging buffer with ``op_ready`` low (section 6.1). With four
-engines an int8 SQRTU stream (N = 6) would therefore run at 1.55 cycles a
-beat and not at 6 / 4 = 1.5. With three engines the engines bind it, at
-2 cycles a beat. ``doc/interface.rst`` gives the rate of every operation.
+engines an int8 SQRTU stream (N = 6) would therefore run at 14 cycles for 9
+beats, 1.56 cycles a beat, and not at 6 / 4 = 1.5. With three engines the
+engines bind it, at 2 cycles a beat. ``doc/interface.rst`` gives the rate of
+every operation.
 
 Each tile takes at most one lane a cycle, and its normalizer is pipelined at
 that rate.
@@ -272,11 +274,14 @@ register and the one-cycle lag of ``op_ready``. An accepted beat bypasses the
 SRAM only when the queue is empty and no SRAM read is in flight, to avoid
 overtaking a beat whose read has been issued.
 
-The two oldest beats are held in two head entries of flip-flops, so a
-dispatch never waits for an SRAM read and a beat can follow the head without
-passing through the SRAM. The second entry costs 1,024 flip-flops. It is kept
-so that no control signal that crosses the band depends on the dispatch
-decision of the same cycle.
+The two oldest beats are held in two head entries of flip-flops, so a beat
+in a head entry is dispatched without waiting for an SRAM read, and a beat
+can follow the head without passing through the SRAM. A beat that goes
+through the SRAM while the queue drains can be dispatched no earlier than the
+third edge after its transfer, and with four engines its dispatch can then
+wait (``doc/interface.rst``, section 6). The second entry costs 1,024
+flip-flops. It is kept so that no control signal that crosses the band
+depends on the dispatch decision of the same cycle.
 
 6.2 Dispatch
 ------------
@@ -288,7 +293,9 @@ these hold:
    lowest-numbered such engine is taken),
 2. the cycle in which the result will leave the tiles is not reserved by an
    earlier dispatch,
-3. the result queue has room for it, counting the results in flight.
+3. the result queue has room for it, counting the results dispatched and not
+   yet sent. A result frees its room at the edge at which its ``res_valid``
+   is first sampled high, for a dispatch at the next edge.
 
 A dispatch at edge d reserves exit edge d+N+6, the edge at which its result is
 loaded into the tile result register. The reservations are kept in a shift
@@ -297,10 +304,18 @@ at the position of that exit cycle. A record per engine would be overwritten,
 because an engine takes its next lane before its last result has reached the
 collection register. The opcode and width are not needed at the exit,
 because the tile already returns zero for an illegal opcode, and they do not
-travel. Tag tracking also holds a 128-bit in-flight vector, and a tag accepted
-while it is still in flight sets the sticky duplicate-tag flag. The operation is still processed. Illegal opcodes
-take the int8 DIVU count of 8 cycles, so the reservation register and the
-in-flight count can place them like any other operation.
+travel. Illegal opcodes take the int8 DIVU count of 8 cycles, so the
+reservation register and the room count of item 3 can place them like any
+other operation.
+
+Tag tracking keeps an 8-bit count for each of the 128 tags, of the beats
+with that tag that are accepted and not yet sent. A beat accepted while its
+tag's count is not zero sets the sticky duplicate-tag flag, and the operation
+is still processed. A sent result lowers the count by one, so the tag stays
+in flight while another beat still holds it, and a beat accepted in the cycle
+in which a result with its tag is sent leaves the count unchanged. At most
+128 beats are in flight (64 accepted and not dispatched, 64 dispatched and
+not sent), so a count never wraps.
 
 6.3 Result queue
 ----------------
@@ -365,22 +380,22 @@ of a synchronizer kept beside its first (run ``route_top_4``). The tile's four
 chains hold 645, 646, 646 and 646 flip-flops, in that order, in every lane.
 The lengths are those measured by the scan-shift simulation of the final
 sign-off build (``make scan_shift_tile`` and ``make scan_shift_top`` in run
-``signoff_top_5``), which loaded and unloaded all nine chains of the top,
-33,103 flip-flops in all and every flip-flop of the netlist.
+``signoff_1_4``), which loaded and unloaded all nine chains of the top,
+34,011 flip-flops in all and every flip-flop of the netlist.
 
 =======  ============  ==============  ===============  ==========
 Chain    Clock         Top flip-flops  Tile flip-flops  Length
 =======  ============  ==============  ===============  ==========
-0        ``clk``       1,540           2,583            4,123
-1        ``clk``       1,540           2,583            4,123
-2        ``clk``       1,540           2,583            4,123
-3        ``clk``       1,539           2,583            4,122
-4        ``clk``       1,540           2,583            4,123
-5        ``clk``       1,540           2,583            4,123
-6        ``clk``       1,540           2,583            4,123
-7        ``clk``       1,539           2,583            4,122
-8        ``ring_clk``  121                              121
-All                    12,439          20,664           33,103
+0        ``clk``       1,653           2,583            4,236
+1        ``clk``       1,653           2,583            4,236
+2        ``clk``       1,653           2,583            4,236
+3        ``clk``       1,653           2,583            4,236
+4        ``clk``       1,653           2,583            4,236
+5        ``clk``       1,653           2,583            4,236
+6        ``clk``       1,653           2,583            4,236
+7        ``clk``       1,653           2,583            4,236
+8        ``ring_clk``  123                              123
+All                    13,347          20,664           34,011
 =======  ============  ==============  ===============  ==========
 
 7.2 Wrappers
@@ -400,21 +415,23 @@ is the test enable of every clock gate of the unit, the inferred ones
 included.
 
 Synchronizers are two flip-flops behind ``vdiv_sync``, each reset by the
-reset of its own domain. The SRAMs stand behind ``vdiv_sram_64x256``, whose
-macro instance is ``u_macro`` and whose clock is gated by access. The
-project has a behavioral model of the macro, which makes the read data
-unknown after a write edge, so the design uses the read data only in the
-cycle after a read edge.
+reset of its own domain, except the request synchronizer of the crossing,
+which has no reset (section 7.3). The SRAMs stand behind
+``vdiv_sram_64x256``, whose macro instance is ``u_macro`` and whose clock is
+gated by access. The project has a behavioral model of the macro, which
+makes the read data unknown after a write edge, so the design uses the read
+data only in the cycle after a read edge.
 
 7.3 Resets and the crossing
 ---------------------------
 
-Both resets are active low and synchronous. A core reset alone returns all
-clk-domain registers to their reset values and drops all operations in flight.
-The ``op_ready`` and ``res_valid`` flip-flops take their reset straight from
-the ``rst_n`` pin, because the rest of the clk domain sees the reset one cycle
-later through its pin register, and a beat could otherwise be accepted and
-lost in that cycle. The tiles get a registered copy of the core reset.
+Both resets are active low and synchronous. A core reset alone returns the
+clk-domain registers to their reset values, except the clk side of the
+handshake below, and drops all operations in flight. The ``op_ready`` and
+``res_valid`` flip-flops take their reset straight from the ``rst_n`` pin,
+because the rest of the clk domain sees the reset one cycle later through its
+pin register, and a beat could otherwise be accepted and lost in that cycle.
+The tiles get a registered copy of the core reset.
 
 All traffic between ``ring_clk`` and ``clk`` uses one four-phase request and
 acknowledge channel through ``vdiv_sync``. The request fields (READ, W1C or
@@ -446,28 +463,37 @@ other copy is a COPY. Only a RESET_COPY clears copy wanted, so ``op_ready``
 rises after a core reset only once the ring side has seen the level and sent a
 copy in answer to it.
 
+The request synchronizer, the acknowledge and the response registers of the
+clk side have no core reset, so the clk side takes and answers requests while
+the core is in reset. An access that meets a core reset is then answered
+within the bounds of ``doc/interface.rst``, section 8.2, however long the
+reset, and the ring node is not held busy by it. Each request is taken once
+and answered from the registers as they are at the ``clk`` edge of the take.
+The crossing gets the registered copy of the core reset, one edge after the
+``rst_n`` pin, so an access that the clk side takes at the first edge at
+which ``rst_n`` is sampled low gets its normal answer, with the value from
+before the reset. One taken at a later edge of the reset gets error 3, and so
+does one taken after the reset until copy wanted is cleared. A copy or a W1C
+clear taken while the core is in reset has no effect. After a ring reset the
+request line is low, and the clk side of the handshake is idle again within
+three ``clk`` edges, well inside the three ``ring_clk`` cycles for which the
+ring side then waits.
+
 Each request also carries a sequence bit, which the ring side inverts at every
 request and the clk side returns with its answer. The ring side takes an
-acknowledge only when it carries the bit of the open request, because a
-request left up across a core reset can be acknowledged once before and once
-after the reset, and the second acknowledge must not close the next request.
+acknowledge only when it carries the bit of the open request. Because the clk
+side takes each request once, also through a core reset, every acknowledge
+carries that bit.
 
 The clk side acts on a request only after it has seen the request line low
-since its own reset ended. Its request synchronizer shows its reset value for
-two edges after the reset, so the line is looked at from the third edge on. A
-request that is already up then may have been acted on before the reset, so it
-is acknowledged without effect. It loads no mask and clears nothing, and an
-access gets error 3 because copy wanted is set. The ring side, which sees copy
-wanted, then sends a new RESET_COPY. Without this rule a RESET_COPY taken just
-before a one-cycle core reset was taken again after it and cleared copy wanted
-before the ring side had seen the level.
-
-The response registers have no reset and are not loaded while the core is in
-reset. A request that the clk side answered before a reset and sees again after
-it keeps that first answer, because the ring side may be sampling it on an
-acknowledge that it saw before the reset. An access whose register was read
-before the reset therefore gets its normal answer, and one read after it gets
-error 3.
+since its own reset ended. Its request synchronizer shows the line as it was
+two edges before, so the line is judged from the third edge after the reset
+on. A request that is already up then was raised before the reset ended,
+possibly in answer to an earlier level of copy wanted, so it is answered
+without effect. It loads no mask and clears nothing, and an access gets error
+3 because copy wanted is set. The ring side, which sees copy wanted, then
+sends a new RESET_COPY, so a RESET_COPY clears copy wanted only when it was
+raised after the core reset ended.
 
 After its own reset the ring side raises no request for three ``ring_clk``
 cycles, because the acknowledge synchronizer shows its reset value until then
@@ -819,8 +845,11 @@ vector files in ``tests/cases/``. Its self-check (``make model-check``)
 compares int8 exhaustively, all operand pairs of all operations, against plain
 integer arithmetic, and it must fail when a wrong result is planted. The top testbench
 in ``tb/`` is written from this specification and ``doc/interface.rst`` by an
-engineer who did not write the RTL. It runs the design as one instance,
-``dut``, and has the runs listed below.
+engineer who did not write the RTL. It is frozen, and the checks added since
+are a patch, ``eco/tb.patch``, which ``make bench_copy`` applies to a copy in
+``build/bench/tb`` that both levels' benches read. It runs the design as one
+instance, ``dut``, and has the runs listed below. Sign-off takes at most
+twelve runs, so later checks join existing runs.
 
 ==========================  ==================================================================
 Run                         Checks
@@ -832,7 +861,12 @@ Run                         Checks
 ``test=core_reset``         core reset alone in mid-traffic, beat and credit offered around
                             entry and exit, one-cycle reset, traffic and ring access after,
                             one-cycle resets meeting a dropped beat at each stage up to the
-                            engines, ``op_ready`` within 6 ``ring_clk`` cycles after them
+                            engines, ``op_ready`` within 6 ``ring_clk`` cycles after them,
+                            then STATUS, OPS_DONE and BUSY_CYCLES reads and a STATUS clear
+                            taken at every ``ring_clk`` edge from 6 before to 6 after the start
+                            of a 449-cycle reset at five clock phases, each answer within the
+                            bound of interface 8.2 and of the kind that its read edge gives,
+                            ID and CTRL answered during the reset
 ``test=ring_reset``         ring reset alone in mid-traffic, one-cycle reset, access in the
                             first ring cycle after it
 ``test=ring_regs``          all registers, CTRL refusal, STATUS set and clear, busy answers,
@@ -842,12 +876,17 @@ Run                         Checks
                             36 / ``NUM_ENGINES``, each tag once
 ``test=credit_tag``         65th credit dropped and STATUS.credit_overflow set, credits
                             meeting sends in consecutive cycles, duplicate tags in flight
-                            processed and flagged, OPS_DONE against the beats returned
+                            processed and flagged, OPS_DONE against the beats returned, then
+                            several beats of one tag in flight: a beat after each return, a
+                            younger beat overtaking, a beat meeting a result of its tag at
+                            -3 to +3 edges and every tag meeting once, no stale count after
 ``test=reset_edges``        one-cycle and longer core resets in a result stream with beats
                             offered every cycle (DR-17), credits sampled at the first edges
                             after a reset and during it (DR-18)
 ``test=ring_full``          every slot of a 3, 4 or 8 slot ring holding a request for the
                             node, each answer bounded (DR-19)
+``test=divide_by_zero``     STATUS.divide_by_zero for each operation, width and lane, set
+                            against clears, beats dropped by resets (section 17)
 ==========================  ==================================================================
 
 A scoreboard checks each result beat (data and tag), that each accepted tag
@@ -858,8 +897,8 @@ int8_latency_cycles``. The workload run prints ``FIGURE
 int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
 
-All eleven runs pass on the RTL, run through the sign-off bench check at both
-levels (runs ``signoff_tile_5`` and ``signoff_top_5``). They printed the
+All twelve runs pass on the RTL, run through the sign-off bench check at both
+levels (runs ``signoff_1_4`` and ``signoff_1_4_1ghz``). They printed the
 figures below.
 
 ==============================  ==========  ==========
@@ -885,9 +924,14 @@ Level          Testbenches             All modules   Control       Run
 ``vdiv_tile``  top and tile alone      28 of 30      17 of 20      ``signoff_tile_5``
 ``vdiv_tile``  top only                28 of 30      16 of 20      ``signoff_tile_5``
 ``vdiv_top``   top                     29 of 30      19 of 20      ``signoff_top_5``
+``vdiv_top``   top, patched            30 of 30      18 of 20      ``signoff_1_4``
 =============  ======================  ============  ============  ==================
 
 The survivors and what covers them are given in ``runs/mutants_survivors.rst``.
+Of the two control survivors of run ``signoff_1_4``, one is the operand
+queue's empty-flag reset of that record, and the other lies in the count of
+one tag, which the testbench then reached with a meet on every tag
+(``runs/signoff_1_4.rst``).
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.
@@ -1197,8 +1241,8 @@ to the top's synthesis, so the tile's netlist is unchanged.
 ``dispatch_word`` is loaded with every candidate beat by design, because the
 dispatch decision reaches the lane pairs only one cycle later, through the
 feeder control (``rtl/vdiv_operand_slice.sv``). The tag reservation register
-``slot_tag`` shifts on every cycle, and each bit of ``in_flight`` has an
-enable of its own.
+``slot_tag`` shifts on every cycle, and each bit of release 1.1's
+``in_flight`` vector had an enable of its own.
 
 Synthesis ties the test enable of the gates that it infers low. Their
 registers then did not shift, and the scan-shift simulation failed on every
@@ -1411,16 +1455,12 @@ Hold at FF, tile / top / flat              +11.5 / +1.3 / +1.0 ps       +9.3 / +
 Every aim of section 16.1 is met at both grades. The whole unit's SLVT
 share at 1.0 GHz is 4.14%, against 8.65% in release 1.1.
 
-17 Divide-by-zero flag (release 1.3)
-====================================
+17 Divide-by-zero flag
+======================
 
-Release 1.3 adds bit 3 of STATUS, ``divide_by_zero``, as a functional ECO on
-the routed top of each speed grade. The RTL of ``rtl/``, the testbench of
-``tb/``, the tile and every flow script of release 1.2 stay as they are and
-still build release 1.2. The change is a patch in ``eco/``, applied to copies
-of the RTL and testbench in the build folder, and a stage of the flow on
-release 1.2's routed top database. The tile, its netlist and its views are
-those of release 1.2.
+Bit 3 of STATUS, ``divide_by_zero``, flags a division by zero. It was added
+in release 1.3 and is part of the RTL of ``rtl/``, from which the top is
+laid out. The tile is not changed by it.
 
 17.1 Function
 -------------
@@ -1464,12 +1504,10 @@ Clear data, ring side           bit 3 of a W1C request's data                   
                                                                                 ``request_data[3]``
 ==============================  ==============================================  ======================
 
-Release 1.2 reads only bits 0 to 2 of a request's data in the clk domain,
-so its synthesis left out bit 3 of the ring node's ``access_data`` and
-``request_data`` registers. The ECO adds both back on ``ring_clk``, behind
-the ring node's existing clock gates, so that writing 1 to bit 3 reaches the
-clear. The bit crosses with the other request fields under the existing
-qualified scheme (section 7.3).
+Bit 3 of a W1C request's data is kept in the ring node's ``access_data``
+and ``request_data`` registers, so that writing 1 to bit 3 reaches the
+clear. It crosses with the other request fields under the qualified scheme
+of section 7.3.
 
 Each lane check is a module of its own, ``vdiv_zero_check``, which forms the
 zero flag of each byte, ANDs them in pairs for int16, int32 and int64, selects
@@ -1489,213 +1527,23 @@ and 150 ps of clock-to-output, gates, setup and uncertainty, against
 tree would add about 100 ps and 64 loads a lane to the combine, and the
 width would have to reach the centre from every lane.
 
-17.3 Placement, size and wire
------------------------------
+17.3 ECO of release 1.3
+-----------------------
 
-Each new cell goes into free sites beside the cells that it serves, as listed
-below. The positions are those of release 1.2's routed top at 900 MHz (run
-``signoff_1_2``).
+Release 1.3 made this change as a functional ECO on the routed top of each
+grade of release 1.2, whose RTL, tile and flow it kept. The patched synthesis
+was set against release 1.2's netlist end by end, the cones of the new and
+changed ends were added to the routed database with every start cell
+locked, and the touched nets were routed in a session of their own with
+every other net held as special wiring. Its patch (``eco/rtl.patch``), its
+scripts (``flow/eco.mk``, ``flow/top/eco_dbz.tcl``,
+``flow/top/eco_edit.tcl``, ``flow/top/eco_held_route.tcl``,
+``scripts/eco_patch.py``, ``scripts/eco_compare.py``), its design file
+(``eco/design.json``) and its sign-off configurations
+(``signoff/vdiv_top_eco*.toml``) stay in the tree but are no longer part of
+the build or of CI. They run at commit 50a4aa1, whose specification gives
+the stage, its targets and its results, and whose runs are recorded in
+``runs/eco_dbz.rst``, ``runs/signoff_1_3.rst`` and
+``runs/release_1_3.rst``. The testbench patch ``eco/tb.patch`` remains in
+use, because ``tb/`` is frozen (section 12).
 
-=========================  ============================================  ==========================
-New cells                  Placed beside                                 Region (um)
-=========================  ============================================  ==========================
-Lane check of lane i       lane i's ``op_b`` pin registers               pin strip under tile i,
-                                                                         y 1 to 6
-Lane flag of lane i        the nearest flip-flops on a ``clk`` leaf      feeder strip, see 17.4
-``divide_beat``            ``pin_meta`` and ``pin_valid``                x 213 to 217, y 1 to 25
-Combine                    ``divide_beat``                               x 213 to 217
-``status[3]``, its clear   ``status[0]`` to ``status[2]``                x 216 to 218, y 74 to 92
-Read value bit 3           ``response_data[3]``                          x 215 to 218, y 117 to 139
-Ring-side data bit 3       the ring node's ``access_data`` and           centre of the band
-                           ``request_data`` registers
-=========================  ============================================  ==========================
-
-The estimate below counts two-input and four-input gates of the kit. A lane
-check takes about 24 cells for the byte flags, 7 for the pairs, 5 for the
-ORs and the width select, and its register. Synthesis of the patched RTL set
-against release 1.2's netlist gives the count that the ECO is held to
-(section 17.6). That synthesis also restructures logic that the change does
-not touch, so the two netlists are compared end by end by function, and the
-cones of the ends that differ are the cells that the change needs.
-
-========================  ===========  ==================
-Part                      Cells        Wire
-========================  ===========  ==================
-Lane checks (8)           about 300    about 3.2 mm
-Width to the lanes        buffers      about 0.8 mm
-Lane flags to the centre  about 4      about 0.9 mm
-Divide beat and combine   about 6      short
-``status[3]``             about 4      about 0.1 mm
-Read value                about 2      short
-Ring-side data bit 3      about 6      short
-Scan links                             about 0.3 mm
-Total                     about 330    about 5.3 mm
-========================  ===========  ==================
-
-17.4 Clock, reset and scan
---------------------------
-
-Ten new flip-flops (8 lane flags, ``divide_beat`` and ``status[3]``) are
-clocked by ``clk`` from leaf nets of the existing tree that clock
-flip-flops, and each stands beside the nearest flip-flop of its leaf. They
-are not gated, because the lane flags must follow ``pin_word`` at every
-edge. Of the leaves within 30 um the one with the latest arrival at SS is
-taken, since the pin registers that the lane flags sample are clocked late
-behind their gates. Along the pin strip the ungated leaves drive only clock
-gates, and a lane flag hung on such a leaf saw 68 ps of clock slew at TT
-against the 60 ps limit. The lane flags therefore stand in the feeder and
-collection strip, about 60 um north of their lanes' check logic, which
-stays at the pin strip. Only ``divide_beat`` and
-``status[3]`` are reset, both by the registered core reset, as the
-rest of the clk domain. The two ring-side flip-flops take the leaf nets
-behind the clock gates of their register groups, and ``request_data[3]`` is
-reset by the ring reset like the rest of its group.
-
-Every new flip-flop is an SDFH scan flip-flop on ``scan_en``. The ten clk
-flip-flops go into the clk chains 0 to 7 so that the chains keep equal counts
-of top flip-flops (section 7.1). Chains 3 and 7 hold 1,539 top flip-flops
-and the others 1,540, so chains 3 and 7 take two and the others one. As the
-flow's stitch does, the new flip-flops are dealt out in the x order of their
-placed positions, as many to each chain as it needs, and each goes in after
-the flip-flop of its chain nearest to it. The lane flags of lanes 6 and 7
-both go to chain 7, whose top flip-flops lie at the east end of the band,
-so the scan link of lane 6's flag is the longest (about 90 um). Every clk chain then holds 1,541 top flip-flops and 4,124 in
-all. The two ring-side flip-flops go into the ``ring_clk`` chain, which
-grows from 121 to 123. The new lengths are even in every chain but the
-``ring_clk`` chain, whose output stays inverted, and the scan-shift
-simulation takes the lengths from the stage's report.
-
-17.5 ECO stage
---------------
-
-The stage runs on each grade's routed top after the routed repair stage
-(``6_eco``), in the steps below.
-
-1. Copy the RTL and testbench into the build folder and apply the patches of
-   ``eco/``.
-2. Synthesize the patched top with the script and settings of release 1.2.
-   Compare it end by end with release 1.2's netlist, by simulating both
-   with the same random values on register outputs, macro outputs and ports
-   (``scripts/eco_patch.py``), and write the cones of the new and changed
-   ends as a patch.
-3. Read release 1.2's routed top and create the patch's cells and nets,
-   joined to the start registers, macros and ports by name. A start cell
-   left without loads by a changed end is removed.
-4. Take out the filler cells where the new cells go, place the new cells in
-   free sites beside the cells that they serve and legalize them with every
-   other cell locked.
-5. Connect the new flip-flops' clock pins to the nearest leaf nets, their
-   scan enables to the nearest ``scan_en`` buffer net and their scan inputs
-   into the chains.
-6. Route the new and changed nets by incremental global routing, and then
-   by detailed routing in a session of their own from the DEF, in which
-   every other net is made special and its wiring turned into special wires
-   that the router must keep. Nets whose M1 or M2 metal lies over a touched
-   pin stay free, as do nets within a micron of any violation that a try
-   leaves, for up to five tries. The wiring of the touched nets, and of the
-   free nets that the router changed, is copied back into the database.
-7. Time the result at SS and FF with extracted parasitics. A path that
-   misses hold, new or rerouted, gets delay cells in free sites, and their
-   nets, with those of any new cell that legalization moved, are routed
-   again as in step 6. No start cell is moved or resized.
-8. Fill the free sites again and write the database, DEF, netlist and a
-   report of the cells added, removed and resized, the nets touched, the
-   free nets that the router moved, the chain lengths before and after and
-   the clock arrival of each new register.
-
-17.6 Sign-off of the ECO and its targets
-----------------------------------------
-
-The ECO has its own sign-off configuration in each grade
-(``signoff/vdiv_top_eco.toml``, ``signoff/vdiv_top_eco_1ghz.toml``), with
-the top's locked limits, the patched RTL and testbench, the patched
-synthesis and the tile of release 1.2. Its [frozen] table starts from
-release 1.2's final top DEF of the same grade, and keeps the items below.
-
-===========  ===============================================================
-Item         Kept
-===========  ===============================================================
-ports        every port of the top
-pins         every pin shape
-pin_order    edge and order of every pin
-outline      die and core
-placement    every start cell in its place, except the filler cells taken out
-             for new cells, which are listed by name with the reason
-clock_tree   every tree cell, its place and its sinks, except the 10 new
-             flip-flops added as sinks
-===========  ===============================================================
-
-The ECO's own targets are goals of that configuration, as listed below.
-
-======================  =====================================================
-Figure                  Target
-======================  =====================================================
-``cells_moved``         0
-``cells_added``         at most 1.5 times the cells that the change needs
-``nets_rerouted``       at most 1.1 times the nets that the stage touches
-======================  =====================================================
-
-The cells that the change needs are the smaller of two counts: the cells by
-which the patched synthesis outgrows release 1.2's, and the cells of the
-cones found in step 2 with the new flip-flops. Synthesis restructures logic
-far from the change, so either count can be the smaller one. The nets that
-the stage touches are the new nets and the start nets that gain or lose a
-pin, counted as it edits them, hold cells included, and they are the nets
-that it routes again. Neighbours that the router moves count among the
-rerouted nets, but not in the base of the bound. The bounds were written
-into each grade's configuration from that grade's first reports (906 and
-920 nets touched) and are kept.
-
-The margins of the top stay as in section 16. Setup at SS keeps at least
-+30 ps at the top and in flat timing, hold at FF is at least 0, the port
-register skew stays within its bound, and IR drop stays within the top's
-share. The equivalence checker proves the ECO's netlist equal to the
-patched RTL in functional mode. Scan is checked by the scan-shift
-simulation through every chain of the ECO's netlist, and reset by the
-four-state simulation of the patched RTL, and the project's own checks of
-section 13 run on the ECO's layout.
-
-17.7 Results
-------------
-
-The ECO stage and the record sign-offs of both grades ran on commit 08368ad
-(runs ``eco_held`` and ``eco_held_1ghz``, ``runs/eco_dbz.rst`` and
-``runs/signoff_1_3.rst``). The ECO's targets and margins are set against
-their bounds below.
-
-==============================================  ==========================  ==========================
-Target                                          900 MHz                     1.0 GHz
-==============================================  ==========================  ==========================
-Cells moved                                     0, met                      0, met
-Cells added, at most 1.5 times those needed     335 of 456, met             349 of 432, met
-Nets rerouted, at most 1.1 times those touched  950 of 996, met             952 of 1,012, met
-Setup at SS, at least +30 ps                    +157.4 ps, met              +63.8 ps, met
-Hold at FF, at least 0                          +1.6 ps, met                +2.2 ps, met
-Port-register skew                              20.8 of 55.5 ps, met        44.3 of 50 ps, met
-IR drop of the top, within 2%                   0.842%, met                 0.847%, met
-Sign-off, record and release                    SIGNOFF PASS, met           SIGNOFF PASS, met
-==============================================  ==========================  ==========================
-
-The router rips up and routes again nets beside the ones that the stage
-touches while it clears its own violations, and dont-touch on them does
-not stop it. Three attempts that let it do so missed the bound
-at 1.0 GHz: the stage as first built (1,157 nets against 1,014), untouched
-nets held by dont-touch (1,157), and a free site beside each new cell
-(1,049 against 1,012). The fourth, in step 6, holds every other net as
-special wiring and meets the bound at both grades, with 34 and 26 free
-neighbours moved. The held wiring makes some new routes longer, so the
-worst new path keeps +167.8 ps at 900 MHz and +81.2 ps at 1.0 GHz, where it
-kept +242.1 and +133.7 ps.
-
-The equivalence checker proves the routed netlist of each grade equal to
-the patched RTL. The patched testbench passes all twelve runs on the
-patched RTL, with every line and branch covered and the mutant scores of
-release 1.2 (29 of 30, 19 of 20 in control), and each of 14 broken copies of
-the patched RTL fails it. The unpatched testbench passes on release 1.2's
-RTL. The LEF abstract of the ECO'd top is byte for byte that of release 1.2
-in both grades.
-
-Release 1.3 is commit 50a4aa1. From two clean checkouts of it, ``make
-signoff`` with the release bars built the tile, release 1.2's top and the
-ECO'd top of each grade and signed off all three with the project's own
-checks, the ECO's checks and the equivalence proof (``runs/release_1_3.rst``).

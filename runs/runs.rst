@@ -120,6 +120,15 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 97     tile release 1.3, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_3.rst``
 98     top 1.2 release 1.3, 1.0 GHz  release     0 (+60.8)    0       +2.3    --        0     6,674.4 um2 of top cells         ``release_1_3.rst``
 99     top ECO release 1.3, 1.0 GHz  release     0 (+63.8)    0       +2.2    --        0     349 cells added, 952 nets        ``release_1_3.rst``
+100    top 1.4 first, 900 MHz        sign-off    0            0       -0.05   70        --    stopped, hold miss at FF         ``signoff_1_4.rst``
+101    top 1.4 first, 1.0 GHz        sign-off    --           --      --      --        --    equiv fails on res_tag[1]        ``signoff_1_4.rst``
+102    top 1.4 second, 900 MHz       sign-off    0 (+100.0)   0       +2.4    --        --    slack and equiv only             ``signoff_1_4.rst``
+103    top 1.4 second, 1.0 GHz       sign-off    0 (+64.0)    0       +0.7    --        --    slack and equiv only             ``signoff_1_4.rst``
+104    top 1.4 first again, 1 GHz    equiv       --           --      --      --        --    both checks fail, res_tag[1]     ``signoff_1_4.rst``
+105    tile 1.4, 900 MHz             sign-off    0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``signoff_1_4.rst``
+106    top 1.4, 900 MHz              sign-off    0 (+100.0)   0       +2.4    --        0     7,410.7 um2 of top cells         ``signoff_1_4.rst``
+107    tile 1.4, 1.0 GHz             sign-off    0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``signoff_1_4.rst``
+108    top 1.4, 1.0 GHz              sign-off    0 (+64.0)    0       +2.2    --        0     7,404.8 um2 of top cells         ``signoff_1_4.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -188,3 +197,13 @@ release 1.2 top are those of runs 66 to 69 again, and their ECO'd tops those
 of runs 91 and 93. Run 95 is the second ``make signoff`` of its checkout,
 after the kernel stopped the first sign-off of that top for lack of memory
 (``release_1_3.rst``).
+
+Runs 100 to 104 are layouts of the RTL of release 1.4 before it was
+committed in full. Run 100 missed hold by 0.05 ps at FF and was stopped, and
+led to the routed repair stage's hold margin. Run 101, on the first version
+of the crossing fix, failed sign-off's equivalence check because the
+router's repair after the clock tree had driven ``res_tag[1]`` from the
+wrong register; run 104 made the same layout again in a scratch checkout,
+and both equivalence checks failed on it. Runs 102 and 103 ran only the
+slack and equivalence checks. Runs 105 to 108 are the record runs of commit
+1ba8976 (``signoff_1_4`` and ``signoff_1_4_1ghz``).

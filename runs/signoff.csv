@@ -35,38 +35,38 @@ vdiv_top,bench_engines_per_tile,3
 vdiv_top,bench_int64_cycles_per_beat,12
 vdiv_top,bench_int64_latency_cycles,46
 vdiv_top,bench_int8_latency_cycles,18
-vdiv_top,cell_area_um2,6644.57
+vdiv_top,cell_area_um2,7410.72
 vdiv_top,core_area_um2,71966.9
 vdiv_top,die_area_um2,73264.5
-vdiv_top,excepted_endpoints,328
+vdiv_top,excepted_endpoints,332
 vdiv_top,exceptions,10
-vdiv_top,hold_slack_ns,0.001304
+vdiv_top,hold_slack_ns,0.002353
 vdiv_top,int64_rate_engine_cycles,36
 vdiv_top,max_delays_ns,11.111
 vdiv_top,period_ns,1.111
-vdiv_top,power_mw,50.9959
-vdiv_top,setup_slack_ns,0.157443
-vdiv_top,synth_cells,28533
-vdiv_top,timed_endpoints,57022
-vdiv_top,wire_length_um,439476
+vdiv_top,power_mw,51.5039
+vdiv_top,setup_slack_ns,0.100031
+vdiv_top,synth_cells,32300
+vdiv_top,timed_endpoints,61166
+vdiv_top,wire_length_um,494742
 vdiv_top_1ghz,bench_engines_per_tile,3
 vdiv_top_1ghz,bench_int64_cycles_per_beat,12
 vdiv_top_1ghz,bench_int64_latency_cycles,46
 vdiv_top_1ghz,bench_int8_latency_cycles,18
-vdiv_top_1ghz,cell_area_um2,6674.45
+vdiv_top_1ghz,cell_area_um2,7404.8
 vdiv_top_1ghz,core_area_um2,71966.9
 vdiv_top_1ghz,die_area_um2,73264.5
-vdiv_top_1ghz,excepted_endpoints,328
+vdiv_top_1ghz,excepted_endpoints,332
 vdiv_top_1ghz,exceptions,10
-vdiv_top_1ghz,hold_slack_ns,0.002337
+vdiv_top_1ghz,hold_slack_ns,0.00224
 vdiv_top_1ghz,int64_rate_engine_cycles,36
 vdiv_top_1ghz,max_delays_ns,11
 vdiv_top_1ghz,period_ns,1
-vdiv_top_1ghz,power_mw,56.2681
-vdiv_top_1ghz,setup_slack_ns,0.060768
-vdiv_top_1ghz,synth_cells,28706
-vdiv_top_1ghz,timed_endpoints,57022
-vdiv_top_1ghz,wire_length_um,443594
+vdiv_top_1ghz,power_mw,56.9202
+vdiv_top_1ghz,setup_slack_ns,0.064034
+vdiv_top_1ghz,synth_cells,32143
+vdiv_top_1ghz,timed_endpoints,61166
+vdiv_top_1ghz,wire_length_um,498535
 vdiv_top_eco,bench_engines_per_tile,3
 vdiv_top_eco,bench_int64_cycles_per_beat,12
 vdiv_top_eco,bench_int64_latency_cycles,46

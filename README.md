@@ -13,47 +13,93 @@ dispatch, tag tracking and a configuration ring node.
 
 ![vdiv_top layout](runs/pictures/vdiv_top.png)
 
-The picture is the 900 MHz top after the divide-by-zero ECO of release 1.3
-(run `release_1_3`).
+The picture is the 900 MHz top of release 1.4 (run `signoff_1_4`).
+
+## Release 1.4
+
+Release 1.4 mends two faults at the top's ports that simulation of release
+1.3's RTL showed, and lays out the top again from the RTL:
+
+- A beat whose tag another beat still holds now sets STATUS.duplicate_tag
+  after a third beat of that tag has returned. Tag tracking kept one bit per
+  tag, which the first result cleared. `vdiv_dispatch` now keeps an 8-bit
+  count of beats in flight for each of the 128 tags (`doc/spec.rst`,
+  section 6.2).
+- An access to STATUS, OPS_DONE or BUSY_CYCLES that meets a core reset is
+  answered within the 16 (or 32) `ring_clk` cycles of the interface while
+  the core is still in reset, and ID and CTRL are served throughout. The clk
+  side of the ring crossing held its request synchronizer and acknowledge in
+  the core reset, so such an access waited for the end of the reset and kept
+  the node busy. They now have no core reset, and each request is answered
+  from the registers at its take (`doc/spec.rst`, section 7.3).
+- The divide-by-zero logic of release 1.3 is part of `rtl/`, so `make
+  top_final` builds the top of this release from the RTL, with the flow of
+  release 1.2 and one change: the routed repair stage now repairs hold below
+  its 3 ps margin and not only below zero, because a route left at +0.0 ps
+  read -0.05 ps in sign-off (`runs/signoff_1_4.rst`).
+- The interface document gives the figures and rules that the design meets
+  and that it left open before: 14 (18 in silicon) `ring_clk` cycles for the
+  crossing with a copy under way and a second due, 1.56 cycles a beat for
+  int8 SQRTU on four engines, the operand queue as a cause of dispatch
+  waiting, when a credit meets a send, `res_data` at a core reset, when a
+  sent result frees its room, the setting events of every STATUS bit, and
+  when the ring side sees copy wanted.
+
+`tb/` is frozen, so the new checks are cases in the testbench patch
+`eco/tb.patch`, inside the runs `credit_tag` and `core_reset` because
+sign-off takes at most twelve runs. Both runs fail on release 1.3's RTL in
+the added cases and pass on this one (`runs/signoff_1_4.rst`).
+
+The scripts, patch and configurations of release 1.3's ECO (`flow/eco.mk`,
+`flow/top/eco_dbz.tcl`, `flow/top/eco_edit.tcl`, `flow/top/eco_held_route.tcl`,
+`scripts/eco_patch.py`, `scripts/eco_compare.py`, `eco/rtl.patch`,
+`eco/design.json`, `signoff/vdiv_top_eco.toml`,
+`signoff/vdiv_top_eco_1ghz.toml`) stay in the tree outside the build and CI.
+They run at commit 50a4aa1 (tag `v1.3`).
+
+The tile is release 1.2's: its DEF is byte for byte the same at both grades.
+The top's LEF abstract is byte for byte that of releases 1.2 and 1.3 at both
+grades, so outline, pins and pin order are unchanged. The figures below come
+from the record runs `signoff_1_4` and `signoff_1_4_1ghz`, `make signoff
+SIGNOFF_FLAGS=--record` on two checkouts of commit 1ba8976, in which both
+levels of both grades ended in SIGNOFF PASS, every own check passed and the
+equivalence checker proved each routed top equal to the RTL. Release 1.3's
+ECO'd top (runs `eco_held` and `eco_held_1ghz_2`) is in parentheses.
+
+| Figure | Bound | 900 MHz | 1.0 GHz |
+|---|---|---|---|
+| Setup at SS, top | at least +30 ps | +100.0 ps (+157.4) | +64.0 ps (+63.8) |
+| Hold at FF, top | at least 0 | +2.4 ps (+1.6) | +2.2 ps (+2.2) |
+| Flat timing, setup / hold | at least +30 / 0 ps | +44.5 / +3.4 ps (+44.5 / +1.6) | +50.2 / +3.3 ps (+50.1 / +3.1) |
+| Port-register skew | 55.5 ps, 50 ps | 23.5 ps (20.8) | 33.3 ps (44.3) |
+| Static IR drop of the top, VDD / VSS | 2% | 0.526 / 0.603% (0.675 / 0.842) | 0.699 / 0.866% (0.847 / 0.831) |
+| Static IR drop with the tile's, worse rail | 3% | 0.843% | 1.113% |
+| Workload power, whole unit | | 51.50 mW (51.08) | 56.92 mW (56.37) |
+| Top cell area | | 7,410.72 um2 (6,680.05) | 7,404.80 um2 (6,710.63) |
+| Top cells synthesized | 46,500 | 32,300 | 32,143 |
+| Top flip-flops | | 13,347 (12,451) | 13,347 (12,451) |
+| Mutants of the top, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Sign-off of tile and top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+The tag counts cost 730 um2 of cell area and 0.42 mW at 900 MHz. The top's
+cell area is therefore above release 1.1's at 900 MHz (7,410.72 against
+7,363.19 um2), which release 1.2 had brought it under. Setup at 900 MHz falls
+to +100.0 ps, on the path from the result queue's `res_valid` to bit 31 of
+the OPS_DONE count, and the tag counts' own worst path keeps +129.4 ps; both
+stay above the +30 ps of the specification.
 
 ## Release 1.3
 
-Release 1.3 is commit 50a4aa1 (tag `v1.3`). It adds bit 3 of STATUS,
+Release 1.3 is commit 50a4aa1 (tag `v1.3`). It added bit 3 of STATUS,
 `divide_by_zero`, which a DIVU, DIV, REMU or REM beat with a zero divisor
-element in any lane sets (`doc/interface.rst`, sections 9.2, 10.1 and 11.6). It is made as a
-functional ECO on the routed top of each grade (`doc/spec.rst`, section 17):
-`rtl/`, `tb/`, the tile and release 1.2's flow scripts are unchanged, and
-`make top_final` still builds release 1.2's top. The RTL and testbench
-changes are patches in `eco/` that make applies to copies in `build/eco/`.
-`scripts/eco_patch.py` sets the patched synthesis against release 1.2's
-netlist by function and writes the cones of the new and changed ends (12 new
-registers, one changed end), and `flow/top/eco_dbz.tcl` adds them to release
-1.2's routed top with every start cell locked, clocks the new registers from
-leaves of the existing tree and deals them into the scan chains in x order.
-The touched nets are then routed in a session of their own
-(`flow/top/eco_held_route.tcl`) in which every other net is held as special
-wiring, because the router otherwise rips up untouched neighbours
-(`runs/eco_dbz.rst`). `make eco_final` builds the ECO'd top's GDS and views
-in `build/vdiv_top_eco/`, and `make signoff` builds and signs off the tile,
-release 1.2's top and the ECO'd top of a grade, with the project's own checks
-on both tops and the equivalence of the ECO's netlist with the patched RTL.
-
-Release 1.3 was made from two clean checkouts of 50a4aa1 with empty build
-folders, one per grade, by `make signoff SIGNOFF_FLAGS=--release` (and
-`GRADE=1ghz`), which builds every layout from the RTL and signs off the
-tile, release 1.2's top and the ECO'd top with the release bars
-(`runs/release_1_3.rst`, runs `release_1_3` and `release_1_3_1ghz`). All six
-sign-offs ended in SIGNOFF PASS, with the lock, record and frozen checks,
-and every own check, every check of the ECO'd top and the equivalence of its
-routed netlist with the patched RTL passed. At 900 MHz the first `make
-signoff` lost the sign-off of release 1.2's top to the kernel's
-out-of-memory stop, and was run again in the same checkout, where it built
-nothing and passed whole. The layouts of the tile and of release 1.2's top
-are byte for byte those of release 1.2, and the ECO stage's reports give the
-record runs' figures. The ECO's record runs (`runs/signoff_1_3.rst`) are
-`eco_held` (900 MHz, commit 08368ad) and `eco_held_1ghz_2` (1.0 GHz, a
-checkout whose design and flow are those of 50a4aa1), and
-`runs/eco_against_1_2.rst` sets the ECO'd tops beside release 1.2's.
+element in any lane sets (`doc/interface.rst`, sections 9.2, 10.1 and 11.6),
+as a functional ECO on the routed top of each grade of release 1.2. At that
+commit, `make signoff` builds the tile, release 1.2's top and the ECO'd top
+and signs off all three. Release 1.3 was made from two clean checkouts with
+empty build folders by `make signoff SIGNOFF_FLAGS=--release`, and all six
+sign-offs ended in SIGNOFF PASS (runs `release_1_3` and `release_1_3_1ghz`,
+`runs/release_1_3.rst`). The ECO's record runs are in `runs/signoff_1_3.rst`
+and `runs/eco_against_1_2.rst` sets its tops beside release 1.2's.
 
 The ECO's targets and the margins of the top are set against their bounds
 below, from the record runs of the ECO (runs `eco_held` and
@@ -164,40 +210,41 @@ within a 20% cap and a 10 ps hold guard at FF, the repairs on routes keep
 (`flow/common/vt_recover.tcl`) returns each swapped cell that the routed
 timing does not need (`doc/spec.rst`, sections 15 and 16.6;
 `doc/integration.rst`, section 9). The figures below come from the record
-runs `signoff_1_2_1ghz`, with release 1.1's (run `release_1_1_1ghz`) in
-parentheses. `runs/grades.rst` sets every figure of both grades side by
-side.
+runs `signoff_1_4_1ghz`, with release 1.3's ECO'd top (run
+`eco_held_1ghz_2`) in parentheses where they differ. The tile is release
+1.2's. `runs/grades.rst` sets the figures of both grades of release 1.2 side
+by side.
 
 | Target at 1.0 GHz | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.000 ns, slack >= 0 | +56.8 ps (+87.3) | +60.8 ps (+106.4) | sign-off slack, goal period_ns <= 1.000 |
-| Hold at FF (8 ps) | slack >= 0 | +9.3 ps (+6.4) | +2.3 ps (+0.9) | sign-off slack |
-| Flat timing across the hierarchy | slack >= 0 | | setup +50.1 ps (+87.5) at SS, hold +3.1 ps (+0.9) at FF | `make GRADE=1ghz check_flat_timing` |
-| SLVT share | <= 25% of cells | 4.89% (10.47%) | 0% (0.56%), 4.14% (8.65%) of the whole unit | `make GRADE=1ghz check_slvt` |
-| Port-register skew | 5% of the period (50 ps) | 11.6 ps (7.9) | 44.7 ps (21.6) | sign-off clocks |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.000 ns, slack >= 0 | +56.8 ps | +64.0 ps (+63.8) | sign-off slack, goal period_ns <= 1.000 |
+| Hold at FF (8 ps) | slack >= 0 | +9.3 ps | +2.2 ps | sign-off slack |
+| Flat timing across the hierarchy | slack >= 0 | | setup +50.2 ps (+50.1) at SS, hold +3.3 ps (+3.1) at FF | `make GRADE=1ghz check_flat_timing` |
+| SLVT share | <= 25% of cells | 4.89% | 0.01% (0%), 4.08% (4.14%) of the whole unit | `make GRADE=1ghz check_slvt` |
+| Port-register skew | 5% of the period (50 ps) | 11.6 ps | 33.3 ps (44.3) | sign-off clocks |
 | int64 / int8 latency, int64 rate | <= 50, <= 22 cycles, 12 cycles a beat | | 46, 18, 12.000 (46 ns, 18 ns, 12 ns at 1 ns a cycle) | bench |
 | Outline, top die, channels, slice sites, pin order | as at 900 MHz | 50.355 x 100.710 um, 0.000 um | 73,264.5 um2, 2.349 to 8.397 um, order kept | `make GRADE=1ghz checks`, sign-off goals |
-| Static IR drop per rail, VDD / VSS | 3% (tile 1%, top 2%) | 0.27% / 0.25% (0.27% / 0.28%) | 0.85% / 0.83% (0.59% / 0.71%), 1.11% / 1.07% with the tile's | sign-off ir, `make GRADE=1ghz check_ir_split` |
-| Cell area | not above release 1.1 | 3,192.01 um2 (3,251.92) | 6,674.45 um2 (7,428.20) | sign-off |
-| Workload power (leakage at TT in it) | | 4.02 mW (4.27), 0.0245 mW (0.046) | 56.27 mW (60.70) for the whole unit | sign-off power |
+| Static IR drop per rail, VDD / VSS | 3% (tile 1%, top 2%) | 0.27% / 0.25% | 0.70% / 0.87% (0.85% / 0.83%), 0.97% / 1.11% with the tile's | sign-off ir, `make GRADE=1ghz check_ir_split` |
+| Cell area | release 1.1: 3,251.92, 7,428.20 um2 | 3,192.01 um2 | 7,404.80 um2 (6,710.63) | sign-off |
+| Workload power (leakage at TT in it) | | 4.02 mW, 0.0245 mW | 56.92 mW (56.37) for the whole unit | sign-off power |
 
 ## Targets and results at 900 MHz
 
 The targets of the specification are set against the measured figures
-below. They come from the record runs `signoff_1_2`, in which both levels
+below. They come from the record runs `signoff_1_4`, in which both levels
 ended in SIGNOFF PASS against the locked limits and every own check of the
-target passed on the same layouts (`runs/signoff_1_2.rst`, excerpts in
-`runs/reports/`). Release 1.1's figures (run `release_1_1`) are in
-parentheses where they differ. Figures on SRAM paths rest on the macro's
-typical-only view and are estimates.
+target passed on the same layouts (`runs/signoff_1_4.rst`, excerpts in
+`runs/reports/`). The top of release 1.3 after its ECO (run `eco_held`) is
+in parentheses where it differs. The tile is release 1.2's. Figures on SRAM
+paths rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +53.6 ps (+56.0) | +157.4 ps (+118.9) | sign-off slack |
-| Hold at FF (8 ps) | slack >= 0 | +11.5 ps (+9.6) | +1.3 ps (+1.0) | sign-off slack |
-| Flat timing across the hierarchy | slack >= 0 | | setup +44.5 ps (+47.2) at SS, hold +1.0 ps (+2.4) at FF (whole chip, eight tile copies) | `make check_flat_timing` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 1.111 ns, slack >= 0 | +53.6 ps | +100.0 ps (+157.4) | sign-off slack |
+| Hold at FF (8 ps) | slack >= 0 | +11.5 ps | +2.4 ps (+1.6) | sign-off slack |
+| Flat timing across the hierarchy | slack >= 0 | | setup +44.5 ps at SS, hold +3.4 ps (+1.6) at FF (whole chip, eight tile copies) | `make check_flat_timing` |
 | Ring clock 200 MHz, scan shift 100 MHz | met | | met in both modes | sign-off slack |
-| Port-register skew | 5% of the period (55.5 ps) | 8.5 ps (11.9) | 21.2 ps (19.4) | sign-off clocks |
+| Port-register skew | 5% of the period (55.5 ps) | 8.9 ps | 23.5 ps (20.8) | sign-off clocks |
 | int64 latency, acceptance to result | <= 50 cycles | | 46 | bench `test=latency` |
 | int8 latency | <= 22 cycles | | 18 | bench `test=latency` |
 | int64 rate | 36 / engines = 12 cycles a beat | | 12.000 with 3 engines | bench `test=workload` |
@@ -206,56 +253,47 @@ typical-only view and are estimates.
 | Tile outline | 2:1, die 5,071.0 to 5,071.5 um2 | 50.355 x 100.710 um | | `make check_tile_outline`, sign-off goals |
 | Top die | at most 73,265 um2 | | 434.16 x 168.75 um (73,264.5 um2) | sign-off goals |
 | Channels between tiles | <= 10 um | | 2.349 and 8.397 um | `make check_channels` |
-| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.24% (0.26%) | 0.84% (0.77%), 1.08% (1.00%) with the tile's | sign-off ir, `make check_ir_split` |
+| Static IR drop per rail, 2 mW a SRAM | 3% (tile 1%, top 2%) | 0.24% | 0.60% (0.84%), 0.84% with the tile's | sign-off ir, `make check_ir_split` |
 | Bit-slice registers from their sites | <= 2 um | 0.000 um, 1,296 registers | | `make check_slice_sites` |
 | Pins: south edge in the written order, ring and clock north | as written | 212 on the south edge | 1,559 south, 128 north | `make check_pin_order` |
-| Cells, planned (the size check allows 1.5 times) | tile 23,000, top 31,000 | 21,128 synthesized | 28,533 synthesized (31,211) | sign-off size |
-| Scan chains, clk | balanced within about 10% | 4 of 645 or 646 | 8 of 4,122 or 4,123 (tile chains included), ring chain 121 | `make scan_shift_top` |
+| Cells, planned (the size check allows 1.5 times) | tile 23,000, top 31,000 | 21,128 synthesized | 32,300 synthesized | sign-off size |
+| Scan chains, clk | balanced within about 10% | 4 of 645 or 646 | 8 of 4,236 (tile chains included), ring chain 123 | `make scan_shift_top` |
 | Layers | tile M1-M5, top M1-M7 | M2-M5 signals | M2-M7 signals | sign-off routing |
-| Cell area | not above release 1.1 | 3,120.97 um2 (3,132.99) | 6,644.57 um2 (7,363.19) | sign-off |
-| Workload power | | 3.50 mW (3.72) | 51.00 mW (54.84), whole unit | sign-off power |
+| Cell area | release 1.1: 3,132.99, 7,363.19 um2 | 3,120.97 um2 | 7,410.72 um2 (6,680.05), above release 1.1 | sign-off |
+| Workload power | | 3.50 mW | 51.50 mW (51.08), whole unit | sign-off power |
 
 ## Status
 
 Closed:
 
-- The divide-by-zero flag of release 1.3 at both grades: the ECO'd tops end
-  in SIGNOFF PASS with every ECO target met (runs `eco_held` and
-  `eco_held_1ghz_2`, and the release runs). The ECO keeps release 1.2's tile,
-  its views, the top's ports, pins, pin order, outline, placement and clock
-  tree (sign-off's frozen check, with the 12 new flip-flops and the three
-  removed cells of the old read path as its exceptions), the LEF abstract is
-  byte for byte release 1.2's, the equivalence checker proves the routed
-  netlists equal to the patched RTL (`make eco_equiv`), and the scan-shift
-  simulation loads and unloads all nine chains of the ECO's netlists, 33,115
-  flip-flops, with every clk chain at 4,124 (`make eco_checks`). The patched
-  testbench passes all twelve runs with every line and branch covered, and
-  each of 14 broken copies of the patched RTL fails it; the C model gives
-  each beat's flag (`make model-check`).
-- Power and area recovery (release 1.2): every aim met at both grades, with
-  the margins kept, as in the table of release 1.2 above. The breakdown of
-  release 1.1 (`make breakdown_record`, `runs/breakdown_1_1.rst`) names each
-  cause with its share, and `make release_compare` writes the side-by-side
-  record of two releases. Both generators fail on a bad input
-  (`make breakdown_bad`, `make release_compare_bad`).
-- Both grades are signed off at both levels from clean checkouts with the
-  record check against renewed rows of `runs/signoff.csv`, and every own
-  check passed on the same layouts: flat timing, SLVT share, outline,
-  channels, IR split, slice sites, pin order, port paths, hand-off timing,
-  scan shift, reset and crossing simulations (`runs/signoff_1_2.rst`).
+- Duplicate tags and ring accesses across a core reset (release 1.4): the
+  tag counts and the crossing that runs through a core reset are in the RTL,
+  the testbench patch checks both and fails on release 1.3's RTL, and the
+  top laid out from this RTL ends in SIGNOFF PASS at both grades with every
+  own check passing and its routed netlist proved equal to the RTL
+  (`make top_equiv`), runs `signoff_1_4` and `signoff_1_4_1ghz`. The top's
+  LEF abstract and the tile are unchanged.
+- The divide-by-zero flag of release 1.3 is part of the RTL and of the
+  layout of release 1.4. Release 1.3 itself, an ECO on release 1.2's routed
+  top, was signed off from clean checkouts of 50a4aa1
+  (`runs/release_1_3.rst`).
+- Power and area recovery (release 1.2): every aim met at both grades, as in
+  the table of release 1.2 above. The breakdown of release 1.1
+  (`make breakdown_record`, `runs/breakdown_1_1.rst`) names each cause with
+  its share, and `make release_compare` writes the side-by-side record of
+  two releases. Both generators fail on a bad input (`make breakdown_bad`,
+  `make release_compare_bad`).
 - Both grades build from committed files with one make variable, from one
-  SDC per level and mode. `make signoff` without it builds release 1.2's
-  900 MHz layouts.
+  SDC per level and mode, and `make signoff` builds and signs off both
+  levels of a grade with the own checks and the top's equivalence.
 - The threshold-voltage plan at 1.0 GHz: SLVT is chosen by slack after the
   clock tree within a 20% cap and a 10 ps hold guard, kept through later
   repair, kept off clock nets, and returned after routing where the routed
   timing does not need it (`doc/spec.rst`, sections 15.3 and 16.6).
-- `vdiv_tile` and `vdiv_top` are signed off against the restated limits
-  (planned cells and die goals).
 - The operand pin registers' clock gates are tapped 10 ps ahead of the mean
   clock arrival at the fast corner (`runs/route_top_4.rst`).
 - The top's scan strips are cut at equal flop counts, so each clk chain
-  holds 4,122 or 4,123 flip-flops with its tile's.
+  holds 4,236 flip-flops with its tile's.
 - `scan_en` keeps its two-cycle setup in the top's flow, because one cycle
   misses through the tile's own setup at its pin. The scan-shift simulation
   asserts that no clock edge comes within 2.222 ns of a change, and
@@ -264,87 +302,72 @@ Closed:
 - The hand-off views stand alone: each level's SDC is written for each mode
   and corner with the clock arrivals as numbers, and `make handoff_timing`
   times the views alone (`runs/handoff_sdc.rst`, `doc/integration.rst`).
-- Mutant survivors: the tile's `remaining_q` reset is caught by a testbench
-  of the tile alone, the top's int32 mask compare is proved equal
-  (`make mutant_proof_mask`), the held-open engine clock gate is caught by
-  `make engine_gate`, and the operand queue state behind the empty-flag
-  mutant is checked by `make operand_queue` (`runs/mutants_survivors.rst`).
-  The RTL did not change in release 1.2, so the benches and mutants are
-  those of release 1.1.
-- CI: a dry run of `bash .ci/run` from a fresh checkout of the release
-  commit 50a4aa1, with an empty HOME, passed all 15 steps in 19.6 minutes
-  on 15 cores, the patched testbench on the patched RTL (`bench-eco`)
-  included, with the lock check passing in all three bench steps
-  (`runs/release_1_3.rst`). It is under the 20-minute aim with 0.4 minutes
-  in hand; the dry run of 9f2d830 took 17.0 minutes for the same steps.
+- Mutant survivors of earlier releases: the tile's `remaining_q` reset is
+  caught by a testbench of the tile alone, the top's int32 mask compare is
+  proved equal (`make mutant_proof_mask`), the held-open engine clock gate is
+  caught by `make engine_gate`, and the operand queue state behind the
+  empty-flag mutant is checked by `make operand_queue`
+  (`runs/mutants_survivors.rst`).
 
 Open:
 
-- The lane flags of the ECO stand beside the flip-flops of their clock
-  leaves, about 60 um north of their check logic at the pin strip, and not at
-  the pin strip as the reviewed plan had them: the ungated leaves along the
-  pin strip drive only clock gates, and a flop hung on one saw 68 ps of clock
-  slew against 60 ps (`doc/spec.rst`, section 17.4). Lane 6's scan link runs
-  133 um at 900 MHz, through a buffer beside the start flip-flop that
-  drives it.
-- The ECO's routes are made in a separate session and copied into the
-  stage's database step by step from the wire decoder. The router's own
-  check in that session found no violation in any try, and sign-off's metal
-  trace and DRC passed, but the DRC samples windows, so the copied wiring is
-  checked by the deck only where a window falls.
-- The ECO removes three cells of release 1.2's read value of STATUS bit 3,
-  which its new read path leaves without loads, under the frozen check's
-  exceptions.
-- The simulator merges the eight lane-check instances in coverage, so the
-  width of each lane is not measured apart: lanes 0 and 7 are tested at
-  every width and lanes 1 to 6 at one each. The sign-off mutant draw hit the
-  new logic twice, and both were caught; the broken copies are the fuller
-  evidence. The testbench's exact check of a clear against a setting event
-  rests on the crossing's timing in simulation, which the interface leaves
-  free inside the clear's window.
+- The top's cell area at 900 MHz, 7,410.72 um2, is above release 1.1's
+  7,363.19 um2, which release 1.2 had brought it under, because the tag
+  counts take 1,024 flip-flops and their logic (730 um2 over release 1.3).
+  At 1.0 GHz it stays under release 1.1's.
+- The record sign-off of the top left control mutant 100 alive: `!tag_meet`
+  stuck at 1 in the count of tag 19 only, so only a beat of tag 19 that
+  meets a result of its own tag shows it, and the testbench met results on
+  tags 50 to 53 alone. The testbench patch was then given a meet on every
+  tag (`runs/signoff_1_4.rst`).
+- The sign-off mutant check still counts the operand queue's empty-flag
+  reset (top mutant 106, formerly 101) and the held-open engine gate (tile
+  mutant 4) as survivors, because its proofs did not decide them.
+  `make operand_queue` reached the state of the empty-flag mutant in only 2
+  of its 200,000 cycles, which is thin evidence.
 - The bounded proof of the tile's four dividend-shift fill mutants (29, 90,
   92 and 102) leaves 5 of 16 tasks of mutant 29 undecided, and 90, 92 and
   102 have not been run, so `make mutant_proof_fill` fails. It stands in
   `signoff/pending`. The sign-off's mutant bars are met with them alive.
-- The sign-off mutant check still counts the held-open engine gate (tile
-  mutant 4) and the two top mutants as survivors, because its own proofs did
-  not decide them and its benches cannot look inside the design.
-  `make operand_queue` reached the state of top mutant 101 in only 2 of its
-  200,000 cycles, which is thin evidence, and no proof decided it.
-- The top's hold keeps little in hand: the ECO'd top has +1.6 ps at
-  sign-off and +1.6 ps in flat timing at 900 MHz, +2.2 ps and +3.1 ps at
-  1.0 GHz. The worst ends lie between band registers on differently gated
-  branches and at the SRAM write data. The repairs keep 3 ps, because with
-  1 ps sign-off read -0.4 ps on a ring input.
-- At 1.0 GHz the ECO'd top's port-register skew is 44.3 ps against its
-  bound of 50 ps (release 1.2's top 44.7 ps, release 1.1 21.6 ps). With the
-  leaner top tree an operand pin register of slice 3 is clocked 44.3 ps
-  ahead of the mean.
+- On one 1.0 GHz layout of an intermediate RTL, the router's timing repair
+  after the clock tree removed the output buffer of `res_tag[1]` and drove
+  the port from a buffer on `credits[1]` of the result queue. Sign-off's
+  equivalence check and `make top_equiv` both failed on it. The layouts of
+  this release pass both, but the flow has no check of its own between
+  stages, so such a fault is found only at the end.
+- The operand queue's bound on a late dispatch with four engines (at most 4
+  edges after the other causes allow, `doc/interface.rst`, section 6) rests
+  on random simulation of about ten million beats, not on a proof.
+- The simulator merges the eight lane-check instances of the divide-by-zero
+  logic in coverage, so the width of each lane is not measured apart.
+- The top's hold keeps little in hand: +2.4 ps at sign-off and +3.4 ps in
+  flat timing at 900 MHz, +2.2 ps and +3.3 ps at 1.0 GHz, on operand
+  staging and head registers. The repairs keep 3 ps, which sign-off reads
+  up to about 3 ps worse.
 - The tile keeps its padded hold repair (6 ps), because hold inside the
   top's flat timing reads 4 to 6 ps worse than the tile alone.
-- The top's port buffers and its operand inputs' hold delay cells were
-  examined and kept (`doc/spec.rst`, section 16.8).
 - The hand-off views' SPEF comes from the router's extraction, so their
-  timing differs from sign-off's by up to 10.6 ps in setup at the top; shift
-  mode is not timed from the views, because the kit's clock gate model loses
-  its rising arc with `scan_en` high.
-- The DRC check runs the kit's deck on a sample of windows (36 of 66 in the
-  tile, 150 of 748 at the top), and ASAP7 has no antenna rules or LVS deck
-  beyond the metal trace that sign-off makes.
+  timing differs from sign-off's; shift mode is not timed from the views,
+  because the kit's clock gate model loses its rising arc with `scan_en`
+  high.
+- The DRC check runs the kit's deck on a sample of windows, and ASAP7 has no
+  antenna rules or LVS deck beyond the metal trace that sign-off makes.
+- CI has not yet been timed with the benches of release 1.4, whose
+  `core_reset` and `credit_tag` runs are longer.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the C model's
-self-check, the testbench through sign-off at both levels (lock, design,
-bench, mutants), the patched testbench on the patched RTL of the ECO (lock,
-design, bench; its mutants run in the ECO's whole sign-off), the tile's flow through placement with its floorplan and
+self-check, the reset and crossing simulations, the testbench (with its
+patch, `make bench_copy`) through sign-off at both levels (lock, design,
+bench, mutants), the tile's flow through placement with its floorplan and
 scan check and the equivalence of the placed netlist with the RTL, the
-early sign-off of both levels, and the top's flow through the clock tree with
-its worst port hold before repair. `make signoff` builds both levels from the RTL
-to GDS with their views, the ECO'd top with its, and runs the whole sign-off of
-the tile, release 1.2's top and the ECO'd top and the project's own
-checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off
-command. Other targets are listed by `make help`.
+early sign-off of both levels, and the top's flow through the clock tree
+with its worst port hold before repair. `make signoff` builds both levels
+from the RTL to GDS with their views, runs the whole sign-off of the tile
+and the top, the project's own checks and the equivalence of the routed top
+with the RTL (`make top_equiv`); `SIGNOFF_FLAGS=--record` or `--release` is
+passed to the sign-off command. Other targets are listed by `make help`.
 
 `GRADE=1ghz` on any of these targets works on the 1.0 GHz grade in
 `build/1ghz/`: `make GRADE=1ghz signoff` builds and signs it off with
@@ -356,14 +379,9 @@ from their sign-off folders, `make release_compare` sets two releases side
 by side, and `make tile_power` estimates the tile's workload power at a
 layout stage from a sign-off activity file.
 
-The divide-by-zero ECO of release 1.3 has its own targets: `make eco_copy`
-applies the patches of `eco/` to copies of `rtl/` and `tb/` in `build/eco/`,
-`make eco_route` runs the ECO stage on release 1.2's routed top, `make
-eco_final` writes the ECO'd top's GDS, picture and views into
-`build/vdiv_top_eco/`, `make eco_equiv` proves its netlist equal to the
-patched RTL, `make eco_checks` runs the project's own checks on it, and
-`make eco_compare` sets it beside release 1.2's top. `signoff/vdiv_top_eco.toml`
-and `signoff/vdiv_top_eco_1ghz.toml` sign it off.
+The targets of release 1.3's ECO (`make eco_copy`, `eco_route`,
+`eco_final`, `eco_equiv`, `eco_checks` and `eco_compare`, in `flow/eco.mk`)
+are no longer included by the Makefile; they run in a checkout of 50a4aa1.
 
 The hand-off views are built by `make tile_final top_final` (or
 `make tile_views top_views` once the layouts exist) into
@@ -386,7 +404,7 @@ ASAP7 platform are used where they are installed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM macro's behavioral model in `rtl/macros/` |
 | `tb/` | the self-checking top testbench and a testbench of the tile alone |
-| `eco/` | the divide-by-zero ECO's RTL and testbench patches, its design file and vectors |
+| `eco/` | the testbench patch, the divide-by-zero vectors, and release 1.3's RTL patch and design file (used at 50a4aa1) |
 | `model/` | C reference model, vector generator and its self-check |
 | `tests/cases/` | vector files written by the model, and the mutant patches and harnesses of the proofs |
 | `constraints/` | SDC of each level and mode |

@@ -924,14 +924,12 @@ Level          Testbenches             All modules   Control       Run
 ``vdiv_tile``  top and tile alone      28 of 30      17 of 20      ``signoff_tile_5``
 ``vdiv_tile``  top only                28 of 30      16 of 20      ``signoff_tile_5``
 ``vdiv_top``   top                     29 of 30      19 of 20      ``signoff_top_5``
-``vdiv_top``   top, patched            30 of 30      18 of 20      ``signoff_1_4``
+``vdiv_top``   top, patched            30 of 30      19 of 20      ``release_1_4``
 =============  ======================  ============  ============  ==================
 
 The survivors and what covers them are given in ``runs/mutants_survivors.rst``.
-Of the two control survivors of run ``signoff_1_4``, one is the operand
-queue's empty-flag reset of that record, and the other lies in the count of
-one tag, which the testbench then reached with a meet on every tag
-(``runs/signoff_1_4.rst``).
+The control survivor of run ``release_1_4`` is the operand queue's
+empty-flag reset of that record.
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.

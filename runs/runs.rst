@@ -129,6 +129,10 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 106    top 1.4, 900 MHz              sign-off    0 (+100.0)   0       +2.4    --        0     7,410.7 um2 of top cells         ``signoff_1_4.rst``
 107    tile 1.4, 1.0 GHz             sign-off    0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``signoff_1_4.rst``
 108    top 1.4, 1.0 GHz              sign-off    0 (+64.0)    0       +2.2    --        0     7,404.8 um2 of top cells         ``signoff_1_4.rst``
+109    tile release 1.4, 900 MHz     release     0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``release_1_4.rst``
+110    top release 1.4, 900 MHz      release     0 (+100.0)   0       +2.4    --        0     7,410.7 um2 of top cells         ``release_1_4.rst``
+111    tile release 1.4, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_4.rst``
+112    top release 1.4, 1.0 GHz      release     0 (+64.0)    0       +2.2    --        0     7,404.8 um2 of top cells         ``release_1_4.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -207,3 +211,6 @@ wrong register; run 104 made the same layout again in a scratch checkout,
 and both equivalence checks failed on it. Runs 102 and 103 ran only the
 slack and equivalence checks. Runs 105 to 108 are the record runs of commit
 1ba8976 (``signoff_1_4`` and ``signoff_1_4_1ghz``).
+
+Runs 109 to 112 ran from two clean checkouts of the release commit 72151fa
+with the release bars (``release_1_4`` and ``release_1_4_1ghz``).

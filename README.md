@@ -20,9 +20,10 @@ The picture is the 900 MHz top of release 1.4 (run `signoff_1_4`).
 Release 1.4 mends two faults at the top's ports that simulation of release
 1.3's RTL showed, and lays out the top again from the RTL:
 
-- A beat whose tag another beat still holds now sets STATUS.duplicate_tag
-  after a third beat of that tag has returned. Tag tracking kept one bit per
-  tag, which the first result cleared. `vdiv_dispatch` now keeps an 8-bit
+- A beat transferred while another beat with its tag is in flight now sets
+  STATUS.duplicate_tag also when an earlier beat with that tag has already
+  returned. Tag tracking kept one bit per tag, which the first result
+  cleared. `vdiv_dispatch` now keeps an 8-bit
   count of beats in flight for each of the 128 tags (`doc/spec.rst`,
   section 6.2).
 - An access to STATUS, OPS_DONE or BUSY_CYCLES that meets a core reset is
@@ -37,8 +38,8 @@ Release 1.4 mends two faults at the top's ports that simulation of release
   release 1.2 and one change: the routed repair stage now repairs hold below
   its 3 ps margin and not only below zero, because a route left at +0.0 ps
   read -0.05 ps in sign-off (`runs/signoff_1_4.rst`).
-- The interface document gives the figures and rules that the design meets
-  and that it left open before: 14 (18 in silicon) `ring_clk` cycles for the
+- The interface document now states figures and rules that it had wrong or
+  left open: 14 (18 in silicon) `ring_clk` cycles for the
   crossing with a copy under way and a second due, 1.56 cycles a beat for
   int8 SQRTU on four engines, the operand queue as a cause of dispatch
   waiting, when a credit meets a send, `res_data` at a core reset, when a
@@ -57,14 +58,22 @@ The scripts, patch and configurations of release 1.3's ECO (`flow/eco.mk`,
 `signoff/vdiv_top_eco_1ghz.toml`) stay in the tree outside the build and CI.
 They run at commit 50a4aa1 (tag `v1.3`).
 
+Release 1.4 is commit 72151fa. It was made from two clean checkouts with
+empty build folders by `make signoff SIGNOFF_FLAGS=--release` per grade, and
+the tile and the top of both grades ended in SIGNOFF PASS under the release
+bars, with every own check passing and the routed top proved equal to the
+RTL (runs `release_1_4` and `release_1_4_1ghz`, `runs/release_1_4.rst`).
+
 The tile is release 1.2's: its DEF is byte for byte the same at both grades.
 The top's LEF abstract is byte for byte that of releases 1.2 and 1.3 at both
 grades, so outline, pins and pin order are unchanged. The figures below come
 from the record runs `signoff_1_4` and `signoff_1_4_1ghz`, `make signoff
 SIGNOFF_FLAGS=--record` on two checkouts of commit 1ba8976, in which both
 levels of both grades ended in SIGNOFF PASS, every own check passed and the
-equivalence checker proved each routed top equal to the RTL. Release 1.3's
-ECO'd top (runs `eco_held` and `eco_held_1ghz_2`) is in parentheses.
+equivalence checker proved each routed top equal to the RTL; the release
+runs gave the same figures on byte-equal layouts, and the mutant scores
+below are theirs. Release 1.3's ECO'd top (runs `eco_held` and
+`eco_held_1ghz_2`) is in parentheses.
 
 | Figure | Bound | 900 MHz | 1.0 GHz |
 |---|---|---|---|
@@ -78,11 +87,11 @@ ECO'd top (runs `eco_held` and `eco_held_1ghz_2`) is in parentheses.
 | Top cell area | | 7,410.72 um2 (6,680.05) | 7,404.80 um2 (6,710.63) |
 | Top cells synthesized | 46,500 | 32,300 | 32,143 |
 | Top flip-flops | | 13,347 (12,451) | 13,347 (12,451) |
-| Mutants of the top, all / control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| Sign-off of tile and top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Mutants of the top, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Sign-off of tile and top, record and release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The tag counts cost 730 um2 of cell area and 0.42 mW at 900 MHz. The top's
-cell area is therefore above release 1.1's at 900 MHz (7,410.72 against
+The top grows by 730.7 um2 of cells and 0.42 mW at 900 MHz, mostly the tag
+counts' 1,024 flip-flops and their logic. Its cell area is therefore above release 1.1's at 900 MHz (7,410.72 against
 7,363.19 um2), which release 1.2 had brought it under. Setup at 900 MHz falls
 to +100.0 ps, on the path from the result queue's `res_valid` to bit 31 of
 the OPS_DONE count, and the tag counts' own worst path keeps +129.4 ps; both
@@ -271,8 +280,12 @@ Closed:
   the testbench patch checks both and fails on release 1.3's RTL, and the
   top laid out from this RTL ends in SIGNOFF PASS at both grades with every
   own check passing and its routed netlist proved equal to the RTL
-  (`make top_equiv`), runs `signoff_1_4` and `signoff_1_4_1ghz`. The top's
-  LEF abstract and the tile are unchanged.
+  (`make top_equiv`), in the record runs `signoff_1_4` and
+  `signoff_1_4_1ghz` and the release runs `release_1_4` and
+  `release_1_4_1ghz`. The top's LEF abstract and the tile are unchanged.
+  The record runs left control mutant 100 alive, in the count of tag 19
+  only, which the testbench's meets on tags 50 to 53 could not reach; a meet
+  on every tag now catches it (`runs/signoff_1_4.rst`).
 - The divide-by-zero flag of release 1.3 is part of the RTL and of the
   layout of release 1.4. Release 1.3 itself, an ECO on release 1.2's routed
   top, was signed off from clean checkouts of 50a4aa1
@@ -315,11 +328,6 @@ Open:
   7,363.19 um2, which release 1.2 had brought it under, because the tag
   counts take 1,024 flip-flops and their logic (730 um2 over release 1.3).
   At 1.0 GHz it stays under release 1.1's.
-- The record sign-off of the top left control mutant 100 alive: `!tag_meet`
-  stuck at 1 in the count of tag 19 only, so only a beat of tag 19 that
-  meets a result of its own tag shows it, and the testbench met results on
-  tags 50 to 53 alone. The testbench patch was then given a meet on every
-  tag (`runs/signoff_1_4.rst`).
 - The sign-off mutant check still counts the operand queue's empty-flag
   reset (top mutant 106, formerly 101) and the held-open engine gate (tile
   mutant 4) as survivors, because its proofs did not decide them.

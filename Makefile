@@ -63,12 +63,14 @@ BENCH_STAMP := $(BENCH_COPY)/tb_applied.txt
 
 bench_copy: $(BENCH_STAMP)
 
+# The copy is made in a folder of its own and moved into place whole, so that
+# a reader never sees it half patched.
 $(BENCH_STAMP): $(call hashed,$(wildcard tb/*.sv) eco/tb.patch)
-	rm -rf $(BENCH_COPY)
-	mkdir -p $(BENCH_COPY)
-	cp -r tb $(BENCH_COPY)/tb
-	patch -p1 --no-backup-if-mismatch -d $(BENCH_COPY) < eco/tb.patch
-	md5sum eco/tb.patch > $@
+	set -e; copy=$(BENCH_COPY).$$$$; rm -rf $$copy; mkdir -p $$copy; \
+	cp -r tb $$copy/tb; \
+	patch -p1 --no-backup-if-mismatch -d $$copy < eco/tb.patch; \
+	md5sum eco/tb.patch > $$copy/$(notdir $@); \
+	rm -rf $(BENCH_COPY); mv $$copy $(BENCH_COPY)
 
 # The top's mutants take the longest, so it gets the larger share of the
 # cores that the flow lane leaves.
@@ -128,8 +130,11 @@ CI_LANE_BENCH := bench-tile bench-top
 CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top top_cts_summary
 CI_LOGS       := $(CI_OUT)/logs
 
+# The testbench copy is made before the lanes start, because both bench
+# lanes read it and two makes would otherwise patch it at once.
 ci:
 	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory bench_copy > $(CI_LOGS)/bench_copy.log 2>&1 || { cat $(CI_LOGS)/bench_copy.log; exit 1; }
 	@run_lane() { \
 	    for step in "$$@"; do \
 	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \

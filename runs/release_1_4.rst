@@ -51,10 +51,24 @@ operand queue's empty-flag reset (mutant 106), as in earlier releases
 (``runs/mutants_survivors.rst``). The tile's survivors are those of release
 1.2.
 
-3 Not run
+3 CI
+====
+
+A dry run of ``bash .ci/run`` from a fresh checkout of 72151fa, with an
+empty HOME and build folder, failed one step of 14, bench-tile, in 13.8
+minutes: the two bench lanes both ran the recipe that patches the testbench
+copy, and the second patch found the copy already patched ("Reversed (or
+previously applied) patch detected"). Commit 22206a6 makes the copy once
+before the lanes start and builds it in a folder of its own that is moved
+into place whole. Its dry run passed all 14 steps in 814 s (13.6 minutes)
+on 15 cores, with the lock check passing in both bench steps (the top's
+bench 16 of 16 and mutants in 811 s). The step bench-eco of release 1.3 is
+gone, since bench-top now runs the patched testbench.
+
+4 Not run
 =========
 
-The runs did not time CI. The bound of interface section 6 on a late
+The bound of interface section 6 on a late
 dispatch with four engines, and the silicon figures of section 10.1, are
 not checked by any run: the testbench runs three engines and simulation
 timing.

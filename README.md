@@ -315,6 +315,13 @@ Closed:
 - The hand-off views stand alone: each level's SDC is written for each mode
   and corner with the clock arrivals as numbers, and `make handoff_timing`
   times the views alone (`runs/handoff_sdc.rst`, `doc/integration.rst`).
+- CI: a dry run of `bash .ci/run` from a fresh checkout of 22206a6, with an
+  empty HOME and build folder, passed all 14 steps in 13.6 minutes on 15
+  cores, with the lock check passing in both bench steps and the top's bench
+  and mutants on the patched testbench (`runs/release_1_4.rst`). The dry
+  run of the release commit 72151fa failed bench-tile, because both bench
+  lanes patched the testbench copy at once; 22206a6 makes the copy before
+  the lanes start and changes nothing else.
 - Mutant survivors of earlier releases: the tile's `remaining_q` reset is
   caught by a testbench of the tile alone, the top's int32 mask compare is
   proved equal (`make mutant_proof_mask`), the held-open engine clock gate is
@@ -360,8 +367,6 @@ Open:
   high.
 - The DRC check runs the kit's deck on a sample of windows, and ASAP7 has no
   antenna rules or LVS deck beyond the metal trace that sign-off makes.
-- CI has not yet been timed with the benches of release 1.4, whose
-  `core_reset` and `credit_tag` runs are longer.
 
 ## Building and testing
 

@@ -92,7 +92,8 @@ bench-top: bench_copy
 # Every part runs; the target fails if any part did.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. GRADE
 # picks the speed grade's layouts and sign-off configurations.
-SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit handoff_timing port_paths
+SIGNOFF_CHECKS := checks scan_shift_tile scan_shift_top reset_x_tile reset_x_top crossing_unit ring_channel \
+                  handoff_timing port_paths
 
 SIGNOFF_FAILED := $(GRADE_BUILD)/signoff_failed.txt
 SIGNOFF_FLAGS  :=
@@ -125,7 +126,8 @@ early-top: $(TOP_OUT)/3_place.odb tile_views
 # and the flow with its checks. Every step runs even when an earlier one
 # failed; each step's log is printed after the lanes end, and the last line
 # counts the steps.
-CI_LANE_QUICK := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad
+CI_LANE_QUICK := model-check reset_x_tile reset_x_top crossing_unit crossing_unit_bad ring_channel \
+                 ring_channel_bad
 CI_LANE_BENCH := bench-tile bench-top
 CI_LANE_FLOW  := tile_placed tile_check tile_check_bad tile_equiv early-tile early-top top_cts_summary
 CI_LOGS       := $(CI_OUT)/logs

@@ -200,3 +200,40 @@ operand_queue_bad:
 	  $(patsubst rtl/vdiv_pkg.sv,$(SIM_OUT)/operand_queue_bad/rtl/vdiv_pkg.sv,$(SIM_QUEUE_RTL)) \
 	  sim/operand_queue_tb.sv > $(SIM_OUT)/operand_queue_bad/operand_queue.log 2>&1; \
 	status=$$?; $(call sim_expect_fail,$(SIM_OUT)/operand_queue_bad/operand_queue.log,pin behind)
+
+# -----------------------------------------------------------------------------
+# Ring channel times
+# -----------------------------------------------------------------------------
+# The top testbench's ring_regs run, which holds the crossing channel to the
+# exact times of interface section 8.4, on the RTL and on a broken copy. The
+# copy's ring side leaves its release wait while the acknowledge is still
+# high. Its answers are right, but each request after the first is raised
+# one ring_clk cycle early, so only those times show it. The run passes when
+# the bench prints its pass line, and the broken copy when the bench fails
+# on a channel time.
+SIM_BENCH_TB     = $(BENCH_COPY)/tb/vdiv_ref_pkg.sv $(BENCH_COPY)/tb/vdiv_tb.sv
+SIM_CHANNEL_FILE := rtl/vdiv_ring_node.sv
+SIM_CHANNEL_BAD  := tests/cases/mutants/ring_release_bad.patch
+
+.PHONY: ring_channel ring_channel_bad
+
+ring_channel: $(SIM_OUT)/rtl/cells.sv bench_copy
+	mkdir -p $(SIM_OUT)/ring_channel
+	$(SIM) $(SIM_OPTIONS) --timescale 1ns/1ps --top vdiv_tb $(SIM_OUT)/rtl/cells.sv $(SIM_SRAM_MODEL) \
+	  $(SIM_RTL) $(SIM_BENCH_TB) +test=ring_regs > $(SIM_OUT)/ring_channel/ring_regs.log 2>&1; \
+	status=$$?; grep -E '^(MISMATCH|BENCH|ring_regs:)' $(SIM_OUT)/ring_channel/ring_regs.log; \
+	test $$status -eq 0 && grep -q '^ring_regs: channel timing checked' $(SIM_OUT)/ring_channel/ring_regs.log && \
+	grep -q '^BENCH PASS' $(SIM_OUT)/ring_channel/ring_regs.log && \
+	! grep -q '^MISMATCH' $(SIM_OUT)/ring_channel/ring_regs.log
+
+ring_channel_bad: $(SIM_OUT)/rtl/cells.sv bench_copy
+	rm -rf $(SIM_OUT)/ring_channel_bad && mkdir -p $(SIM_OUT)/ring_channel_bad/rtl
+	cp $(SIM_CHANNEL_FILE) $(SIM_OUT)/ring_channel_bad/rtl/
+	patch -s -p1 -d $(SIM_OUT)/ring_channel_bad -i $(CURDIR)/$(SIM_CHANNEL_BAD)
+	$(SIM) $(SIM_OPTIONS) --timescale 1ns/1ps --top vdiv_tb $(SIM_OUT)/rtl/cells.sv $(SIM_SRAM_MODEL) \
+	  $(patsubst $(SIM_CHANNEL_FILE),$(SIM_OUT)/ring_channel_bad/$(SIM_CHANNEL_FILE),$(SIM_RTL)) \
+	  $(SIM_BENCH_TB) +test=ring_regs > $(SIM_OUT)/ring_channel_bad/ring_regs.log 2>&1; \
+	status=$$?; grep -E '^(MISMATCH|BENCH|ring_regs:)' $(SIM_OUT)/ring_channel_bad/ring_regs.log; \
+	grep -q '^MISMATCH .*: channel timing' $(SIM_OUT)/ring_channel_bad/ring_regs.log && \
+	grep -q '^BENCH FAIL' $(SIM_OUT)/ring_channel_bad/ring_regs.log && \
+	! grep -q '^BENCH PASS' $(SIM_OUT)/ring_channel_bad/ring_regs.log

@@ -327,10 +327,10 @@ one request and acknowledge channel to the clk domain, which carries one of
 them at a time. A request is raised at a ``ring_clk`` edge, and the clk side
 takes it and reads or writes its register at the third ``clk`` edge after it.
 The answer of an access is ready 3 ``ring_clk`` cycles after the request was
-raised, and the channel can raise its next request 7 cycles after it. An
-access taken while the channel is idle is raised at the next edge. The clk
-side takes and answers requests in the same way while the core is in reset,
-so these times also hold through a core reset.
+raised, and the channel raises its next request 7 cycles after it, or later
+if none is waiting then. An access taken while the channel is idle is raised
+at the next edge. The clk side takes and answers requests in the same way
+while the core is in reset, so these times also hold through a core reset.
 
 A CTRL copy is due after each accepted CTRL write, after a ring reset ends, and
 while the ring side sees "copy wanted". The kind of copy is chosen when it is

@@ -437,7 +437,12 @@ All traffic between ``ring_clk`` and ``clk`` uses one four-phase request and
 acknowledge channel through ``vdiv_sync``. The request fields (READ, W1C or
 CTRL_COPY, with address and data) stay stable while the request is up, and the
 response data stays stable while the acknowledge is up. The ring side raises a
-request only when its synchronized acknowledge is low.
+request only when its synchronized acknowledge is low. After an answer it
+drops the request and waits until it sees the acknowledge low. It leaves
+that wait at the first edge at which it does, and can raise its next request
+at the edge after. That gives the 7 ``ring_clk`` cycles from one request to
+the next of ``doc/interface.rst``, section 8.4, which the testbench holds
+exactly.
 
 The clk side holds a "copy wanted" level from its reset until a copy of CTRL
 arrives, and ``op_ready`` stays low while it is set. The level is used instead
@@ -870,7 +875,10 @@ Run                         Checks
 ``test=ring_reset``         ring reset alone in mid-traffic, one-cycle reset, access in the
                             first ring cycle after it
 ``test=ring_regs``          all registers, CTRL refusal, STATUS set and clear, busy answers,
-                            bad address
+                            bad address, then the exact times of the crossing channel
+                            (interface 8.4) on an empty ring: a chain of accesses each taken
+                            in the slot that carries the previous answer away, a read behind
+                            a CTRL copy and a read in the first slot after a ring reset
 ``test=latency``            uncontended int64 and int8 divide against N + 10
 ``test=workload``           int64 stream with credits always returned, rate against
                             36 / ``NUM_ENGINES``, each tag once
@@ -898,8 +906,8 @@ int64_cycles_per_beat`` over its steady state and ``FIGURE engines_per_tile``,
 and its activity gives the power of both levels.
 
 All twelve runs pass on the RTL, run through the sign-off bench check at both
-levels (runs ``signoff_1_4`` and ``signoff_1_4_1ghz``). They printed the
-figures below.
+levels (runs ``signoff_1_4_channel`` and ``signoff_1_4_channel_1ghz``). They
+printed the figures below.
 
 ==============================  ==========  ==========
 Figure                          Measured    Limit
@@ -918,18 +926,18 @@ final sign-offs gave the scores below. At the tile, the testbench of the
 tile alone (``tb/vdiv_tile_tb.sv``) catches one control mutant more than the
 top testbench, and only the top testbench's score counts at a release.
 
-=============  ======================  ============  ============  ==================
+=============  ======================  ============  ============  =======================
 Level          Testbenches             All modules   Control       Run
-=============  ======================  ============  ============  ==================
+=============  ======================  ============  ============  =======================
 ``vdiv_tile``  top and tile alone      28 of 30      17 of 20      ``signoff_tile_5``
 ``vdiv_tile``  top only                28 of 30      16 of 20      ``signoff_tile_5``
 ``vdiv_top``   top                     29 of 30      19 of 20      ``signoff_top_5``
-``vdiv_top``   top, patched            30 of 30      19 of 20      ``release_1_4``
-=============  ======================  ============  ============  ==================
+``vdiv_top``   top, patched            30 of 30      19 of 20      ``signoff_1_4_channel``
+=============  ======================  ============  ============  =======================
 
 The survivors and what covers them are given in ``runs/mutants_survivors.rst``.
-The control survivor of run ``release_1_4`` is the operand queue's
-empty-flag reset of that record.
+The control survivor of runs ``release_1_4`` and ``signoff_1_4_channel`` is
+the operand queue's empty-flag reset of that record.
 
 The runs of the flow that decided something are recorded in ``runs/``, each
 with its figures before and after.

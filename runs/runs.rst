@@ -133,6 +133,10 @@ No.    Run                           Stage       WNS          TNS     Hold    Ov
 110    top release 1.4, 900 MHz      release     0 (+100.0)   0       +2.4    --        0     7,410.7 um2 of top cells         ``release_1_4.rst``
 111    tile release 1.4, 1.0 GHz     release     0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``release_1_4.rst``
 112    top release 1.4, 1.0 GHz      release     0 (+64.0)    0       +2.2    --        0     7,404.8 um2 of top cells         ``release_1_4.rst``
+113    tile 1.4, channel, 900 MHz    sign-off    0 (+53.6)    0       +11.5   --        0     23,632 cells, 3,121.0 um2        ``signoff_1_4_channel.rst``
+114    top 1.4, channel, 900 MHz     sign-off    0 (+100.0)   0       +2.4    --        0     7,410.7 um2 of top cells         ``signoff_1_4_channel.rst``
+115    tile 1.4, channel, 1.0 GHz    sign-off    0 (+56.8)    0       +9.3    --        0     24,486 cells, 3,192.0 um2        ``signoff_1_4_channel.rst``
+116    top 1.4, channel, 1.0 GHz     sign-off    0 (+64.0)    0       +2.2    --        0     7,404.8 um2 of top cells         ``signoff_1_4_channel.rst``
 =====  ============================  ==========  ===========  ======  ======  ========  ====  ===============================  ===========================
 
 The synthesis WNS is taken from the synthesis timing report, which has no
@@ -214,3 +218,8 @@ slack and equivalence checks. Runs 105 to 108 are the record runs of commit
 
 Runs 109 to 112 ran from two clean checkouts of the release commit 72151fa
 with the release bars (``release_1_4`` and ``release_1_4_1ghz``).
+
+Runs 113 to 116 are the record runs of commit 89ff540 (``signoff_1_4_channel``
+and ``signoff_1_4_channel_1ghz``), which adds the exact times of the ring
+crossing channel to the testbench patch. Their design and layouts are
+release 1.4's, byte for byte, and so are their figures.

@@ -15,6 +15,29 @@ dispatch, tag tracking and a configuration ring node.
 
 The picture is the 900 MHz top of release 1.4 (run `signoff_1_4`).
 
+## Ring channel times
+
+Commit 89ff540 adds to the testbench patch a check of the exact times of the
+ring crossing channel (`doc/interface.rst`, section 8.4), at the end of the
+run `ring_regs`. The bench had held the channel's answers only to upper
+bounds, so a copy of the RTL whose ring side ends its release wait while
+the acknowledge is still high passed every test. That copy answers every
+access correctly but raises each request one `ring_clk` cycle early. The new
+cases drive requests into chosen slots of an empty ring and hold each
+answer to its slot: a chain of accesses each taken in the slot of the
+previous answer, a read behind a CTRL copy, and a read in the first slot
+after a ring reset. The run fails on the copy and passes on the RTL, and
+`make ring_channel_bad` shows the failure on the copy
+(`runs/signoff_1_4_channel.rst`).
+
+The design and flow are release 1.4's. The record runs `signoff_1_4_channel`
+and `signoff_1_4_channel_1ghz`, `make signoff SIGNOFF_FLAGS=--record` on two
+clean checkouts of 89ff540, ended in SIGNOFF PASS at both levels of both
+grades, with every own check passing and the routed top proved equal to the
+RTL. Their layouts are byte for byte release 1.4's, and the figures that
+they wrote are the same to the last digit, so the tables of release 1.4
+below stand for this commit too.
+
 ## Release 1.4
 
 Release 1.4 mends two faults at the top's ports that simulation of release
@@ -275,6 +298,12 @@ paths rest on the macro's typical-only view and are estimates.
 
 Closed:
 
+- Ring channel times: the testbench patch holds the crossing channel to the
+  exact times of interface section 8.4 in the run `ring_regs`, which fails
+  on a copy of the RTL that raises each request one cycle early and passes
+  on the RTL (`make ring_channel`, `make ring_channel_bad`). Both levels of
+  both grades end in SIGNOFF PASS with it (runs `signoff_1_4_channel` and
+  `signoff_1_4_channel_1ghz`).
 - Duplicate tags and ring accesses across a core reset (release 1.4): the
   tag counts and the crossing that runs through a core reset are in the RTL,
   the testbench patch checks both and fails on release 1.3's RTL, and the
@@ -315,13 +344,10 @@ Closed:
 - The hand-off views stand alone: each level's SDC is written for each mode
   and corner with the clock arrivals as numbers, and `make handoff_timing`
   times the views alone (`runs/handoff_sdc.rst`, `doc/integration.rst`).
-- CI: a dry run of `bash .ci/run` from a fresh checkout of 22206a6, with an
-  empty HOME and build folder, passed all 14 steps in 13.6 minutes on 15
+- CI: a dry run of `bash .ci/run` from a fresh checkout of 89ff540, with an
+  empty HOME and build folder, passed all 16 steps in 12.2 minutes on 15
   cores, with the lock check passing in both bench steps and the top's bench
-  and mutants on the patched testbench (`runs/release_1_4.rst`). The dry
-  run of the release commit 72151fa failed bench-tile, because both bench
-  lanes patched the testbench copy at once; 22206a6 makes the copy before
-  the lanes start and changes nothing else.
+  and mutants on the patched testbench (`runs/signoff_1_4_channel.rst`).
 - Mutant survivors of earlier releases: the tile's `remaining_q` reset is
   caught by a testbench of the tile alone, the top's int32 mask compare is
   proved equal (`make mutant_proof_mask`), the held-open engine clock gate is
@@ -353,6 +379,9 @@ Open:
 - The operand queue's bound on a late dispatch with four engines (at most 4
   edges after the other causes allow, `doc/interface.rst`, section 6) rests
   on random simulation of about ten million beats, not on a proof.
+- The ring channel's exact times are checked in simulation at the clocks of
+  interface section 1 only; the silicon figures of section 8.4, with one
+  edge more at each synchronizer, are checked by no run.
 - The simulator merges the eight lane-check instances of the divide-by-zero
   logic in coverage, so the width of each lane is not measured apart.
 - The top's hold keeps little in hand: +2.4 ps at sign-off and +3.4 ps in
@@ -371,12 +400,13 @@ Open:
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the C model's
-self-check, the reset and crossing simulations, the testbench (with its
-patch, `make bench_copy`) through sign-off at both levels (lock, design,
-bench, mutants), the tile's flow through placement with its floorplan and
-scan check and the equivalence of the placed netlist with the RTL, the
-early sign-off of both levels, and the top's flow through the clock tree
-with its worst port hold before repair. `make signoff` builds both levels
+self-check, the reset and crossing simulations, the ring channel run on the
+RTL and on a broken copy, the testbench (with its patch, `make bench_copy`)
+through sign-off at both levels (lock, design, bench, mutants), the tile's
+flow through placement with its floorplan and scan check and the
+equivalence of the placed netlist with the RTL, the early sign-off of both
+levels, and the top's flow through the clock tree with its worst port hold
+before repair. `make signoff` builds both levels
 from the RTL to GDS with their views, runs the whole sign-off of the tile
 and the top, the project's own checks and the equivalence of the routed top
 with the RTL (`make top_equiv`); `SIGNOFF_FLAGS=--record` or `--release` is
